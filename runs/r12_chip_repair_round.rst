@@ -128,12 +128,11 @@ rules, wells and density, with no counted marker. The density markers of
 run 11 are gone, since the fill reaches inside the blocks. Not counted: the
 672 Pad.fR markers where a bond pad meets its I/O cell, and 165 min-area
 markers (M2.d 139, M3.d 26, extra rule group 5) inside both ``pep_beam``
-copies, which sign-off leaves to the block's own run as a black box. The
-block's own run does not apply the extra rules (under 10,000 cells), so
-these markers are checked nowhere: router patches of 0.2 um width leave a
-via landing 0.114 um2 to 0.135 um2 of Metal2 or Metal3 against 0.144 um2.
-This is a weakness found by reading the markers; longer patches in the
-block would mend it.
+copies, which sign-off leaves to the block's own run as a black box. They
+were first read here as short router patches that no run checks. The record
+of runs 14 and 15 corrects that: the block's own run applies those rules
+and finds nothing, and the markers come from via enclosures that are
+missing in the chip's flattened copy of the block.
 
 The run's verdict was SIGNOFF FAIL only because the pending list, written
 before it from run 12, still held rows for drc, electrical and levels, under

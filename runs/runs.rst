@@ -25,8 +25,9 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 10   pep_beam  b2c317b  signed off  +1.127    0         +0.125     0         0    0.129 mm2, 64.5%
 11   pep_chip  06eee3e  signoff     -0.269    -0.269    +0.025     0         11   52.1% at floorplan
 12   pep_chip  16a2792  signoff     -0.365    -4.98     +0.064     0         164  52.1% at floorplan
-13   pep_chip  8f1a601  signoff     +0.036    0         +0.077     0         R13  52.1% at floorplan
-14   pep_chip  7b7b99e  timing      +0.036    0         +0.077     0         \-   52.1% at floorplan
+13   pep_chip  8f1a601  signoff     +0.036    0         +0.077     0         0    52.1% at floorplan
+14   pep_chip  7b7b99e  signed off  +0.036    0         +0.077     0         0    52.1% at floorplan
+15   pep_chip  1c752b4  signoff     +0.096    0         +0.064     0         0    52.1% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -48,6 +49,7 @@ The records of the runs that changed the design are:
 * run 10: r10_beam_signed_off.rst
 * run 11: r11_chip_first_signoff.rst
 * runs 12 and 13: r12_chip_repair_round.rst
+* runs 14 and 15: r15_chip_signed_off.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -56,8 +58,13 @@ their slack and hold are func mode's at sign-off (run 12's worst is an
 ``rst_n`` recovery check), and their shift-mode hold is in their record.
 Run 13 was built in a second checkout of the same repository at 8f1a601.
 Run 14 repeats run 13's repair round at 7b7b99e on the same routed
-database, and was judged by a ``signoff run --only slack,electrical,clocks``
-alone; its shift-mode hold is +0.060 ns (fast corner).
+database. Its whole ``signoff run`` (from a checkout of 1c752b4, whose flow
+is the same) gives SIGNOFF PASS, and wrote the chip's row of
+runs/signoff.csv; its shift-mode hold is +0.060 ns (fast corner). Run 15 is
+``make signoff`` from a clean checkout of 1c752b4: both levels rebuilt,
+``pep_beam`` SIGNOFF PASS, ``pep_chip`` SIGNOFF OPEN on ``record`` alone
+(the clone had no chip row); its hold column is func mode's fast corner,
+and shift mode holds by +0.052 ns.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set

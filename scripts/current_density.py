@@ -12,8 +12,11 @@ from collections import defaultdict
 import odb
 
 # Nodes of the solver's network are merged within about 10 um, so a via
-# segment is matched to the nearest via array of its cut layer within that.
+# segment is matched to the via array whose cuts hold one of its ends, or
+# else to the nearest one of its cut layer within that. The solver splits a
+# large array (a pad's) into several segments, whose currents are added up.
 VIA_RADIUS_UM = 10.0
+VIA_EDGE_UM = 0.5
 BIN_UM = 20.0
 
 # Node points may sit a few nanometres off the shape that carries them.
@@ -149,14 +152,18 @@ def net_geometry(net):
             via = box.getBlockVia() or box.getTechVia()
             x, y = box.getViaXY()
             cuts = 0
+            extent = None
             for part in via.getBoxes():
                 name = part.getTechLayer().getName()
+                placed = (x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())
                 if kinds.get(name) == "CUT":
                     cuts += 1
                     cut = name
+                    extent = placed if extent is None else (min(extent[0], placed[0]), min(extent[1], placed[1]),
+                                                            max(extent[2], placed[2]), max(extent[3], placed[3]))
                 else:
-                    wires.add(name, (x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
-            vias[cut].append((x, y, cuts, via.getName()))
+                    wires.add(name, placed)
+            vias[cut].append((x, y, cuts, via.getName(), extent))
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if not inst.isPlaced():
@@ -194,19 +201,27 @@ def wire_width(wires, layer, x0, y0, x1, y1):
     if shared:
         return min(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in shared) / micron
 
-    # Across a junction of two shapes: the narrower end
+    # Across a junction of two shapes: the narrower end, measured across the
+    # segment, since a short shape such as a 1 um pad filler carries current
+    # along its short side
     if first and second:
-        return min(max(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in end)
+        return min(max(rect[3] - rect[1] if horizontal else rect[2] - rect[0] for rect in end)
                    for end in (first, second)) / micron
     return None
 
 
-def nearest_via(vias, cut, x, y):
+def nearest_via(vias, cut, ends):
     best = None
-    for vx, vy, cuts, name in vias.get(cut, []):
+    slack = VIA_EDGE_UM * micron
+    x = (ends[0][0] + ends[1][0]) / 2
+    y = (ends[0][1] + ends[1][1]) / 2
+    for index, (vx, vy, cuts, name, extent) in enumerate(vias.get(cut, [])):
+        for ex, ey in ends:
+            if extent[0] - slack <= ex <= extent[2] + slack and extent[1] - slack <= ey <= extent[3] + slack:
+                return (0.0, cuts, index)
         distance = math.hypot(vx - x, vy - y) / micron
         if distance <= VIA_RADIUS_UM and (best is None or distance < best[0]):
-            best = (distance, cuts, name)
+            best = (distance, cuts, index)
     return best
 
 
@@ -237,6 +252,9 @@ for net in nets:
     worst = {}
     counts = defaultdict(int)
     unmatched = defaultdict(int)
+    first_unmatched = {}
+    via_current = defaultdict(float)
+    via_cuts = {}
     idle = 0
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
@@ -263,13 +281,20 @@ for net in nets:
                 item = cut_between(lower, upper) or cut_between(upper, lower)
                 if item is None:
                     stop(f"line {number} of {path} joins {lower} and {upper}, which no cut layer joins")
-                match = nearest_via(vias, item, (x0 + x1) / 2, (y0 + y1) / 2)
-                size = match[1] if match else None
-                density = milliamperes / size if size else None
+                match = nearest_via(vias, item, ((x0, y0), (x1, y1)))
+                counts[item] += 1
+                if match is None:
+                    unmatched[item] += 1
+                    first_unmatched.setdefault(item, ((x0 + x1) / 2 / micron, (y0 + y1) / 2 / micron))
+                    continue
+                via_current[(item, match[2])] += milliamperes
+                via_cuts[(item, match[2])] = match[1]
+                continue
 
             counts[item] += 1
             if density is None:
                 unmatched[item] += 1
+                first_unmatched.setdefault(item, ((x0 + x1) / 2 / micron, (y0 + y1) / 2 / micron))
                 continue
             if item not in limits:
                 stop(f"{item} carries supply current but the LEF gives it no limit")
@@ -280,6 +305,16 @@ for net in nets:
     if not counts:
         verdict(False, f"{name} currents", f"no current in {path}")
         continue
+
+    for (item, index), milliamperes in via_current.items():
+        if item not in limits:
+            stop(f"{item} carries supply current but the LEF gives it no limit")
+        size = via_cuts[(item, index)]
+        density = milliamperes / size
+        use = density / limits[item]
+        if item not in worst or use > worst[item][0]:
+            vx, vy = vias[item][index][0:2]
+            worst[item] = (use, density, size, milliamperes, (vx / micron, vy / micron))
 
     for item in layers:
         if item not in worst:
@@ -292,7 +327,8 @@ for net in nets:
 
     verdict(sum(unmatched.values()) == 0, f"{name} segments matched",
             f"{sum(unmatched.values())} of {sum(counts.values())} carrying current without a wire or via "
-            f"({', '.join(f'{k} {v}' for k, v in unmatched.items()) or 'none'}), {idle} carry none")
+            f"({', '.join(f'{k} {v}, first at ({first_unmatched[k][0]:.2f}, {first_unmatched[k][1]:.2f})' for k, v in unmatched.items()) or 'none'}), "
+            f"{idle} carry none")
     over = [item for item, entry in worst.items() if entry[0] > 1.0]
     highest = max(worst.items(), key=lambda kv: kv[1][0])
     verdict(not over, f"{name} within LEF limits",

@@ -18,63 +18,67 @@ FIFOs in three rows (orange, turned MX so that their pins face north), the two
 
 ## Status
 
-The design is **not signed off**. `pep_beam` is signed off: its whole
-`signoff run` gives SIGNOFF PASS (run 10, and again on the block rebuilt for
-runs 12 to 14, with the same figures). `pep_chip` has been rebuilt with a
-repair round after routing and taken through two more whole `signoff run`s;
-the last whole run, run 13, gives SIGNOFF FAIL: every item of drc, electrical and levels passed, but the pending list still held their rows (written before the run from run 12), slack missed in shift mode, and record is open. Run 14 repeats run 13's repair
-round with one fix and was judged by a `signoff run --only
-slack,electrical,clocks`, in which no item misses. Every open item is in
-signoff/pending with its figure and cause.
+Both levels pass the `signoff` command, and the design is **not signed
+off**, because three of the project's own checks fail (flat timing, the
+clock report and, for want of sign-off's currents, the IO supplies' current
+density). `pep_beam` gives SIGNOFF PASS (run 10, and again in run 15).
+`pep_chip` gives SIGNOFF PASS in run 14: its whole `signoff run`, made with
+`--record`, passed every check, and its figures are the chip's row of
+runs/signoff.csv. Run 14's database comes from run 13's routed chip (built
+at commit 8f1a601) and the repair round of commit 7b7b99e; its sign-off ran
+in a checkout of commit 1c752b4, whose flow is the same.
 
-Run 13 passes, among the rest, routing (port pins on Metal5), the supply
-grid and IR drop (every supply fed at its pads), clocks (port skew of the
-falling-edge port registers and clock slew), slew, capacitance and fanout,
-func-mode setup and hold at every corner, LVS, and the RTL and netlist
-comparisons. It missed shift-mode hold on three endpoints behind the
-`tdc_b_valid` input (-0.138 ns at the fast corner): the repair round's func
-step swapped one of the delay cells that its shift step had put there for a
-buffer, to mend that cell's slew. The round now gives the hold buffers back
-their cells, and run 14 holds shift mode by +0.060 ns. What stays open in
-sign-off is the figures record, which follows a passing chip run. DRC
-passes, with `pep_beam` judged by its own run; the kit's extra rules find
-165 min-area markers inside the block when the chip is checked, which
-neither count here nor are checked by the block's own run (under 10,000
-cells), and are listed as a weakness in the run record.
+Run 15 is `make signoff` from a clean checkout of commit 1c752b4. It
+rebuilt both levels to GDS, gave SIGNOFF PASS for `pep_beam` and SIGNOFF
+OPEN for `pep_chip` (every check passed except `record`, since that clone
+held no chip row yet), and passed the scan shift, the four-state reset
+check and utilization. The rebuilt databases are not identical to runs 10
+and 14, although the flow's thread count is pinned; every main figure lies
+within the record's bounds by a comparison of the reports (the command did
+not compare them).
+
+Flat timing of the whole chip finds misses that the block's timing views
+hide: on run 15, hold by 0.018 ns from `pep_beam`'s register read data into
+the chip's register hub, and on run 14, with sign-off's own extraction,
+setup by 0.041 ns on one scan data input inside a block. Both extractions
+leave 58 to 66 routed nets without parasitics. These and the clock report's
+spreads stand in signoff/pending with their figures.
 
 The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
 on an RTL change needs a reason from a report, a review or a failing test.
 
 The table gives the targets against the measured results. The block's
-figures come from run 10 (block built at commit b2c317b, rebuilt unchanged
-for runs 12 to 14), the chip's from run 13 (built at commit 8f1a601, whole
-run) and run 14 (its repair round repeated at commit 7b7b99e, timing only),
-and the bench figures from the commit that lands this README.
+figures come from run 10 (block built at commit b2c317b), the chip's from
+run 14 (built at 8f1a601 with the repair round of 7b7b99e, signed off at
+1c752b4), the own checks' from run 15 (`make signoff` at 1c752b4), and the
+bench figures from the commit that lands this README.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| pep_beam sign-off | SIGNOFF PASS | PASS, 30 checks with record | runs 10 and 12 to 14 |
-| pep_chip sign-off | SIGNOFF PASS | OPEN | run 13 |
+| pep_beam sign-off | SIGNOFF PASS | PASS, 30 checks with record | runs 10 and 15 |
+| pep_chip sign-off | SIGNOFF PASS | PASS, 30 checks with record | run 14 |
 | pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +1.127 ns | run 10 |
 | pep_beam hold slack, every corner | >= 0 | +0.125 ns | run 10 |
 | pep_beam static IR drop | <= 1.0% | 0.072% | run 10 |
-| pep_chip setup slack, func, every corner | >= 0 | +0.036 ns (slow) | runs 13 and 14 |
-| pep_chip hold slack, func, every corner | >= 0 | +0.077 ns (fast) | runs 13 and 14 |
-| pep_chip setup slack, shift | >= 0 | +0.928 ns (slow) | run 13 |
-| pep_chip hold slack, shift | >= 0 | +0.060 ns (fast); run 13 had -0.138 ns on 3 endpoints | run 14, `--only slack` |
-| pep_chip slew, capacitance, fanout | within limits | within limits | runs 13 and 14 |
-| pep_chip port skew and clock slew | 0.5 / 0.6 ns, 150 ps | within limits | runs 13 and 14 |
-| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 13, fed at the supply pads |
-| pep_chip DRC | clean | clean (672 Pad.fR markers not counted; 165 min-area markers inside pep_beam, not counted, see runs/) | run 13 |
-| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 13 |
-| pep_chip routing | clean, signals on Metal1 to Metal5 | clean | run 13 |
+| pep_chip setup slack, func, every corner | >= 0 | +0.036 ns (slow) | run 14 |
+| pep_chip hold slack, func, every corner | >= 0 | +0.077 ns (fast) | run 14 |
+| pep_chip setup slack, shift | >= 0 | +0.928 ns (slow) | run 14 |
+| pep_chip hold slack, shift | >= 0 | +0.060 ns (fast) | run 14 |
+| pep_chip slew, capacitance, fanout | within limits | within limits | run 14 |
+| pep_chip port skew and clock slew | 0.5 / 0.6 ns, 150 ps | within limits | run 14 |
+| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 14, fed at the supply pads |
+| pep_chip DRC | clean | clean (672 Pad.fR markers at the bond pads not counted) | run 14 |
+| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 14 |
+| pep_chip routing | clean, signals on Metal1 to Metal5 | clean | run 14 |
 | Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | chip bench, `test=workload` |
 | Frame close to record and new window | <= 272 cycles | 163 | beam bench, `test=workload` |
 | Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | CI on the landing commit |
 | Mutants caught, general and control | 85% and 70% | pep_chip 86.7%, 80%; pep_beam 90%, 95% | CI on the landing commit |
 | Chip die (52% at the first floorplan) | from the frozen netlist | 3,240 x 2,095.92 um | specification 11.2 |
-| Flat timing with pads and 10 pF, both modes | no negative slack | func +0.043 ns setup, +0.052 ns hold; shift +0.042 ns hold; every interface budget met; 66 nets without parasitics in the flow's SPEF (open) | run 14, `make flat-timing` |
-| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 13, `make scan-shift` |
+| Flat timing with pads and 10 pF, both modes | no negative slack | hold -0.018 ns (slow), -0.014 ns (fast) in both modes; every interface budget met; 58 nets without parasitics (open) | run 15, `make flat-timing` |
+| Clock skew at the chip's registers | 0.3 ns core, 0.4 ns port clocks | 0.372 ns rising, 0.819 ns falling, tdc_b falling 0.989 ns (open) | run 15, `make clock-report` |
+| DC current density, VDD and VSS | within the LEF limits | 72.4% and 76.2% (Metal1); IO supplies without currents (open) | run 15, `make current-density` as corrected at the landing commit |
+| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 15, `make scan-shift` |
 
 ## Closed and open
 
@@ -88,20 +92,18 @@ mean arrival, the falling-edge port registers on branches of their own,
 constraints read again after the tree, repair), shift-mode hold repair
 after the tree, and the repair round on the routed chip; routing and GDS of
 both levels; the chip's seal ring and fill (reaching inside the blocks);
-the block's sign-off; port pins on Metal5 and supply pins on the supply
-pads; the chip's crossings, constraints, clocks, slews, func timing, grid,
-IR drop, LVS and RTL comparison in run 13; the project's checks for
-utilization, clock skew and insertion, current density, flat timing and the
-floorplan and scan targets, each with its fault target; `make signoff`.
+sign-off of both levels (SIGNOFF PASS, runs 10 and 14) with the figures
+recorded; `make signoff` from a clean checkout (run 15); the project's
+checks for utilization, clock skew and insertion, current density, flat
+timing and the floorplan and scan targets, each with its fault target.
 
-Open, each in signoff/pending: the chip's figures in runs/signoff.csv,
-which follow a passing chip run; and among the project's own checks flat timing
-(nets without parasitics in the flow's SPEF), the clock report (the core's
-falling-edge registers and the blocks' registers against the chip's mean)
-and current density (VSS over its limit where the VSS pads' current
-gathers; the IO supplies carry no current in sign-off's analysis). Run 14's
-database has had no whole run (no DRC, LVS or seal-ringed GDS of it). `make
-signoff` has not been run whole from a clean checkout.
+Open, each in signoff/pending: flat timing (hold and setup misses that the
+block's views hide, and routed nets that neither extraction covers), the
+clock report (the core's falling-edge registers, `tdc_b_clk`'s
+falling-edge registers and the blocks' registers against the chip's mean),
+and the current density of the IO supplies, for which sign-off writes no
+current file (a 'tool:' row). The rebuilt databases of run 15 differ
+slightly from runs 10 and 14; the cause was not traced.
 
 signoff/pending lists every open item with its figure and reason.
 
@@ -135,10 +137,9 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make cases` | checks that the generated bench cases are current |
 
 Each project check has a `-fault` target that runs it on a bad input and
-succeeds only if the check fails. `make signoff` has not yet been run whole
-from a clean checkout: runs 10 to 14 were built with the same targets, stage
-by stage (run 13 from synthesis on in a second checkout of commit 8f1a601,
-run 14's repair round in a third of 7b7b99e).
+succeeds only if the check fails. `make signoff` was run whole from a clean
+checkout of commit 1c752b4 (run 15, 3 h 22 min); its own checks' figures
+are the ones in the table above.
 
 build/ is meant to be a link to a folder under /var/cache; each stage is
 redone only when the content of its inputs changes.
