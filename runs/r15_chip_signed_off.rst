@@ -122,10 +122,47 @@ Metal3 enclosures of the block's via cells are missing at each marker, so
 only the 0.2 um patch is left (0.114 to 0.135 um2). With the vias, each
 shape is about 0.146 um2.
 
-5 Not run
+5 Surviving mutants
+===================
+
+Sign-off's mutants check left 8 survivors in ``pep_chip`` and 4 in
+``pep_beam``. A new check in the chip bench's ``reset_chip`` run catches
+mutant 23 (the core reset synchronizer's first stage without reset, which
+lets the core leave ``rst_n`` one edge early): ``out_clk`` must resume
+exactly two core edges sooner after ``rst_n`` rises than after SCK edge 32
+of a RESET[0] clear (specification sections 10 and 13.4). With the check,
+``--only design,bench,mutants`` catches 27 of 30 in ``pep_chip`` (control 16
+of 20) and 27 of 30 in ``pep_beam`` (control 19 of 20). The others change
+nothing that the specification defines at a pin or a register, so no test
+was written for them. The reasons in the table come from reading the RTL
+and the specification, not from a proof.
+
+=========== ========================================= ==========================================================
+Mutant      Change                                    Why no specified behaviour shows it
+=========== ========================================= ==========================================================
+chip 8, 93  root node's floor compare                 only floors move differently, and the dispatch drops them
+chip 25     beam B list clock gate's test enable      the list clock also runs while idle, loading unread values
+chip 31     register hub address bit 2 stuck at 0     0x0D to 0x0F reach ``pep_out``, which reads 0 there
+chip 96     leaf 1's floor term in the marker test    the receiver never stores a floor word with bit 19 set
+chip 105    register hub sampling while idle          a global register is sampled later, still in time
+chip 108    beam A bank select inverted               swaps two identical banks, both cleared after reset
+beam 1      frame age bit 2 inverted                  the count still reaches 8191 at step 8191
+beam 14     open bank without reset                   the same bank symmetry as chip 108
+beam 28     candidate bit 1 of the record             with two candidates, the index wraps to the same entry
+beam 93     list done flag without reset              it copies a reset register at the first edge in reset
+=========== ========================================= ==========================================================
+
+Mutant 105 could be caught if the specification gave the core edge at
+which a global register is sampled for an SPI read. The chip bench also
+fails in its first microseconds when Verilator starts every register at
+ones (``+verilator+rand+reset+2``), before and after this change; that start
+is not one of the bench's runs and was not investigated.
+
+6 Not run
 =========
 
-DRC and LVS were not repeated on run 14's seal-ringed GDS by any own check.
-Run 15's figures were not recorded by the command. The flat timing misses,
+The new bench check came after runs 14 and 15, whose bench and mutants
+checks ran the earlier bench; the figures above are from ``--only
+design,bench,mutants`` runs with it, and CI runs it. Run 15's figures were not recorded by the command. The flat timing misses,
 the clock report and the IO supplies' current density stay in
 signoff/pending.

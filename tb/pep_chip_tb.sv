@@ -1542,6 +1542,16 @@ module pep_chip_tb;
         output_quiet = 1'b0;
     endtask
 
+    // Rising core clock edges from now until out_clk is seen high
+    task automatic count_out_clk_edges(output int edges);
+        edges = 0;
+        do begin
+            @(posedge clk);
+            edges++;
+            #(period_ns / 4.0);
+        end while (out_clk !== 1'b1 && edges < 40);
+    endtask
+
     // Ports are held in reset while their static registers change
     task automatic write_port_statics(input logic [15:0] late, input logic [15:0] floor_idle);
         reg_write(RESET, 16'h0006);
@@ -1916,6 +1926,36 @@ module pep_chip_tb;
     task automatic run_reset_chip();
         real release_ns;
         int  records_base;
+        int  chip_edges;
+        int  pipeline_edges;
+
+        // Release edges of rst_n and RESET[0]
+        // The core pipeline leaves rst_n at the 4th rising core edge, and a
+        // RESET[0] clear at the 6th after SCK edge 32. pep_out restarts from
+        // the same state after both, so out_clk must resume 2 edges sooner
+        // after rst_n. Both references sit half a core cycle from a clk edge.
+        @(negedge clk);
+        pulse_rst_n(100.0);
+        count_out_clk_edges(chip_edges);
+        #1000.0;
+        reg_write(RESET, 16'h0001);
+        output_reset_ns = spi_last_end_ns;
+        output_quiet    = 1'b1;
+        @(negedge clk);
+        fork
+            reg_write(RESET, 16'h0000);
+            begin
+                @(spi_last_bit);
+                count_out_clk_edges(pipeline_edges);
+            end
+        join
+        output_quiet = 1'b0;
+        $display("out_clk resumes %0d core edges after rst_n and %0d after the RESET[0] clear", chip_edges, pipeline_edges);
+        if (chip_edges >= 40 || pipeline_edges >= 40)
+            fail($sformatf("out_clk did not resume after a reset (%0d and %0d core edges)", chip_edges, pipeline_edges));
+        else if (chip_edges - 4 != pipeline_edges - 6)
+            fail($sformatf("out_clk resumes %0d core edges after rst_n rises and %0d after SCK edge 32 of the RESET[0] clear, expected a difference of 2",
+                           chip_edges, pipeline_edges));
 
         // Default settings, so that nothing needs writing after rst_n
         reg_write(STATUS, 16'h03FF);

@@ -73,7 +73,7 @@ bench figures from the commit that lands this README.
 | Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | chip bench, `test=workload` |
 | Frame close to record and new window | <= 272 cycles | 163 | beam bench, `test=workload` |
 | Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | CI on the landing commit |
-| Mutants caught, general and control | 85% and 70% | pep_chip 86.7%, 80%; pep_beam 90%, 95% | CI on the landing commit |
+| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 80%; pep_beam 90%, 95% | CI on the landing commit |
 | Chip die (52% at the first floorplan) | from the frozen netlist | 3,240 x 2,095.92 um | specification 11.2 |
 | Flat timing with pads and 10 pF, both modes | no negative slack | hold -0.018 ns (slow), -0.014 ns (fast) in both modes; every interface budget met; 58 nets without parasitics (open) | run 15, `make flat-timing` |
 | Clock skew at the chip's registers | 0.3 ns core, 0.4 ns port clocks | 0.372 ns rising, 0.819 ns falling, tdc_b falling 0.989 ns (open) | run 15, `make clock-report` |
