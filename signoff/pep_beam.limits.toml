@@ -39,3 +39,7 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_recenter_cycles"
 max = 272                           # frame's last marker leaving the merge root to record and new window
+
+[[goal]]
+figure = "die_area_um2"
+max = 395640.0                      # 1,000 x 395.64 um: the partition outline in the chip floorplan at the frozen netlist

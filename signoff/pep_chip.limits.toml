@@ -97,3 +97,7 @@ load_ff = 10000.0                   # 10 pF on every output
 [[goal]]
 figure = "bench_throughput_mevents"
 min = 100.0                         # combined peak, both ports at 50 M words/s
+
+[[goal]]
+figure = "die_area_um2"
+max = 6790781.0                     # 3,240 x 2,095.92 um: 52% core utilization at the frozen netlist
