@@ -132,9 +132,8 @@ utilization-fault:
 
 CLOCK_BEAM_DB   ?= build/pep_beam/results/6_final.odb
 CLOCK_BEAM_SPEF ?= build/pep_beam/results/6_final.spef
-CLOCK_CHIP_DB   ?= build/pep_chip/results/6_final.odb
-CLOCK_CHIP_SPEF ?= build/pep_chip/results/6_final.spef
 CLOCK_LEVELS    ?= pep_beam pep_chip
+CLOCK_CORNERS   ?= slow typ fast
 BEAM_VIEW_DIR   ?= build/pep_beam/results
 
 SDC_pep_beam_func  = flow/pep_beam.sdc
@@ -142,23 +141,31 @@ SDC_pep_beam_shift = flow/pep_beam_shift.sdc
 SDC_pep_chip_func  = flow/pep_chip_func.sdc
 SDC_pep_chip_shift = flow/pep_chip_shift.sdc
 
-# One session for each level, mode and corner; every one runs, and any miss fails the target.
+# One session for each level, mode and corner; every one runs, and any miss
+# fails the target. The chip is read as flat timing reads it, in sta.
 clock-report:
 	@status=0 ; \
 	for level in $(CLOCK_LEVELS) ; do \
 	  for mode in func shift ; do \
-	    for corner in slow fast ; do \
-	      case $$level in \
-	        pep_beam) db=$(CLOCK_BEAM_DB) ; spef=$(CLOCK_BEAM_SPEF) ;; \
-	        pep_chip) db=$(CLOCK_CHIP_DB) ; spef=$(CLOCK_CHIP_SPEF) ;; \
-	      esac ; \
+	    for corner in $(CLOCK_CORNERS) ; do \
 	      sdc=$$(case $$level-$$mode in \
 	        pep_beam-func) echo $(SDC_pep_beam_func) ;; pep_beam-shift) echo $(SDC_pep_beam_shift) ;; \
 	        pep_chip-func) echo $(SDC_pep_chip_func) ;; pep_chip-shift) echo $(SDC_pep_chip_shift) ;; esac) ; \
+	      case $$corner in \
+	        slow) chip_spef=$(FLAT_CHIP_SPEF_slow) ; beam_spef=$(FLAT_BEAM_SPEF_slow) ;; \
+	        typ)  chip_spef=$(FLAT_CHIP_SPEF_typ) ; beam_spef=$(FLAT_BEAM_SPEF_typ) ;; \
+	        fast) chip_spef=$(FLAT_CHIP_SPEF_fast) ; beam_spef=$(FLAT_BEAM_SPEF_fast) ;; \
+	      esac ; \
 	      echo "=== clock report $$level $$mode $$corner" ; \
-	      LEVEL=$$level MODE=$$mode CORNER=$$corner SDC=$$sdc DB=$$db SPEF=$$spef \
-	      BEAM_VIEW=$(BEAM_VIEW_DIR)/pep_beam_$$corner.lib \
-	          openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || status=1 ; \
+	      case $$level in \
+	        pep_beam) timer=openroad ;; \
+	        *)        timer=sta ;; \
+	      esac ; \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner SDC=$$sdc \
+	      DB=$(CLOCK_BEAM_DB) SPEF=$(CLOCK_BEAM_SPEF) \
+	      CHIP_NETLIST=$(FLAT_CHIP_NETLIST) BEAM_NETLIST=$(FLAT_BEAM_NETLIST) \
+	      CHIP_SPEF=$$chip_spef BEAM_SPEF=$$beam_spef \
+	          $$timer -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || status=1 ; \
 	    done ; \
 	  done ; \
 	done ; \
@@ -183,30 +190,41 @@ clock-report-fault:
 # -----------------------------------------------------------------------------
 .PHONY: flat-timing flat-timing-placed flat-timing-fault
 
-FLAT_CHIP_NETLIST   ?= build/pep_chip/results/6_final.v
-FLAT_CHIP_SPEF      ?= build/pep_chip/results/6_final.spef
-FLAT_BEAM_NETLIST   ?= build/pep_beam/results/6_final.v
-FLAT_BEAM_SPEF      ?= build/pep_beam/results/6_final.spef
+# Each level enters as the netlist that sign-off exported from its final
+# database and with sign-off's extraction at the corner being timed. The
+# flow's own final netlists leave out the antenna diodes, and a SPEF net that
+# names a missing instance is dropped whole when it is read.
+FLAT_SIGNOFF_DIR    ?= build/signoff
+FLAT_CHIP_SIGNOFF   ?= $(FLAT_SIGNOFF_DIR)/pep_chip
+FLAT_BEAM_SIGNOFF   ?= $(FLAT_SIGNOFF_DIR)/pep_beam
+FLAT_CHIP_NETLIST   ?= $(FLAT_CHIP_SIGNOFF)/layout/final.v
+FLAT_BEAM_NETLIST   ?= $(FLAT_BEAM_SIGNOFF)/layout/final.v
 FLAT_CLOCKS         ?= propagated
-FLAT_PARASITICS     ?= extracted by the flow at both levels
+FLAT_PARASITICS     ?= sign-off extraction of each level, per corner
 FLAT_MODES          ?= func shift
+FLAT_CORNERS        ?= slow typ fast
 FLAT_SDC_DIR        ?= flow
 
-# One flow extraction serves both corners. A corner's own SPEF, such as each
-# level's parasitics/CORNER.spef from a signoff timing run, can be given here.
-FLAT_CHIP_SPEF_slow ?= $(FLAT_CHIP_SPEF)
-FLAT_CHIP_SPEF_fast ?= $(FLAT_CHIP_SPEF)
-FLAT_BEAM_SPEF_slow ?= $(FLAT_BEAM_SPEF)
-FLAT_BEAM_SPEF_fast ?= $(FLAT_BEAM_SPEF)
+corner_name_slow = slow_1p08V_125C
+corner_name_typ  = typ_1p20V_25C
+corner_name_fast = fast_1p32V_m40C
+FLAT_CHIP_SPEF_slow ?= $(FLAT_CHIP_SIGNOFF)/parasitics/$(corner_name_slow).spef
+FLAT_CHIP_SPEF_typ  ?= $(FLAT_CHIP_SIGNOFF)/parasitics/$(corner_name_typ).spef
+FLAT_CHIP_SPEF_fast ?= $(FLAT_CHIP_SIGNOFF)/parasitics/$(corner_name_fast).spef
+FLAT_BEAM_SPEF_slow ?= $(FLAT_BEAM_SIGNOFF)/parasitics/$(corner_name_slow).spef
+FLAT_BEAM_SPEF_typ  ?= $(FLAT_BEAM_SIGNOFF)/parasitics/$(corner_name_typ).spef
+FLAT_BEAM_SPEF_fast ?= $(FLAT_BEAM_SIGNOFF)/parasitics/$(corner_name_fast).spef
 
 # One sta session for each mode and corner; every one runs, and any miss fails the target.
 flat-timing:
 	@status=0 ; \
 	for mode in $(FLAT_MODES) ; do \
-	  for corner in slow fast ; do \
+	  for corner in $(FLAT_CORNERS) ; do \
 	    case $$corner in \
 	      slow) chip_spef=$(FLAT_CHIP_SPEF_slow) ; beam_spef=$(FLAT_BEAM_SPEF_slow) ;; \
+	      typ)  chip_spef=$(FLAT_CHIP_SPEF_typ) ; beam_spef=$(FLAT_BEAM_SPEF_typ) ;; \
 	      fast) chip_spef=$(FLAT_CHIP_SPEF_fast) ; beam_spef=$(FLAT_BEAM_SPEF_fast) ;; \
+	      *) echo "flat timing: unknown corner $$corner" ; exit 1 ;; \
 	    esac ; \
 	    echo "=== flat timing $$mode $$corner" ; \
 	    MODE=$$mode CORNER=$$corner SDC=$(FLAT_SDC_DIR)/pep_chip_$$mode.sdc CLOCKS=$(FLAT_CLOCKS) \
@@ -231,7 +249,8 @@ flat-timing-placed:
 	NETLIST_OUT=$(CHECK_DIR)/pep_chip_placed.v SPEF_OUT=$(CHECK_DIR)/pep_chip_placed.spef \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/placed_views.tcl
 	$(MAKE) --no-print-directory flat-timing FLAT_CLOCKS=ideal \
-	    FLAT_CHIP_NETLIST=$(CHECK_DIR)/pep_chip_placed.v FLAT_CHIP_SPEF=$(CHECK_DIR)/pep_chip_placed.spef \
+	    FLAT_CHIP_NETLIST=$(CHECK_DIR)/pep_chip_placed.v FLAT_CORNERS="slow fast" \
+	    FLAT_CHIP_SPEF_slow=$(CHECK_DIR)/pep_chip_placed.spef FLAT_CHIP_SPEF_fast=$(CHECK_DIR)/pep_chip_placed.spef \
 	    FLAT_PARASITICS="ESTIMATED: pep_chip placed, placement estimates, ideal clocks; pep_beam routed and extracted"
 
 # The check must reject port A's data arriving 14.5 ns after each forwarded
@@ -247,6 +266,30 @@ flat-timing-fault:
 	    echo "flat timing rejected port A data 14.5 ns late, as it must" ; \
 	else \
 	    echo "flat timing failed, but not on port A's setup" ; exit 1 ; \
+	fi
+
+# -----------------------------------------------------------------------------
+# pep_beam geometry inside the chip GDS
+# -----------------------------------------------------------------------------
+.PHONY: block-gds-check block-gds-check-fault
+
+BLOCK_CHECK_CHIP_GDS ?= $(CHIP_GDS)
+BLOCK_CHECK_BEAM_GDS ?= build/pep_beam/results/6_final.gds
+
+block-gds-check:
+	$(PYTHON_EXE) scripts/block_gds_check.py --chip $(BLOCK_CHECK_CHIP_GDS) --block $(BLOCK_CHECK_BEAM_GDS)
+
+# The check must reject a block GDS from which one Metal2 shape is gone.
+block-gds-check-fault:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) tests/cases/block_shape_removed.py $(BLOCK_CHECK_BEAM_GDS) $(CHECK_DIR)/pep_beam_shape_removed.gds
+	if $(PYTHON_EXE) scripts/block_gds_check.py --chip $(BLOCK_CHECK_CHIP_GDS) \
+	        --block $(CHECK_DIR)/pep_beam_shape_removed.gds > $(CHECK_DIR)/block_gds_fault.log 2>&1 ; then \
+	    echo "block GDS check passed a block with a shape removed" ; exit 1 ; \
+	elif grep '^FAIL block cell XOR block GDS' $(CHECK_DIR)/block_gds_fault.log ; then \
+	    echo "block GDS check rejected the changed block, as it must" ; \
+	else \
+	    cat $(CHECK_DIR)/block_gds_fault.log ; echo "block GDS check failed, but not on the block's geometry" ; exit 1 ; \
 	fi
 
 # -----------------------------------------------------------------------------
@@ -317,3 +360,155 @@ scan-shift-fault: $(CHIP_BAD_NETLIST) $(SCAN_BEAM_NETLIST)
 	    grep -q "^SCAN chain $$chain: .*, [1-9][0-9]* wrong" build/scan_shift_broken.log || { echo "chain $$chain was not caught" ; exit 1 ; } ; \
 	done
 	echo "scan shift rejected the broken chains, as it must"
+
+# -----------------------------------------------------------------------------
+# Pad list and IO supplies
+# -----------------------------------------------------------------------------
+.PHONY: pad-list pad-list-check pad-list-fault io-supply-current io-supply-current-fault
+
+PAD_LIST_DB        ?= build/pep_chip/results/6_final.odb
+PAD_LIST_GDS       ?= $(CHIP_GDS)
+PAD_LIST           ?= build/pep_chip/pad_list.rst
+PAD_LIST_COMMITTED ?= doc/pad_list.rst
+IO_LIB_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+# Written from the routed database and the finished GDS. Its committed copy
+# is doc/pad_list.rst, which sign-off compares with this one.
+pad-list:
+	mkdir -p $(dir $(PAD_LIST))
+	DB=$(PAD_LIST_DB) GDS=$(PAD_LIST_GDS) LIBERTY=$(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib OUT=$(PAD_LIST) \
+	    openroad -no_splash -python -exit scripts/pad_list.py
+
+pad-list-check: pad-list
+	if diff -u $(PAD_LIST_COMMITTED) $(PAD_LIST) ; then \
+	    echo "pad list: $(PAD_LIST_COMMITTED) matches the database" ; \
+	else \
+	    echo "pad list: $(PAD_LIST_COMMITTED) differs from the database" ; exit 1 ; \
+	fi
+
+# The check must reject a committed copy in which one bond pad has moved.
+pad-list-fault:
+	mkdir -p $(CHECK_DIR)
+	sed -e '/^1  *tdc_a_data\[0\] /s/[0-9][0-9,.]*$$/9,999.00/' $(PAD_LIST_COMMITTED) > $(CHECK_DIR)/pad_list_moved.rst
+	! cmp -s $(PAD_LIST_COMMITTED) $(CHECK_DIR)/pad_list_moved.rst
+	if $(MAKE) --no-print-directory pad-list-check PAD_LIST_COMMITTED=$(CHECK_DIR)/pad_list_moved.rst ; then \
+	    echo "pad list check passed a moved bond pad" ; exit 1 ; \
+	else \
+	    echo "pad list check rejected the moved bond pad, as it must" ; \
+	fi
+
+IO_SUPPLY_DB ?= build/pep_chip/results/6_final.odb
+IO_LOAD_PF   ?= 10
+
+# Sign-off analyses no net that feeds no logic cell or macro, so IOVDD and
+# IOVSS get no current file. This check stands in for their current density.
+io-supply-current:
+	DB=$(IO_SUPPLY_DB) TECH_LEF=$(TECH_LEF) LOAD_PF=$(IO_LOAD_PF) \
+	IO_LIBERTY="$(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib" \
+	    openroad -no_splash -python -exit scripts/io_supply_current.py
+
+# The check must reject twenty times the board load; ten times still passes.
+io-supply-current-fault:
+	mkdir -p $(CHECK_DIR)
+	if $(MAKE) --no-print-directory io-supply-current IO_LOAD_PF=200 > $(CHECK_DIR)/io_supply_heavy.log 2>&1 ; then \
+	    cat $(CHECK_DIR)/io_supply_heavy.log ; echo "IO supply check passed a 200 pF load" ; exit 1 ; \
+	elif grep '^FAIL IOVSS rails' $(CHECK_DIR)/io_supply_heavy.log ; then \
+	    echo "IO supply check rejected the 200 pF load, as it must" ; \
+	else \
+	    cat $(CHECK_DIR)/io_supply_heavy.log ; echo "IO supply check failed, but not on the rails" ; exit 1 ; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+.PHONY: views views-fault
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, from the final
+# databases and sign-off's extraction, each LEF and Liberty file read back.
+VIEWS_BUILD   ?= build
+VIEWS_DIR     ?= build/views
+VIEWS_SIGNOFF ?= $(VIEWS_BUILD)/signoff
+VIEWS_THREADS ?= 2
+
+views:
+	VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_THREADS=$(VIEWS_THREADS) \
+	    bash scripts/views.sh
+
+# The target must stop when the chip's slow extraction is missing.
+VIEWS_FAULT_DIR ?= $(CHECK_DIR)/views_missing_spef
+
+views-fault:
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)/signoff/pep_beam/parasitics $(VIEWS_FAULT_DIR)/signoff/pep_chip/parasitics
+	ln -s $(abspath $(VIEWS_SIGNOFF))/pep_beam/parasitics/*.spef $(VIEWS_FAULT_DIR)/signoff/pep_beam/parasitics/
+	ln -s $(abspath $(VIEWS_SIGNOFF))/pep_chip/parasitics/typ_1p20V_25C.spef \
+	      $(abspath $(VIEWS_SIGNOFF))/pep_chip/parasitics/fast_1p32V_m40C.spef $(VIEWS_FAULT_DIR)/signoff/pep_chip/parasitics/
+	if $(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(VIEWS_FAULT_DIR)/signoff VIEWS_DIR=$(VIEWS_FAULT_DIR)/views \
+	        > $(VIEWS_FAULT_DIR)/views.log 2>&1 ; then \
+	    cat $(VIEWS_FAULT_DIR)/views.log ; echo "views passed without the chip's slow extraction" ; exit 1 ; \
+	elif grep 'missing .*pep_chip/parasitics/slow_1p08V_125C.spef' $(VIEWS_FAULT_DIR)/views.log ; then \
+	    echo "views rejected the missing extraction, as it must" ; \
+	else \
+	    cat $(VIEWS_FAULT_DIR)/views.log ; echo "views failed, but not on the missing extraction" ; exit 1 ; \
+	fi
+
+# -----------------------------------------------------------------------------
+# I/O timing table
+# -----------------------------------------------------------------------------
+.PHONY: io-timing io-timing-check io-timing-fault io-timing-check-fault
+
+# The table is measured like flat timing, one sta session for each mode and
+# corner, and names the run it was measured on (RUN_LABEL="run 14").
+IO_TIMING_DIR       ?= build/io_timing
+IO_TIMING_COMMITTED ?= doc/io_timing.rst
+
+io-timing:
+	@test -n "$(RUN_LABEL)" || { echo "io timing: RUN_LABEL is not set" ; exit 1 ; }
+	rm -rf $(IO_TIMING_DIR)/figures
+	mkdir -p $(IO_TIMING_DIR)/figures
+	@for mode in func shift ; do \
+	  for corner in slow typ fast ; do \
+	    case $$corner in \
+	      slow) chip_spef=$(FLAT_CHIP_SPEF_slow) ; beam_spef=$(FLAT_BEAM_SPEF_slow) ;; \
+	      typ)  chip_spef=$(FLAT_CHIP_SPEF_typ) ; beam_spef=$(FLAT_BEAM_SPEF_typ) ;; \
+	      fast) chip_spef=$(FLAT_CHIP_SPEF_fast) ; beam_spef=$(FLAT_BEAM_SPEF_fast) ;; \
+	    esac ; \
+	    echo "=== io timing $$mode $$corner" ; \
+	    MODE=$$mode CORNER=$$corner SDC=$(FLAT_SDC_DIR)/pep_chip_$$mode.sdc \
+	    CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$$chip_spef \
+	    BEAM_NETLIST=$(FLAT_BEAM_NETLIST) BEAM_SPEF=$$beam_spef \
+	    FIGURES=$(IO_TIMING_DIR)/figures/$${mode}_$$corner.txt \
+	        sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/io_timing.tcl || exit 1 ; \
+	  done ; \
+	done
+	FIGURES_DIR=$(IO_TIMING_DIR)/figures TABLE=$(IO_TIMING_DIR)/io_timing.rst RUN_LABEL="$(RUN_LABEL)" \
+	    sta -no_init -no_splash -exit scripts/io_timing.tcl
+
+io-timing-check:
+	diff -u $(IO_TIMING_COMMITTED) $(IO_TIMING_DIR)/io_timing.rst
+	@echo "io timing table: $(IO_TIMING_COMMITTED) matches $(IO_TIMING_DIR)/io_timing.rst"
+
+# The generator must stop on a missing SPEF rather than time the chip
+# without its parasitics.
+io-timing-fault:
+	mkdir -p $(IO_TIMING_DIR)/missing_spef
+	if $(MAKE) --no-print-directory io-timing RUN_LABEL="the missing SPEF" IO_TIMING_DIR=$(IO_TIMING_DIR)/missing_spef \
+	        FLAT_CHIP_SPEF_slow=$(IO_TIMING_DIR)/missing_spef/none.spef > $(IO_TIMING_DIR)/missing_spef/io_timing.log 2>&1 ; then \
+	    echo "io timing made a table without the chip's slow SPEF" ; exit 1 ; \
+	elif grep '^io timing: no CHIP_SPEF' $(IO_TIMING_DIR)/missing_spef/io_timing.log ; then \
+	    echo "io timing stopped on the missing SPEF, as it must" ; \
+	else \
+	    cat $(IO_TIMING_DIR)/missing_spef/io_timing.log ; echo "io timing failed, but not on the missing SPEF" ; exit 1 ; \
+	fi
+
+# The check must reject a committed table with one figure changed.
+io-timing-check-fault:
+	mkdir -p $(IO_TIMING_DIR)/changed
+	awk 'done == 0 && /setup time/ { sub(/[0-9]+\.[0-9][0-9]$$/, "9.99") ; done = 1 } { print }' \
+	    $(IO_TIMING_COMMITTED) > $(IO_TIMING_DIR)/changed/io_timing.rst
+	! cmp -s $(IO_TIMING_COMMITTED) $(IO_TIMING_DIR)/changed/io_timing.rst
+	if $(MAKE) --no-print-directory io-timing-check IO_TIMING_COMMITTED=$(IO_TIMING_DIR)/changed/io_timing.rst ; then \
+	    echo "io timing check passed a changed figure" ; exit 1 ; \
+	else \
+	    echo "io timing check rejected the changed figure, as it must" ; \
+	fi

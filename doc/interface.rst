@@ -303,3 +303,5 @@ core pipeline reset during a packet         the packet is cut short
 TDC word at the end of a port reset         accepted whole or ignored whole, then discarded by
                                             the leaves until the next shot's marker
 =========================================== ======================================================
+
+.. include:: io_timing.rst

@@ -670,8 +670,12 @@ only, so a write survives ``spi_cs_n`` rising right after its 32nd edge.
 A write is handed to the core on the 32nd rising SCK edge. A read is handed
 over on the 8th rising edge, and its data is loaded into the shifter on the
 16th rising edge, after the response toggle has been synchronized over two
-SCK edges. A response that has not arrived by then reads as 0. The timing is
-given in sections 13.4 and 13.5.
+SCK edges. A response that has not arrived by then reads as 0. A read of a
+global register or of a port counter's core copy returns the value that the
+register holds just before the 4th rising core clock edge after SCK rising
+edge 8, the edge at which a write handed over at the same point would be
+written, so a change at that edge or later is not seen by the read. The
+timing is given in sections 13.4 and 13.5.
 
 A read frame that ends after its 8th bit still performs the read, which has
 no side effect. A write frame that ends before its 32nd bit has no effect.
@@ -1090,10 +1094,11 @@ hold and removal miss there by up to 2.4 ns. A second session after the
 tree repairs them with the shift constraints on placement estimates.
 
 After routing, a repair round reads the routed chip with parasitics
-extracted from its wires. It repairs shift-mode hold again, then setup in
-func on the extracted parasitics, then slew, capacitance, fanout and hold on
-global-route estimates, and routes again only the nets whose pins were
-added, moved or resized.
+extracted from its wires. It first stops on any routed net with loads that
+has no parasitics, and brings each ``pep_beam`` copy's clock pin onto its
+target (section 13.6). It then repairs shift-mode hold again, then slew,
+capacitance, fanout, setup and hold in func on the extracted parasitics, and
+routes again only the nets whose pins were added, moved or resized.
 
 12 Power
 ========
@@ -1255,6 +1260,8 @@ written                                         clock edge (107th), 2.10 us to
 status source pulse, ``status`` pin rises       3 core clock edges
 SCK rising edge 32, global register written     22 ns to 29 ns (4th core edge)
 SCK rising edge 32, client register written     29 ns to 35 ns (5th core edge)
+SCK rising edge 8, global register or port      22 ns to 29 ns (4th core edge)
+counter copy sampled for a read
 SCK rising edge 8, read response toggles        57 ns to 64 ns
 RESET[0] written 0, core pipeline released      2 core clock edges
 RESET[1] or [2] set, receiver in reset          2nd or 3rd rising port clock edge
@@ -1283,6 +1290,63 @@ the read data on edge 16, so the response must arrive before edge 14, 600 ns
 after edge 8 at 10 MHz::
 
     margin  600 - 64 = 536 ns
+
+13.6 Clock skew and insertion
+-----------------------------
+
+Each group of clock sinks is held to the budget below at every corner, on
+the routed layout with extracted parasitics. A group's skew is the distance
+of its worst register from the group's mean arrival. A ``pep_beam`` copy is
+measured through its own netlist and parasitics, and the mean arrival at its
+registers must lie within its budget of the chip registers' mean on the same
+edge. The budgets are set at the slow corner, where the tree is slowest, and
+apply at the typical and fast corners unchanged.
+
+============================ =============================== ======= ===========================================
+Mode, clock and edge         Sinks                           Budget  Bound by
+============================ =============================== ======= ===========================================
+``func``, ``clk`` rising     chip registers                  0.50 ns hold at the fast corner, where the tree's
+                                                                     delays are 0.45 times the slow ones: 0.5 ns
+                                                                     becomes 0.23 ns, which one hold delay cell
+                                                                     covers on a path between the two ends.
+                                                                     Setup does not bind, because the longest
+                                                                     path between distant leaves (a 600 um node
+                                                                     link) uses about 2 ns of 6.61 ns
+``func``, ``clk`` rising     each ``pep_beam`` copy's        0.30 ns every path across the block boundary moves
+                             registers, mean against the             by the offset, paths into the block one
+                             chip's                                  way and paths out of it the other. The
+                                                                     chip's repair round times the boundary
+                                                                     through the block's views with 0.1 ns of
+                                                                     setup and 0.05 ns of hold margin, and the
+                                                                     boundary's own paths are register to
+                                                                     register over up to 600 um
+``func``, ``clk`` falling    output launch registers and     1.00 ns the output port's margins at the pins,
+                             the output reset stage                  2.4 ns of setup and 1.3 ns of hold at the
+                                                                     slow corner, move with the launch
+                                                                     registers' arrival, so 1.0 ns leaves
+                                                                     0.3 ns of the hold margin. The reset stage
+                                                                     has a whole period for recovery
+``func``, TDC clock rising   receiver and FIFO write         0.40 ns FIFO write input hold: ``A_CLK`` is 0.8 ns
+                             registers                               early, and 0.4 ns of spread keeps the
+                                                                     1.15 ns hold within that and one delay cell
+``func``, TDC clock falling  low-half capture registers      0.60 ns the input window per forwarded edge
+                                                                     (section 14.2), as in section 11.7
+``func``, ``spi_sck``        shifter registers               2.00 ns 2% of the 100 ns period, far inside the
+                                                                     half period that MISO and MOSI have
+``shift``, ``clk``, both     every register and each         1.50 ns setup has 40 ns. In ``shift`` every
+edges                        ``pep_beam`` copy's mean                register, the TDC and SCK domains
+                                                                     included, is clocked from ``clk`` through
+                                                                     the test clock muxes, and the hold of the
+                                                                     scan paths and former crossings is
+                                                                     repaired in ``shift`` mode with delay cells
+============================ =============================== ======= ===========================================
+
+The block copies are brought onto their budget after routing. The repair
+round measures the chip registers' mean arrival on the extracted wires at
+the slow corner and adds buffers in front of each copy's ``clk`` pin, beside
+the pin, until the pin lies at that mean less the block's own insertion
+delay. On run 14 the tree builder's placement estimates had left the pins
+0.63 ns (``u_beam_a``) and 0.30 ns (``u_beam_b``) early.
 
 14 Interface budgets
 ====================

@@ -167,7 +167,8 @@ $(CHIP_DIR)/route.done: $(CHIP_DIR)/route.sha
 	touch $@
 
 # Repair round on the routed database (flow/scripts/pep_eco.tcl): parasitics
-# extracted from the routed wires, hold in shift, then slew, fanout and
+# extracted from the routed wires, the blocks' clock pins brought onto their
+# targets, hold in shift, then slew, fanout and
 # timing in func with the changed nets routed again. It writes 6_1_fill.odb,
 # from which the flow's final report and GDS follow.
 eco_step = $(call orfs,pep_chip) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(1) \
@@ -177,11 +178,13 @@ $(CHIP_DIR)/eco.sha: $(CHIP_DIR)/route.done always
 	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc))
 
 $(CHIP_DIR)/eco.done: $(CHIP_DIR)/eco.sha
-	rm -f $(CHIP_DIR)/objects/eco_route.spef* $(CHIP_DIR)/objects/eco_shift.odb $(CHIP_DIR)/results/6_1_fill.odb
+	rm -f $(CHIP_DIR)/objects/eco_route.spef* $(CHIP_DIR)/objects/eco_clock.odb $(CHIP_DIR)/objects/eco_shift.odb $(CHIP_DIR)/results/6_1_fill.odb
 	$(call eco_step,extract,$(CHIP_DIR)/results/5_route.odb,)
 	test -s $(CHIP_DIR)/objects/eco_route.spef.slow
 	test -s $(CHIP_DIR)/objects/eco_route.spef.fast
-	$(call eco_step,shift,$(CHIP_DIR)/results/5_route.odb,$(CHIP_DIR)/objects/eco_shift.odb)
+	$(call eco_step,clock,$(CHIP_DIR)/results/5_route.odb,$(CHIP_DIR)/objects/eco_clock.odb)
+	test -s $(CHIP_DIR)/objects/eco_clock.odb
+	$(call eco_step,shift,$(CHIP_DIR)/objects/eco_clock.odb,$(CHIP_DIR)/objects/eco_shift.odb)
 	test -s $(CHIP_DIR)/objects/eco_shift.odb
 	$(call eco_step,func,$(CHIP_DIR)/objects/eco_shift.odb,$(CHIP_DIR)/results/6_1_fill.odb)
 	test -s $(CHIP_DIR)/results/6_1_fill.odb

@@ -22,7 +22,7 @@ proc stop {detail} {
 # Inputs
 # -----------------------------------------------------------------------------
 
-foreach name {LEVEL CORNER MODE SDC DB} {
+foreach name {LEVEL CORNER MODE SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -31,9 +31,17 @@ set level  $::env(LEVEL)
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 
-foreach path [list $::env(SDC) $::env(DB)] {
-  if {![file readable $path]} {
-    stop "missing $path"
+# pep_beam is read from its database. The chip is read as flat timing reads
+# it, from each level's final netlist and extracted parasitics, so that each
+# block copy's registers are measured through its own tree and not its view.
+if {$level eq "pep_chip"} {
+  set inputs {SDC CHIP_NETLIST BEAM_NETLIST CHIP_SPEF BEAM_SPEF}
+} else {
+  set inputs {SDC DB}
+}
+foreach name $inputs {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "missing $name[expr {[info exists ::env($name)] ? ": $::env($name)" : ""}]"
   }
 }
 
@@ -42,17 +50,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set libraries [list \
   $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
   $sram_dir/RM_IHPSG13_2P_256x16_c2_bm_bist_$sram_corner.lib]
-
-# The chip sees pep_beam only through its view, whose clock pin carries the
-# block's own insertion delay as min and max clock tree paths.
-set beam_view ""
 if {$level eq "pep_chip"} {
-  if {![info exists ::env(BEAM_VIEW)]} {
-    stop "BEAM_VIEW is not set"
-  }
-  set beam_view $::env(BEAM_VIEW)
   lappend libraries $platform_dir/lib/sg13g2_io_$pad_corner.lib \
-    $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib $beam_view
+    $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 }
 foreach path $libraries {
   if {![file readable $path]} {
@@ -67,31 +67,42 @@ foreach path $libraries {
 foreach path $libraries {
   read_liberty $path
 }
-read_db $::env(DB)
-
-set block [ord::get_db_block]
-if {[$block getName] ne $level} {
-  stop "$::env(DB) holds [$block getName], not $level"
-}
-set tree_cells 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    incr tree_cells
+set beams {}
+if {$level eq "pep_chip"} {
+  read_verilog $::env(BEAM_NETLIST)
+  read_verilog $::env(CHIP_NETLIST)
+  link_design pep_chip
+  set beams [get_cells -hierarchical -filter "ref_name == pep_beam"]
+  if {[llength $beams] != 2} {
+    stop "[llength $beams] pep_beam copies linked, 2 expected"
   }
+  set source "$::env(CHIP_NETLIST), $::env(BEAM_NETLIST)"
+} else {
+  read_db $::env(DB)
+  if {[[ord::get_db_block] getName] ne $level} {
+    stop "$::env(DB) holds [[ord::get_db_block] getName], not $level"
+  }
+  set source $::env(DB)
 }
-if {$tree_cells == 0} {
-  stop "$::env(DB) has no clock tree"
+if {[llength [get_cells -hierarchical -quiet clkbuf*]] == 0} {
+  stop "$source has no clock tree"
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Placement estimates stand in only until the level is routed and extracted.
-if {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
+if {$level eq "pep_chip"} {
+  read_spef $::env(CHIP_SPEF)
+  foreach beam $beams {
+    read_spef -path [get_full_name $beam] $::env(BEAM_SPEF)
+  }
+  set parasitics "extracted, $::env(CHIP_SPEF), $::env(BEAM_SPEF)"
+} elseif {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "extracted, $::env(SPEF)"
 } else {
+  # Placement estimates stand in only until the block is routed and extracted.
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
   set parasitics "ESTIMATED from placement, no SPEF"
@@ -138,41 +149,47 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Block latency from the view, the rising clock tree path
-set view_latency {}
-if {$beam_view ne ""} {
-  set stream [open $beam_view]
-  set text [read $stream]
-  close $stream
-  foreach side {min max} {
-    set pattern "timing_type : ${side}_clock_tree_path;"
-    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)}
-    if {![regexp $pattern $text -> value]} {
-      stop "no ${side}_clock_tree_path on the clock pin of $beam_view"
+# -----------------------------------------------------------------------------
+# Budgets
+# -----------------------------------------------------------------------------
+
+# Skew and insertion budgets of the specification's timing budgets (clock
+# skew and insertion), at every corner: each group of registers about its
+# own mean, and each pep_beam copy's registers' mean about the chip's mean
+# on the same edge. A clock or edge not listed falls back to the larger of
+# 2% of the period and 300 ps.
+set budgets {
+  func  clk       rise 0.50
+  func  clk       fall 1.00
+  func  tdc_a_clk rise 0.40
+  func  tdc_a_clk fall 0.60
+  func  tdc_b_clk rise 0.40
+  func  tdc_b_clk fall 0.60
+  func  spi_sck   rise 2.00
+  func  spi_sck   fall 2.00
+  shift clk       rise 1.50
+  shift clk       fall 1.50
+}
+set block_budget [dict create func 0.30 shift 1.50]
+
+proc budget {mode clock edge period} {
+  foreach {budget_mode budget_clock budget_edge limit} $::budgets {
+    if {$budget_mode eq $mode && $budget_clock eq $clock && $budget_edge eq $edge} {
+      return $limit
     }
-    dict set view_latency $side $value
   }
+  return [expr {max(0.02 * $period, 0.300)}]
 }
 
 # -----------------------------------------------------------------------------
 # Report per clock
 # -----------------------------------------------------------------------------
 
-# The specification sets no skew or insertion limit, so the registers of each
-# clock are held to the sign-off clocks rule at the specification's period:
-# every register within the larger of 2% of the period and 300 ps of the mean
-# arrival. Registers on the source's falling edge take that edge through the
-# slower falling pad delay on purpose, so each edge is judged about its own
-# mean. SRAM clock pins are reported against the mean and not judged.
 puts "level        $level"
 puts "mode         $mode"
 puts "corner       $corner ($cell_corner)"
-puts "database     $::env(DB)"
+puts "design       $source"
 puts "parasitics   $parasitics"
-if {$beam_view ne ""} {
-  puts [format "beam view    %s, clock tree path %.3f to %.3f ns" $beam_view \
-    [dict get $view_latency min] [dict get $view_latency max]]
-}
 puts ""
 
 # Path skew from the timer, for reference only: it counts clock gate pins as
@@ -195,22 +212,33 @@ foreach line [split $text "\n"] {
 }
 set unused [worst_slack -max]
 
+set beam_names [lmap beam $beams {get_full_name $beam}]
+proc beam_of {pin} {
+  set name [get_full_name $pin]
+  foreach beam $::beam_names {
+    if {[string first "$beam/" $name] == 0} {
+      return $beam
+    }
+  }
+  return ""
+}
+
 set sinks_total 0
-set judged {}
 foreach clock [all_clocks] {
   set name   [get_property $clock name]
   set period [get_property $clock period]
-  set limit  [expr {max(0.02 * $period, 0.300)}]
 
-  # Sinks by edge
+  # Sinks by edge, the blocks' registers apart. The scan lockup latches are
+  # left out: they sit between chain segments to absorb the skew between
+  # them, and time only in shift.
   set registers {}
+  set block_registers {}
   set srams {}
-  set blocks {}
   set unreached 0
   set ambiguous 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
     set cell [[[$pin instance] cell] name]
-    if {[string match *lgcp* $cell] || [string match RM_IHPSG13* $cell] || $cell eq "pep_beam"} {
+    if {[string match *lgcp* $cell] || [string match RM_IHPSG13* $cell]} {
       continue
     }
     # A register behind a test clock mux is listed for every clock that the
@@ -219,7 +247,12 @@ foreach clock [all_clocks] {
     if {$arrival eq "both"} {
       incr ambiguous
     } elseif {$arrival ne ""} {
-      dict lappend registers {*}$arrival
+      set beam [beam_of $pin]
+      if {$beam eq ""} {
+        dict lappend registers {*}$arrival
+      } else {
+        dict lappend block_registers "$beam [lindex $arrival 0]" [lindex $arrival 1]
+      }
     } elseif {![string is double -strict [get_property $pin arrival_max_rise]]} {
       incr unreached
     }
@@ -232,53 +265,55 @@ foreach clock [all_clocks] {
       }
     }
   }
-  foreach inst [get_cells -hierarchical -filter "ref_name == pep_beam"] {
-    set pin [get_pins -of_objects $inst -filter "lib_pin_name == clk"]
-    set arrival [sink_arrival $pin $clock]
-    if {$arrival ni {"" both}} {
-      lappend blocks [list [get_property $inst full_name] {*}$arrival]
-    }
-  }
 
-  if {[dict size $registers] == 0 && [llength $blocks] == 0} {
+  if {[dict size $registers] == 0 && [dict size $block_registers] == 0} {
     puts [format "clock %-10s period %7.3f ns: no registers" $name $period]
     puts ""
     continue
   }
-  puts [format "clock %-10s period %7.3f ns, limit %.3f ns from the mean" $name $period $limit]
-  puts [format "  %-22s %6s %8s %8s %8s %8s %8s" "sinks by source edge" count min mean max spread worst]
+  puts [format "clock %-10s period %7.3f ns" $name $period]
+  puts [format "  %-30s %6s %8s %8s %8s %8s %8s %6s" "sinks by source edge" count min mean max spread worst limit]
 
   set means {}
+  set judged {}
   dict for {edge values} $registers {
     incr sinks_total [llength $values]
     set average [mean $values]
     set early   [tcl::mathfunc::min {*}$values]
     set late    [tcl::mathfunc::max {*}$values]
     set worst   [expr {max($late - $average, $average - $early)}]
+    set limit   [budget $mode $name $edge $period]
     dict set means $edge $average
-    puts [format "  %-22s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" "registers, $edge" [llength $values] \
-      $early $average $late [expr {$late - $early}] $worst]
-    lappend judged [list "$name $edge registers" $worst]
+    puts [format "  %-30s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %6.3f" "registers, $edge" [llength $values] \
+      $early $average $late [expr {$late - $early}] $worst $limit]
+    lappend judged [list "$name $edge registers" $worst $limit]
+  }
+  dict for {key values} $block_registers {
+    incr sinks_total [llength $values]
+    set average [mean $values]
+    set early   [tcl::mathfunc::min {*}$values]
+    set late    [tcl::mathfunc::max {*}$values]
+    puts [format "  %-30s %6d %8.3f %8.3f %8.3f %8.3f" "[lindex $key 0], [lindex $key 1]" [llength $values] \
+      $early $average $late [expr {$late - $early}]]
   }
   dict for {edge values} $srams {
     set early [tcl::mathfunc::min {*}$values]
     set late  [tcl::mathfunc::max {*}$values]
-    puts [format "  %-22s %6d %8.3f %8s %8.3f %8.3f" "SRAM clock pins, $edge" [llength $values] \
+    puts [format "  %-30s %6d %8.3f %8s %8.3f %8.3f" "SRAM clock pins, $edge" [llength $values] \
       $early "" $late [expr {$late - $early}]]
   }
   foreach side {setup hold} {
     if {[dict exists $timer_skew $name $side]} {
-      puts [format "  %-22s %6s %8.3f" "timer $side skew" "" [dict get $timer_skew $name $side]]
+      puts [format "  %-30s %6s %8.3f" "timer $side skew" "" [dict get $timer_skew $name $side]]
     }
   }
 
   verdict [expr {$unreached == 0}] "$name clock reaches registers" "$unreached registers without a clock arrival"
   verdict [expr {$ambiguous == 0}] "$name one edge a register" "$ambiguous registers clocked on both edges"
   foreach entry $judged {
-    lassign $entry item worst
+    lassign $entry item worst limit
     verdict [expr {$worst <= $limit}] $item [format "%.3f ns from their mean, limit %.3f ns" $worst $limit]
   }
-  set judged {}
   dict for {edge values} $srams {
     if {[dict exists $means $edge]} {
       puts [format "     SRAM clock pins, %s: %+.3f to %+.3f ns from the registers' mean" $edge \
@@ -287,20 +322,16 @@ foreach clock [all_clocks] {
     }
   }
 
-  # Each copy's registers span its pin arrival plus the view's clock tree
-  # paths. The spread inside is judged at the block's own level, so the chip
-  # holds the middle of that span to the same limit.
-  foreach entry $blocks {
-    lassign $entry instance edge arrival
-    set first  [expr {$arrival + [dict get $view_latency min]}]
-    set last   [expr {$arrival + [dict get $view_latency max]}]
+  # Each copy's registers, through its own tree, against the chip's
+  dict for {key values} $block_registers {
+    lassign $key instance edge
+    set limit [dict get $block_budget $mode]
     if {![dict exists $means $edge]} {
       verdict 0 "$name $instance" "no chip register on the $edge edge to compare with"
       continue
     }
-    set centre [expr {($first + $last) / 2 - [dict get $means $edge]}]
-    puts [format "     %s: pin %.3f ns, registers %.3f to %.3f ns" $instance $arrival $first $last]
-    verdict [expr {abs($centre) <= $limit}] "$name $instance" \
+    set centre [expr {[mean $values] - [dict get $means $edge]}]
+    verdict [expr {abs($centre) <= $limit}] "$name $instance $edge" \
       [format "registers centred %+.3f ns from the chip's mean, limit %.3f ns" $centre $limit]
   }
   puts ""

@@ -167,3 +167,18 @@ reason = "rst_n asserts asynchronously and is released through a synchronizer in
 # its net where the core ring's strap or the pad ring's rail meets it
 # (flow/scripts/pep_supply_pins.tcl), and sign-off feeds each net there, so
 # no [power] sources are given.
+
+# =============================================================================
+# Generated documents
+# =============================================================================
+
+# The pad list and bond plan, written from the routed chip by make pad-list
+[[rebuilt]]
+committed = "doc/pad_list.rst"
+built     = "build/pep_chip/pad_list.rst"
+
+# The timing table at the pins, measured on the signed-off chip by
+# make io-timing
+[[rebuilt]]
+committed = "doc/io_timing.rst"
+built     = "build/io_timing/io_timing.rst"

@@ -7,6 +7,8 @@
 #
 #   ECO_STEP = extract  parasitics of ECO_INPUT's wires, with the flow's
 #                       extraction rules, to ECO_SPEF (no database written)
+#   ECO_STEP = clock    delay in front of each hardened block's clock pin, so
+#                       that the block's registers sit on the chip's mean
 #   ECO_STEP = shift    hold and removal in shift mode, with the constraints
 #                       as sign-off reads them (scan_en held high)
 #   ECO_STEP = func     slew, capacitance, fanout, setup and hold in func,
@@ -59,8 +61,8 @@ if { $step eq "extract" } {
     file delete $::env(ECO_SPEF).nominal
     exit
 }
-if { $step ni {shift func} } {
-    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, shift or func, not $step"
+if { $step ni {clock shift func} } {
+    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, clock, shift or func, not $step"
 }
 pep_require {ECO_OUTPUT PEP_SDC PEP_SHIFT_SDC}
 
@@ -88,6 +90,109 @@ pep_repair_begin
 
 set hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.05 }]
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.10 }]
+
+# -----------------------------------------------------------------------------
+# Block clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder aims each pep_beam clock pin at the chip registers' mean
+# arrival less the block's own insertion delay, on placement estimates. On
+# the routed chip of run 14 the pins came 0.2 ns and 0.5 ns early, so the
+# blocks' registers led the chip's. Buffers are therefore added in front of
+# each pin, beside it, one at a time on the extracted wires, until the pin
+# reaches its target. A pin that is late stays as it is and is reported.
+if { $step eq "clock" } {
+    pep_require {PEP_BLOCK_LATENCY}
+
+    # Every routed net with loads must have parasitics before anything is
+    # repaired on them. Nets between the ports and the pads have no wires.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set missing {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+        set name [string trim $line]
+        if { $name eq "" || [string match "Found *" $name] || [llength [get_ports -quiet $name]] == 1 } {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if { [llength $pin] != 1 } {
+            utl::error FLW 39 "pep_eco: unparsed line of the annotation report: $line"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if { [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]] } {
+            continue
+        }
+        if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+            lappend missing $name
+        }
+    }
+    if { [llength $missing] > 0 } {
+        utl::error FLW 40 "pep_eco: [llength $missing] loaded nets without parasitics, first [lindex $missing 0]"
+    }
+    puts "pep_eco: every routed net with loads has parasitics"
+
+    array set block_latency $::env(PEP_BLOCK_LATENCY)
+    set tolerance  [expr { [info exists ::env(ECO_BLOCK_TOLERANCE)] ? $::env(ECO_BLOCK_TOLERANCE) : 0.05 }]
+    set max_stages 16
+
+    # Chip registers on the rising edge of clk alone
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if { [llength $clocks] != 1 || [get_property $clocks full_name] ne "clk" } {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if { [string is double -strict $arrival] } {
+            set total [expr { $total + $arrival }]
+            incr count
+        }
+    }
+    if { $count == 0 } {
+        utl::error FLW 36 "pep_eco: no chip register arrivals on clk"
+    }
+    set chip_mean [expr { $total / $count }]
+    puts [format "pep_eco: clk registers' mean arrival %.3f ns over %d pins (slow, extracted)" $chip_mean $count]
+
+    set stages 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if { ![info exists block_latency($master_name)] } {
+            continue
+        }
+        set iterm  [$inst findITerm clk]
+        set name   "[$inst getName]/clk"
+        set target [expr { $chip_mean - $block_latency($master_name) }]
+        set before [get_property [get_pins $name] arrival_max_rise]
+        set pin_box [$iterm getBBox]
+        set units  [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr { double([$pin_box xMin] + [$pin_box xMax]) / 2 / $units }]
+        set y [expr { double([[$inst getBBox] yMin]) / $units - 4.0 }]
+        set added 0
+        while { [get_property [get_pins $name] arrival_max_rise] < $target - $tolerance && $added < $max_stages } {
+            incr stages
+            incr added
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+                -location [list $x $y] \
+                -buffer_name block_clock_$stages -net_name block_clock_net_$stages
+            [$iterm getNet] setSigType CLOCK
+        }
+        set after [get_property [get_pins $name] arrival_max_rise]
+        puts [format "pep_eco: %s target %.3f ns, was %.3f ns, now %.3f ns after %d buffers" \
+            $name $target $before $after $added]
+        if { $after < $target - $tolerance } {
+            utl::warn FLW 37 "pep_eco: $name stays [format %.3f [expr { $target - $after }]] ns early"
+        } elseif { $after > $target + $tolerance + 0.15 } {
+            utl::warn FLW 38 "pep_eco: $name is [format %.3f [expr { $after - $target }]] ns late"
+        }
+    }
+    pep_repair_finish
+    global_route -end_incremental
+    orfs_write_db $::env(ECO_OUTPUT)
+    exit
+}
 
 if { $step eq "shift" } {
     pep_repair_shift_hold $hold_margin
