@@ -119,8 +119,8 @@ margins of the specification, section 14.3.
 The event and record packets are those of the specification, section 7.2,
 and the record beats those of its section 6.5. A packet header carries its
 type and beam but no length, so the receiver finds the end of a packet where
-``out_valid`` falls. With ``CANDIDATES`` = 4 a record packet has 18 beats,
-the header included, and takes 36 ``out_clk`` cycles. An event packet takes
+``out_valid`` falls. With ``CANDIDATES`` = 2 a record packet has 12 beats,
+the header included, and takes 24 ``out_clk`` cycles. An event packet takes
 4 ``out_clk`` cycles. A packet that a core pipeline reset cuts short ends
 before its last beat and must be discarded.
 

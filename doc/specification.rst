@@ -26,8 +26,9 @@ finder and recentring), which is hardened once and placed twice as
 ---------------
 
 The chip has 58 pads. The signal pins are listed below. All inputs use
-``sg13g2_IOPadIn`` and all outputs ``sg13g2_IOPadOut16mA``, which drive a
-board load of 10 pF.
+``sg13g2_IOPadIn``, ``status`` uses ``sg13g2_IOPadOut30mA`` (section 14.5)
+and every other output ``sg13g2_IOPadOut16mA``. Each output drives a board
+load of 10 pF.
 
 ============== ===== ====== ==========================================
 Pin            Dir   Width  Function
@@ -311,7 +312,9 @@ every leaf reach their node within one shot period. A node that met them
 would pass its input B.
 
 The core counts the rising edges of ``shot`` after a two-stage synchronizer.
-The strobe must be high for at least two core cycles (50 ns is used). The
+The strobe must be high for at least 40 ns, two port clock cycles, because
+each receiver also detects its rising edge in its own port clock domain
+(section 5.1). The testbench drives it high for 50 ns. The
 count is reset by ``rst_n`` only, and a strobe that is already high when the
 reset ends is counted once. The frame tag of a marker is this count, modulo
 4, in the cycle in which the leaf reads the marker. Hits and floors behind it
@@ -614,7 +617,7 @@ Packet          Beats                                            Core cycles
 =============== ================================================ ============
 event           {4'h2 + beam, bin[7:0], time[19:16]},            16
                 time[15:0]
-record          {4'h4 + beam, 12'h000}, then the beam's record   144 for 18
+record          {4'h4 + beam, 12'h000}, then the beam's record   96 for 12
                 (section 6.5)                                    beats
 =============== ================================================ ============
 
@@ -883,21 +886,30 @@ The pad ring depth is built up from the die edge inward as follows.
 =================== ======== =====================================================
 Layer               Depth    Basis
 =================== ======== =====================================================
-seal ring offset    70 um    pad frame setting of the flow for this kit
+seal ring offset    66 um    the rest of the flow's 140 um pad site offset
 bond pad            70 um    70 x 70 um bond pad placed outside each pad cell
+exit metal          4 um     bridge from the bond pad to its pad cell
 pad cell            180 um   every sg13g2_IOPad cell and sg13g2_Corner
 pad ring            320 um   sum
 =================== ======== =====================================================
+
+The kit's pad cells carry solid metal only 3 um in from their outer edge,
+and the kit's rule Pad.fR recommends 7 um of exit metal from a bond pad on
+every metal layer. Each bond pad therefore sits 4 um out from its pad cell,
+joined to it by a 70 x 4 um bridge on Metal2 to TopMetal2, which gives the
+7 um. The bond pads then lie 31.7 um from the seal ring.
 
 11.2 Die
 --------
 
 Every pad cell is 80 um wide and the corner cell is 180 x 180 um. The 32 south
-pads sit on a pitch of 81.25 um, which leaves a 1.25 um I/O filler between
-neighbours so that no two supply pads abut. The die width is set by that row
-and the pad ring depth of 320 um on both sides::
+pads sit on a pitch of 81 um, which leaves a 1 um I/O filler
+(``sg13g2_Filler200``) between neighbours so that no two supply pads abut.
+The die width is set by that row and the pad ring depth of 320 um on both
+sides. The width was fixed at the first floorplan for a pitch of 81.25 um,
+so 8 um of filler remain at the row's east end::
 
-    2 x 320 + 32 x 81.25 = 640 + 2,600 = 3,240 um
+    2 x 320 + 32 x 81 + 8 = 640 + 2,592 + 8 = 3,240 um
 
 The other three rows are closed with the kit's I/O fillers
 (``sg13g2_Filler200`` to ``sg13g2_Filler10000``, 1 um to 50 um wide) and
@@ -1422,8 +1434,8 @@ registers, so the capture registers cannot sit on a branch of 0.3 ns while
 the rest of the port's registers are 2 ns or more deep. From run 12 on, the
 falling-edge capture registers take their clock from a branch of their own
 whose falling edge lands on that mean (section 11.7); sign-off's port skew
-passes at every corner. Flat timing with pads on run 13 gives 1.20 ns of
-setup and 1.69 ns of hold margin at the worst TDC input at the slow corner.
+passes at every corner. The margins measured by flat timing with pads are
+listed in the I/O timing table (the interface specification, section 9).
 
 14.3 Output port
 ----------------
@@ -1455,6 +1467,10 @@ fast     setup 4.01 - ((0.08 + 0.22 + 1.87) x 1.05 -           3.37 ns
 fast     hold 2.02 + (0.08 + 0.21 + 1.51) x 0.95 -             1.54 ns
          (0.22 + 1.87) x 1.05
 ======== ===================================================== ===========
+
+These are estimates from the Liberty figures. The margins measured on the
+routed chip are in the I/O timing table (the interface specification,
+section 9).
 
 A rising-edge launch cannot meet both sides. Data changing midway, 7.143 ns
 after an ``out_clk`` edge, has -0.29 ns of setup at the slow corner, and data

@@ -80,7 +80,7 @@ proc row_key {row} {
 #   pin    level  width                        source
 set pulse_widths {
   rst_n    low    "100 ns"                     "specification, section 10"
-  shot     high   "two core cycles (14.29 ns)" "specification, section 5.3"
+  shot     high   "40 ns"                      "specification, section 5.3"
 }
 
 # -----------------------------------------------------------------------------

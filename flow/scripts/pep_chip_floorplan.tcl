@@ -6,8 +6,8 @@
 # Width from the south pad row
 # -----------------------------------------------------------------------------
 
-# The ring is 320 um deep (70 um seal-ring offset, 70 um bond pad, 180 um
-# pad). The south row holds 32 pads of 80 um at an 81.25 um pitch, which
+# The ring is 320 um deep (66 um seal-ring offset, 70 um bond pad, 4 um of
+# exit metal, 180 um pad). The south row holds 32 pads of 80 um at an 81.25 um pitch, which
 # leaves a filler between every pair of pads.
 set ring_depth  320.0
 set ring_margin  40.0

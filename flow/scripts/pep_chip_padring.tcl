@@ -102,13 +102,59 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 $ring_pads -offset {5.0 -70.0}
+
+# The kit's pad cells carry solid metal only 3 um in from their outer edge,
+# and Pad.fR asks for 7 um of exit metal from the bond pad on every metal
+# layer. Each bond pad therefore sits 4 um out from its pad, joined to it by
+# a bridge of that metal on Metal2 to TopMetal2.
+set bond_gap 4.0
+place_bondpad -bond bondpad_70x70 $ring_pads -offset [list 5.0 [expr { -70.0 - $bond_gap }]]
 place_io_terminals $ring_terminals
+
+set bridge_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set bridges 0
+foreach name $ring_pads {
+  set pad  [$block findInst $name]
+  set bond [$block findInst IO_BOND_$name]
+  if { $bond eq "NULL" } {
+    utl::error FLW 4 "pad $name has no bond pad"
+  }
+  set net [[$bond findITerm pad] getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 5 "bond pad of $name is on no net"
+  }
+  set p [$pad getBBox]
+  set b [$bond getBBox]
+  set x0 [expr { max([$p xMin], [$b xMin]) }]
+  set x1 [expr { min([$p xMax], [$b xMax]) }]
+  set y0 [expr { max([$p yMin], [$b yMin]) }]
+  set y1 [expr { min([$p yMax], [$b yMax]) }]
+  if { $x0 < $x1 } {
+    set y0 [expr { min([$p yMax], [$b yMax]) }]
+    set y1 [expr { max([$p yMin], [$b yMin]) }]
+  } else {
+    set x0 [expr { min([$p xMax], [$b xMax]) }]
+    set x1 [expr { max([$p xMin], [$b xMin]) }]
+  }
+  set gap [expr { [ord::microns_to_dbu $bond_gap] }]
+  if { [expr { abs($x1 - $x0) }] != $gap && [expr { abs($y1 - $y0) }] != $gap } {
+    utl::error FLW 6 "bond pad of $name is not $bond_gap um from its pad"
+  }
+  $net setSpecial
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach layer_name $bridge_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbSBox_create $wire $layer [expr { min($x0, $x1) }] [expr { min($y0, $y1) }] \
+      [expr { max($x0, $x1) }] [expr { max($y0, $y1) }] STRIPE
+  }
+  incr bridges
+}
+puts "pep_chip_padring: $bridges bond pads bridged to their pads"
 
 # A terminal gets one pin on the pad's edge and one over its bond pad, and the
 # detailed router takes one pin a port (DRT-0302). The pin on the pad's edge
-# stays: it overlaps the pad's own pin and abuts the bond pad, so the router
-# adds no wire to reach it. The placer draws it on TopMetal2, above the
+# stays: it overlaps the pad's own pin, which the bridge joins to the bond
+# pad, so the router adds no wire to reach it. The placer draws it on TopMetal2, above the
 # chip's top signal layer; the pad's pin has the same rectangle on Metal5
 # (the kit's I/O LEF), so the pin is drawn there instead.
 set pin_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]

@@ -1,0 +1,349 @@
+==========================================
+Kuantan-PEP integration notes
+==========================================
+
+1 Design
+========
+
+Kuantan-PEP is the photon event merging and surface-finding chip of a
+photon-counting altimeter, one chip per beam pair. It takes the event words
+of two TDC chips on two 50 MHz DDR ports, merges them in time order,
+histograms each beam over each laser shot and sends surface records and a
+rate-limited event stream on a 35 MHz DDR output port. SPI holds the
+configuration. The die is IHP SG13G2, 3,240 x 2,095.92 um with 58 pads, and
+the core runs at 140 MHz.
+
+The pins, formats and registers are those of the Kuantan-PEP specification,
+sections 2 to 10, and the behaviour at the pins is that of the Kuantan-PEP
+interface description. No figure in these notes has been measured on
+silicon. They come from sign-off analyses and simulation of the routed
+design, and run numbers are those of the Kuantan-PEP run table.
+
+2 Supplies and pads
+===================
+
+The core and the pad ring have separate supplies. VDD and VSS feed the core
+and the twelve SRAMs, and IOVDD and IOVSS feed the I/O cells of the pad ring
+and no core cell. The supply pads are listed below, with positions counted
+as in the specification, section 2.2 (bottom to top on the west and east
+edges, left to right on the north and south edges).
+
+======== ========================== ===== ===============================================
+Supply   Pad cells                  Pairs Positions, VDD or IOVDD first
+======== ========================== ===== ===============================================
+core     sg13g2_IOPadVdd,           4     west 1 and 2, east 1 and 2, north 1 and 2,
+         sg13g2_IOPadVss                  north 10 and 11
+I/O      sg13g2_IOPadIOVdd,         3     south 13 and 14, west 7 and 8, east 6 and 7
+         sg13g2_IOPadIOVss
+======== ========================== ===== ===============================================
+
+No core supply pad sits on the south edge, so the current of the eight FIFOs
+along it is carried up through the core grid (specification, section 12).
+
+Timing, power and IR drop are analysed at the kit's three corners, listed
+below.
+
+========= ======== ======== ============ ==================================
+Corner    VDD      IOVDD    Temperature  Used for
+========= ======== ======== ============ ==================================
+slow      1.08 V   3.0 V    125 C        setup and hold, both modes
+typical   1.20 V   3.3 V    25 C         setup and hold, power, IR drop
+fast      1.32 V   3.6 V    -40 C        setup and hold, both modes
+========= ======== ======== ============ ==================================
+
+The nominal supplies are therefore 1.2 V and 3.3 V. Timing has been analysed
+only between the slow and fast corners, so VDD must stay within 1.08 V to
+1.32 V and IOVDD within 3.0 V to 3.6 V.
+
+Every signal input is an ``sg13g2_IOPadIn``. Every output is an
+``sg13g2_IOPadOut16mA`` for a board load of 10 pF, except ``status``, which
+is an ``sg13g2_IOPadOut30mA`` (specification, section 14.5). Each pad has a
+70 x 70 um bond pad outside its cell, joined to it by 4 um of exit metal
+(specification, section 11.1). The bond pad centres are listed in the pad
+list. The pin budgets are those of the specification, section 14, and
+every one of them is met in flat timing with the pads and 10 pF loads (run
+16, the I/O timing table of the interface description, section 9).
+
+3 Clocks
+========
+
+The chip takes four clocks from its pins and forwards one. They are listed
+below.
+
+=========== ===== ======================== ============== ========================
+Clock       Dir   Source                   Frequency      Relation
+=========== ===== ======================== ============== ========================
+clk         in    board, or tester in      140 MHz,       core reference
+                  ``shift``                25 MHz in
+                                           ``shift``
+tdc_a_clk   in    TDC of beam A, forwarded 50 MHz         asynchronous
+tdc_b_clk   in    TDC of beam B, forwarded 50 MHz         asynchronous
+spi_sck     in    SPI master               up to 10 MHz   asynchronous, idles low
+out_clk     out   ``clk`` divided by 4     35 MHz         derived from ``clk``
+=========== ===== ======================== ============== ========================
+
+``clk``, ``tdc_a_clk``, ``tdc_b_clk`` and ``spi_sck`` are asynchronous to one
+another, so the board needs no phase or frequency relation between them.
+Every clock is timed with a 50% duty cycle, because falling edges capture the
+low TDC half words and launch ``out_data``, ``out_valid`` and ``spi_miso``.
+The timing budgets allow 0.2 ns of setup and 0.05 ns of hold uncertainty on
+every clock (specification, section 13.1). Duty-cycle and jitter tolerances
+beyond that are not specified and have not been analysed.
+
+``out_clk`` runs whenever ``rst_n`` is high and no core pipeline reset is
+held, and stops low otherwise. A TDC port whose clock stops is declared
+stopped after ``STOP_TIMEOUT`` core cycles (7.3 us at the reset value) and
+sets STATUS[4] or STATUS[5], and the other port keeps flowing (interface
+description, section 3.3).
+
+``rst_n``, ``shot`` and ``spi_cs_n`` are asynchronous, and ``test_mode`` and
+``scan_en`` are static in ``func``. The requirements on ``shot`` and the test
+pins are listed below, and those on ``rst_n`` and ``spi_cs_n`` in section 4.
+
+==================== ===================================================
+Pin                  Requirement
+==================== ===================================================
+``shot``             high for at least 40 ns, two port clock cycles
+                     (the chip testbench uses 50 ns), rising edges at
+                     least 25 us apart
+``test_mode``        low in ``func``
+``scan_en``          low in ``func``
+==================== ===================================================
+
+The TDCs must keep the port contract of the specification, section 4.3, in
+particular one marker per channel 200 ns to 2 us after each ``shot`` strobe.
+
+4 Power-up and reset
+====================
+
+The chip has no power-on reset. Its registers are undefined until ``rst_n``
+is low with both supplies up, and ``rst_n`` then clears every register at
+once, without a clock. The specification gives no order for the two
+supplies, and none has been analysed.
+
+The chip has four resets. Their minimum lengths are listed below, and their
+scopes are those of the specification, section 10.
+
+================= ====================================== ================================
+Reset             Applied by                             Minimum length
+================= ====================================== ================================
+chip              ``rst_n`` low                          100 ns
+core pipeline     RESET[0] (0x02) written 1, then 0      one SPI frame
+port A receiver   RESET[1] written 1, then 0             40 ns, covered by one SPI frame
+port B receiver   RESET[2] written 1, then 0             40 ns, covered by one SPI frame
+SPI shifter       ``spi_cs_n`` high                      one SCK period
+================= ====================================== ================================
+
+A set and its clear take two SPI frames, so the register resets always meet
+their minimum length. The power-up sequence is listed below.
+
+==== =============================================== =========================================
+Step Event                                           Requirement or time
+==== =============================================== =========================================
+1    VDD and IOVDD ramp with ``rst_n`` low           order not specified
+2    ``clk`` and the TDC clocks start                a domain without its clock stays in
+                                                     reset
+3    ``rst_n`` rises                                 after its minimum length low
+4    each clock domain leaves reset                  2nd rising edge of its clock, the core
+                                                     pipeline 2 ``clk`` edges later
+5    first SPI frame                                 may start as soon as ``rst_n`` is high,
+                                                     served from its first bit
+6    first TDC word accepted                         high half sampled at the 3rd or 4th
+                                                     rising port clock edge after ``rst_n``
+                                                     rises
+7    bank clear ends, beams take markers             128 core cycles (0.91 us) after the
+                                                     release
+==== =============================================== =========================================
+
+While ``rst_n`` is low, ``out_clk``, ``out_valid``, ``out_data``,
+``spi_miso`` and ``status`` are low, TDC words are ignored and not counted,
+and SPI frames are ignored. The four-state reset simulation finds no control
+output unknown after reset (run 15).
+
+After a core pipeline or port receiver reset, the shot that is current at
+the release is lost as well as the shots during the reset. The core pipeline
+reset is ignored in test mode.
+
+5 Configuration and first frame
+===============================
+
+Every access is one 32-bit SPI frame in mode 0 at up to 10 MHz, made of a
+read bit (1 for a read), a 7-bit address, 8 turnaround bits and 16 data bits,
+each field most significant bit first (specification, section 8). Taken as a
+32-bit word on ``spi_mosi``, a write of 0x000F to CONTROL is 0x0100000F, and
+a read of ID is 0x80000000, which returns 0x5045 on ``spi_miso`` in the last
+16 bits. A frame takes 3.2 us at 10 MHz.
+
+Every register has a usable reset value, so only the settings that differ
+need writing. ``LATE`` and ``FLOOR_IDLE`` may be written only while both
+ports are disabled or their receivers are in reset, and each beam loads its
+window when a frame opens. The sequence below therefore holds the ports
+first and enables them last.
+
+==== ====== ================ ============ =========================================
+Step Access Register         Address      Data
+==== ====== ================ ============ =========================================
+1    read   ID               0x00         0x5045 expected
+2    write  CONTROL          0x01         0x000C, both ports held, outputs enabled
+3    write  LATE             0x04         TDC latency bound in coarse ticks
+                                          (reset 16)
+4    write  FLOOR_IDLE       0x05         port cycles before a floor (reset 16)
+5    write  STOP_TIMEOUT,    0x06 to 0x08 stop timeout and token bucket
+            EVENT_RATE,
+            EVENT_BURST
+6    write  GAIN_i,          0x20 to 0x2F calibration of leaf i, ``GAIN`` at most 65
+            OFFSET_i
+7    write  beam A settings  0x40 to 0x45 WIN_START, WIN_SHIFT, THR_SCALE,
+                                          THR_OFFSET, STEP_LIMIT, BEAM_CONTROL
+8    write  beam B settings  0x50 to 0x55 as for beam A
+9    write  CONTROL          0x01         0x000F, ports and outputs enabled
+10   write  STATUS           0x03         0x033F, every sticky bit cleared
+11   read   STATUS           0x03         0x0000 expected, ``status`` low
+==== ====== ================ ============ =========================================
+
+Steps 3 to 8 are left out for every register whose reset value
+(specification, section 9) is wanted. The whole sequence is at most 38
+frames, about 0.13 ms at 10 MHz, and the shots whose strobes fall in it are
+lost.
+
+Merging starts with the first ``shot`` strobe after step 9. The four markers
+of that shot on each port open the first frame of the port's beam, which
+sends no record. The markers of the next shot close that frame, and each beam sends its first
+record within 272 core cycles (1.943 us) of the frame's last marker leaving
+the merge root. The ``pep_beam`` testbench measured 163 cycles at most. With
+``CANDIDATES`` = 2 a record packet is a header and 11 beats, beam A's first,
+and its ``FRAME_COUNT`` beat reads 1. RECORDS_SENT (0x0C) counts the
+packets. In-window events of an open frame leave as event packets within the
+rate limit of the specification, section 7.3.
+
+6 Power
+=======
+
+Run 14's sign-off power figure for the sustained workload is 100.0 mW. It is
+the power of the routed chip in ``func`` at the typical corner (1.20 V,
+3.3 V, 25 C) with extracted parasitics, using the activity of the chip
+testbench's workload run (``test=workload``) on the chip's netlist, averaged
+over the 253.5 us of that run (25.36 uJ). In that run ``clk`` runs at
+140 MHz throughout, and both TDC ports send at the full 50 M words/s over
+five shots 25 us apart, which is about half of the run (``tdc_x_valid`` high
+49% of the time). The rebuild of run 15 gave 100.12 mW by the same analysis.
+
+The figure divides into sign-off's groups as listed below.
+
+========================================================= ==========
+Group                                                     Power (mW)
+========================================================= ==========
+clock network                                             39.19
+sequential cells                                          33.40
+combinational cells                                       2.13
+macros (two ``pep_beam`` at 9.954 each, eight FIFOs 0.59) 20.49
+pad cells                                                 4.81
+total                                                     100.02
+========================================================= ==========
+
+The two ``pep_beam`` blocks count with 9.954 mW each, the figure of the
+block's own sign-off on its own testbench's workload (run 10), not with the
+chip run's activity. Nearly all the pad power is in the nine 16 mA output
+pads (4.72 mW). Glitch power is left out, because the activity comes from a
+simulation without cell delays.
+
+Run 14's static IR drop is 1.03% (12.4 mV) on VDD and 0.85% on VSS, against
+the 2.0% share of ``pep_chip``, with ideal supplies at the pads. IOVDD and
+IOVSS were not analysed.
+
+Not measured: power at the slow and fast corners, peak power within a shot,
+power with the clocks running and no traffic, the current of each supply
+and the split of the pad power between VDD and IOVDD.
+
+7 Scan test
+===========
+
+The chip has two modes, selected as listed below.
+
+======= =========== ========= =========== =========== ===========
+Mode    test_mode   scan_en   clk         rst_n       shot
+======= =========== ========= =========== =========== ===========
+func    0           0         140 MHz     in use      in use
+shift   1           1         25 MHz      held 1      held 0
+======= =========== ========= =========== =========== ===========
+
+In ``shift`` every register clock is taken from ``clk``, and the reset
+synchronizers pass ``rst_n`` straight through. The tester must hold
+``rst_n`` high, because a reset would clear the chains. The TDC clocks and
+``spi_sck`` are not used as clocks in this mode.
+
+The two chains of the frozen netlist are listed below (specification,
+section 3).
+
+===== =============== ================ ============== ============ =============== ======
+Chain Input           Output           Chip registers Block        Block registers Length
+===== =============== ================ ============== ============ =============== ======
+0     ``scan_in[0]``  ``scan_out[0]``  3,519          ``u_beam_a`` 974             4,493
+1     ``scan_in[1]``  ``scan_out[1]``  3,519          ``u_beam_b`` 974             4,493
+===== =============== ================ ============== ============ =============== ======
+
+Both chains start with falling-edge registers, so a bit driven on
+``scan_in`` after a rising ``clk`` edge reaches ``scan_out`` 4,492 cycles
+later, one less than the chain length. The scan shift simulation of run 15
+shifted one pattern through both chains at once and compared 4,492 bits of
+each, with none wrong.
+
+The scan inputs may change up to 10 ns after a rising edge of ``clk`` at its
+pin, and ``scan_out`` is valid from 10 ns before the next rising edge until
+that edge. The board thus has 25% of the 40 ns period on each side
+(specification, section 14.5). Run 14's sign-off met ``shift`` with
++0.928 ns of setup (slow) and +0.060 ns of hold (fast).
+
+Only ``shift`` is constrained. A capture cycle (``test_mode`` high,
+``scan_en`` low) is not timed, no test patterns or fault coverage exist for
+this release, and the twelve SRAMs lie outside the chains with their BIST
+inputs tied inactive.
+
+8 Known limits of this release
+==============================
+
+The design is not signed off. Both levels pass the ``signoff`` command,
+``pep_chip`` in run 14 and ``pep_beam`` in runs 10 and 15, but three of the
+project's own checks fail on the routed chip. These misses stand in the
+project's pending sign-off list and are listed below. None of them affects
+a pin timing budget.
+
+=============================== ======================================== ============= ======
+Check                           Result                                   Target        Run
+=============================== ======================================== ============= ======
+flat timing, hold               -0.018 ns (slow) and -0.014 ns (fast) in no negative   15
+                                both modes, from ``u_beam_a``            slack
+                                ``reg_rdata[15]`` into the register hub
+flat timing, setup              -0.041 ns, ``func`` slow, at a scan data no negative   14
+                                input in ``u_beam_b`` behind chain 1's   slack
+                                lockup latch
+flat timing, parasitics         58 (run 15) and 66 (run 14) routed nets  every net     14, 15
+                                without parasitics, cause not found      extracted
+clock skew, core rising edge    0.372 ns from the registers' mean,       0.300 ns      15
+                                ``func`` slow
+clock skew, core falling edge   0.819 ns from the mean, ``func`` slow    0.300 ns      15
+clock skew, tdc_b_clk falling   0.989 ns from the mean, ``func`` slow    0.400 ns      15
+clock skew, blocks              0.995 ns (``u_beam_a``) and 0.635 ns     0.300 ns      15
+                                (``u_beam_b``) ahead of the chip's mean,
+                                ``func`` slow
+clock skew, ``shift``           rising edge 0.978 ns, falling edge       0.800 ns      15
+                                1.333 ns, ``u_beam_a`` 1.061 ns ahead,
+                                slow
+current density, IOVDD, IOVSS   not checked, sign-off writes no current  LEF limits    15
+                                file for these nets
+=============================== ======================================== ============= ======
+
+At the fast corner the clock report of run 15 fails in ``func`` by less
+(core falling edge 0.344 ns, ``u_beam_a`` 0.382 ns, ``tdc_b_clk`` falling
+edge 0.505 ns) and passes in ``shift``. Through the block's timing views,
+sign-off reads the hold path above with +0.136 ns (slow) and +0.064 ns
+(fast) and the setup path with +0.036 ns.
+Sign-off's own port skew and clock slew checks pass on the same database.
+The current density of VDD (at most 72.4% of the limit, Metal1) and VSS
+(76.2%) passes.
+
+Two further points are known. The chip's DRC counts no marker, and notes
+672 Pad.fR markers where each bond pad meets its I/O cell without counting
+them (run 14). The databases rebuilt by run 15 differ slightly from those of
+runs 10 and 14, within 2% on every main figure, and the cause was not
+traced.
