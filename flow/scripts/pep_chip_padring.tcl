@@ -111,6 +111,14 @@ set bond_gap 4.0
 place_bondpad -bond bondpad_70x70 $ring_pads -offset [list 5.0 [expr { -70.0 - $bond_gap }]]
 place_io_terminals $ring_terminals
 
+# The bond pad no longer abuts its pad, so it is put on the pad's net here:
+# a signal pad's own net, or the supply that a supply pad brings in.
+set supply_of {
+  sg13g2_IOPadVdd   {VDD POWER}
+  sg13g2_IOPadVss   {VSS GROUND}
+  sg13g2_IOPadIOVdd {IOVDD POWER}
+  sg13g2_IOPadIOVss {IOVSS GROUND}
+}
 set bridge_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set bridges 0
 foreach name $ring_pads {
@@ -119,9 +127,25 @@ foreach name $ring_pads {
   if { $bond eq "NULL" } {
     utl::error FLW 4 "pad $name has no bond pad"
   }
-  set net [[$bond findITerm pad] getNet]
+  set master [[$pad getMaster] getName]
+  if { [dict exists $supply_of $master] } {
+    lassign [dict get $supply_of $master] net_name use
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType $use
+    }
+  } else {
+    set net [[$pad findITerm pad] getNet]
+  }
   if { $net eq "NULL" } {
-    utl::error FLW 5 "bond pad of $name is on no net"
+    utl::error FLW 5 "pad $name is on no net"
+  }
+  set bond_pin [$bond findITerm pad]
+  if { [$bond_pin getNet] eq "NULL" } {
+    $bond_pin connect $net
+  } elseif { [$bond_pin getNet] ne $net } {
+    utl::error FLW 7 "bond pad of $name is on [[$bond_pin getNet] getName], not [$net getName]"
   }
   set p [$pad getBBox]
   set b [$bond getBBox]
