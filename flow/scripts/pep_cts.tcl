@@ -194,7 +194,9 @@ proc ::pep_port_registers { block ports } {
             set nets $next
         }
     }
-    return [lsort -unique $found]
+    # Names set the order, because a handle sorts by its memory address.
+    set names [lsort -unique [lmap inst $found {$inst getName}]]
+    return [lmap name $names {$block findInst $name}]
 }
 
 # Falling-edge port registers. A register that captures a port's data on the
@@ -317,9 +319,15 @@ foreach entry [concat $macro_pins $port_pins] {
 }
 
 # Emptied branches go only after every move, so no candidate net is destroyed
-# while the list above still holds it.
-foreach net [lsort -unique $old_nets] {
-    pep_prune $net
+# while the list above still holds it. They go in name order, because the
+# order of removal decides which freed database ids the hold buffers take. A
+# list of handles would sort by memory address, which moves with the
+# environment. A net that an earlier branch's removal took with it is skipped.
+foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+        pep_prune $net
+    }
 }
 global_connect
 
