@@ -129,11 +129,18 @@ foreach name $ring_pads {
   }
   set master [[$pad getMaster] getName]
   if { [dict exists $supply_of $master] } {
+    # The supply's port, which the placer made when the bond pad abutted
     lassign [dict get $supply_of $master] net_name use
     set net [$block findNet $net_name]
     if { $net eq "NULL" } {
       set net [odb::dbNet_create $block $net_name]
+      $net setSpecial
       $net setSigType $use
+    }
+    if { [$block findBTerm $net_name] eq "NULL" } {
+      set port [odb::dbBTerm_create $net $net_name]
+      $port setIoType INPUT
+      $port setSigType $use
     }
   } else {
     set net [[$pad findITerm pad] getNet]
