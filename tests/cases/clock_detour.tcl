@@ -10,7 +10,7 @@ set delay  [$db findMaster sg13g2_dlygate4sd3_1]
 
 set register ""
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
     set register $inst
     break
   }
