@@ -72,11 +72,11 @@
     "plusargs": [
       "+test=workload",
       "+test=frames,early_hits",
-      "+test=spi,spi_release",
-      "+test=reset_chip",
+      "+test=spi,spi_release,read_sample +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_chip +verilator+rand+reset+1",
       "+test=reset_core,core_settings",
       "+test=reset_ports",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+4",
       "+test=silent,held",
       "+test=errors,split_sets",
       "+test=lost_markers,stale_hits",

@@ -1269,7 +1269,7 @@ edge                                            clock edge (3rd with late
 ``shot`` rises at the pin, substitute marker    cycle after the 106th rising port
 written                                         clock edge (107th), 2.10 us to
                                                 2.14 us
-status source pulse, ``status`` pin rises       3 core clock edges
+status source pulse, ``status`` pin rises       3 to 6 core clock edges
 SCK rising edge 32, global register written     22 ns to 29 ns (4th core edge)
 SCK rising edge 32, client register written     29 ns to 35 ns (5th core edge)
 SCK rising edge 8, global register or port      22 ns to 29 ns (4th core edge)
@@ -1527,8 +1527,11 @@ and output pad 4.29 ns, derated). This is more than the 5.16 ns that a
 same-cycle budget of 25% of the core period leaves. ``status`` therefore
 comes from a flop that loads one core cycle in four and drives a
 ``sg13g2_IOPadOut30mA`` directly, and the constraints give it a multicycle
-path of 4 that holds by construction. ``scan_out`` in
-``func`` is in the same position.
+path of 4 that holds by construction. The flop loads at every fourth
+rising core clock edge, at a fixed phase of a count that only ``rst_n``
+clears, so after ``rst_n`` the pin changes only at rising core clock edges a
+multiple of four cycles apart. ``scan_out`` in ``func`` is in the same
+position.
 
 15 Protocol models
 ==================

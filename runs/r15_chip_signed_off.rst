@@ -144,7 +144,7 @@ chip 8, 93  root node's floor compare                 only floors move different
 chip 25     beam B list clock gate's test enable      the list clock also runs while idle, loading unread values
 chip 31     register hub address bit 2 stuck at 0     0x0D to 0x0F reach ``pep_out``, which reads 0 there
 chip 96     leaf 1's floor term in the marker test    the receiver never stores a floor word with bit 19 set
-chip 105    register hub sampling while idle          a global register is sampled later, still in time
+chip 105    register hub read source loaded when idle the source reloads from the held address, correct before use
 chip 108    beam A bank select inverted               swaps two identical banks, both cleared after reset
 beam 1      frame age bit 2 inverted                  the count still reaches 8191 at step 8191
 beam 14     open bank without reset                   the same bank symmetry as chip 108
@@ -152,11 +152,11 @@ beam 28     candidate bit 1 of the record             with two candidates, the i
 beam 93     list done flag without reset              it copies a reset register at the first edge in reset
 =========== ========================================= ==========================================================
 
-Mutant 105 could be caught if the specification gave the core edge at
-which a global register is sampled for an SPI read. The chip bench also
-fails in its first microseconds when Verilator starts every register at
-ones (``+verilator+rand+reset+2``), before and after this change; that start
-is not one of the bench's runs and was not investigated.
+This record first gave mutant 105 as a global register sampled later, and
+said that the chip bench failed from an all-ones register start
+(``+verilator+rand+reset+2``). Both were wrong, as run 16's record shows:
+the mutant inverts only the read source's load enable, and ``+2`` gives a
+random start, from which the bench failed for a reason of its own.
 
 6 Not run
 =========

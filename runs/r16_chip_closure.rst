@@ -109,3 +109,117 @@ on the extracted wires and adds buffers in front of each pin::
 Before the clock step the routed chip read -0.130 ns of func setup on the
 extracted wires; after it and the shift-mode hold repair, +0.456 ns, because
 the worst paths ran into the blocks.
+
+4 Flat timing and clock report of run 16
+========================================
+
+Flat timing (``make flat-timing``) read sign-off's export and extraction of
+run 16's chip (``signoff run --only parasitics``) and run 14's ``pep_beam``
+sign-off, at three corners in both modes. Every check passed:
+
+======= ======== ============ ===========
+Mode    Corner   Setup (ns)   Hold (ns)
+======= ======== ============ ===========
+func    slow     +0.338       +0.220
+func    typical  +1.468       +0.176
+func    fast     +2.086       +0.086
+shift   slow     +0.916       +0.220
+shift   typical  +4.292       +0.121
+shift   fast     +6.017       +0.062
+======= ======== ============ ===========
+
+Every interface budget passes, the tightest being port B's setup (+1.133 ns
+at ``tdc_b_data[9]``) and the output port's hold (+1.362 ns at
+``out_valid``), both at the slow corner. Before the clock step, run 14 read
+-0.044 ns of func setup at the slow corner on the same files.
+
+The clock report now holds each group to the budgets of the specification's
+section 13.6, measures each block copy through its own netlist and
+parasitics, and leaves the scan lockup latches out of the skew groups. At
+the slow corner in func::
+
+    registers, rise                  5641    2.660    2.865    3.229    0.568    0.364  0.500
+    registers, fall                     6    2.674    2.849    3.704    1.030    0.855  1.000
+    PASS clk u_core/u_beam_a rise       registers centred +0.111 ns from the chip's mean, limit 0.300 ns
+    PASS clk u_core/u_beam_b rise       registers centred +0.238 ns from the chip's mean, limit 0.300 ns
+
+Every clock passes at the three corners in both modes, and ``pep_beam``
+passes at its own level. The falling-edge group's worst register is the
+output's reset stage (``u_core/u_out/fall_rst_n``), 0.86 ns behind the
+launch registers, which the budget allows for its full-period paths. The
+``tdc_b_clk`` falling-edge miss of run 15 (0.989 ns) was a scan lockup
+latch, which is no longer counted.
+
+OpenSTA warns twice per copy that ``frame_close`` in the block's SPEF is not
+connected to the block's net of that name. It was not investigated; the
+parasitics check of flat timing passes, because the net's driver is
+annotated.
+
+5 Own checks on run 16
+======================
+
+Scan shift (both chains, 4,492 cycles), the four-state reset check,
+utilization (52.13% and 55.12%), current density (VDD and VSS), the IO
+supply current (at most 9.7% of the rails' limit, 5.5% of each IO supply
+pad's entry metal), the pad list against its committed copy and the block
+GDS check all passed on run 16's database. The fault targets of flat timing
+(port A 14.5 ns late, rejected at all three corners) and of the block GDS
+check were run and rejected their bad inputs.
+
+6 Chip bench: pin multicycle checks and power-up from any state
+===============================================================
+
+The func constraints give ``status`` a multicycle path of 4 and the output
+data a setup multicycle of 2 from ``clk`` to ``out_clk``, but the bench did
+not check either relation. Patched copies of the RTL in which the status flop
+loaded in every cycle, or the output registers one core cycle late, passed
+all 12 runs. The bench now checks every ``status`` change against the one
+before it (a multiple of 4 core cycles, at a rising edge) and every change of
+``out_data`` and ``out_valid`` against the last ``out_clk`` edge, and each
+run ends with a short STOP_TIMEOUT sequence that sets and clears STATUS.
+
+The chip bench also failed from random register starts, which earlier notes
+called the all-ones start. Verilator's ``+verilator+rand+reset+1`` gives ones
+and ``+2`` random values. From ones, all runs passed. From random seeds 1, 3
+and 4, every run failed::
+
+    [3.6 ns] error: out_valid high during rst_n
+    [3501.0 ns] error: ID in the first frame after rst_n (0x00) reads 0x0000, expected 0x5045
+
+The bench held ``rst_n`` low and ``spi_cs_n`` high from time zero, so no reset
+net had an edge. A simulated flop resets only at an edge, so the falling-edge
+output registers were cleared only at the first ``clk`` edges, after the
+check, and the SCK shifter and its handshake registers were never cleared
+because SCK is idle during reset. Every register concerned has a reset, and
+sign-off's gate simulation models the level, so the RTL is unchanged. The
+bench now drops ``rst_n`` 1 ns after time zero for the minimum 100 ns, raises
+``spi_cs_n`` inside the reset, judges the pins from one core cycle later and
+checks that ``out_clk``, ``out_data``, ``out_valid``, ``status`` and
+``spi_miso`` stay low. Three runs start from ones or from random registers
+with a fixed seed.
+
+A read of ``SHOT_COUNT`` against strobes placed at core edges after SCK
+edge 8 checks the sampling edge of global register reads, which the
+specification now fixes (section 8). The effect on the bench is listed
+below; the mutants were patched copies of the RTL run by the bench's own
+Verilator command, and the last row is sign-off's mutants check.
+
+============================================ =============== ===============
+Case                                         Before          After
+============================================ =============== ===============
+random starts, seeds 1 to 6, runs failing    36 of 72        0 of 72
+all-ones start, runs failing                 0 of 12         0 of 12
+status flop loads every cycle                not caught      12 of 12 runs
+output registers load one cycle late         not caught      12 of 12 runs
+read sampled in idle cycles (whole block)    not caught      1 of 12 runs
+``out_valid`` without reset                  not run         2 of 12 runs
+sign-off mutants, all and control            27/30, 16/20    27/30, 16/20
+============================================ =============== ===============
+
+Output registers that load in every cycle give the same pin waveform in every
+run, because their inputs change only where ``out_clk`` toggles, so that
+mutant stays uncaught. Sign-off's mutant 105 inverts only the read source's
+load enable, which reloads from the held address in idle cycles and is
+correct before it is used, so no pin shows it; it also stays a survivor.
+Gate simulation and coverage were not run with the new bench here; CI runs
+coverage on the landing commit.

@@ -14,6 +14,7 @@ module pep_chip_tb;
     localparam real SCK_HALF_NS     = 50.0;
     localparam real SPI_FRAME_NS    = 64.0 * SCK_HALF_NS + 2.0 * SCK_HALF_NS;
     localparam real STROBE_NS       = 50.0;
+    localparam real RST_N_MIN_NS    = 100.0;
     localparam real SHOT_SPACING_NS = 25000.0;
     localparam int  MARKER_CYCLE    = 16;
     localparam int  TDC_LATE        = 16;
@@ -89,13 +90,13 @@ module pep_chip_tb;
     // Pins and design
     // =========================================================================
     logic       clk       = 1'b0;
-    logic       rst_n     = 1'b0;
+    logic       rst_n     = 1'b1;
     logic       shot      = 1'b0;
     logic [1:0] tdc_clk   = 2'b00;
     logic [9:0] tdc_data [2];
     logic [1:0] tdc_valid = 2'b00;
     logic       spi_sck   = 1'b0;
-    logic       spi_cs_n  = 1'b1;
+    logic       spi_cs_n  = 1'b0;
     logic       spi_mosi  = 1'b0;
     logic       test_mode = 1'b0;
     logic       scan_en   = 1'b0;
@@ -325,6 +326,10 @@ module pep_chip_tb;
     // =========================================================================
     real  spi_last_end_ns;
     event spi_last_bit;
+    event spi_edge_8;
+
+    // SCK edge 32 of the last write that set RESET[0]
+    real  pipeline_reset_write_ns = -1.0e9;
 
     // Time from the last falling SCK edge to spi_cs_n rising, where 0 is the
     // earliest that the interface allows
@@ -355,8 +360,13 @@ module pep_chip_tb;
                     fail($sformatf("MISO is %b outside the data bits of a read (bit %0d, address 0x%02h)",
                                    spi_miso, index, spi_request_address));
                 spi_sck = 1'b1;
-                if (index == 31)
+                if (index == 7)
+                    -> spi_edge_8;
+                if (index == 31) begin
                     -> spi_last_bit;
+                    if (!spi_request_read && spi_request_address == RESET && spi_request_value[0])
+                        pipeline_reset_write_ns = $realtime;
+                end
                 #(SCK_HALF_NS);
                 spi_sck = 1'b0;
                 if (index < 31) begin
@@ -436,6 +446,18 @@ module pep_chip_tb;
     real packet_start_ns;
     real output_reset_ns = -1.0;
 
+    // A simulated flop resets only at an edge of its reset or of its clock, so
+    // a register whose reset net starts asserted is cleared at its first clock
+    // edge. The pins are judged from one core cycle after rst_n first falls.
+    bit reset_applied;
+
+    initial begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        @(negedge clk);
+        reset_applied = 1'b1;
+    end
+
     function automatic void finish_packet();
         logic [15:0] beats [$];
         record_t     record;
@@ -487,7 +509,7 @@ module pep_chip_tb;
     endfunction
 
     always @(posedge out_clk or negedge out_clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b1 && reset_applied) begin
             if (out_valid === 1'b1) begin
                 if (output_quiet)
                     fail("out_valid high while the output port is in reset");
@@ -513,9 +535,86 @@ module pep_chip_tb;
         end
     end
 
+    // Outputs held low while rst_n is low
     always @(posedge clk)
-        if (rst_n === 1'b0 && out_valid === 1'b1)
-            fail("out_valid high during rst_n");
+        if (rst_n === 1'b0 && reset_applied) begin
+            if (out_valid !== 1'b0)
+                fail("out_valid high during rst_n");
+            if (out_clk !== 1'b0 || out_data !== 4'h0)
+                fail($sformatf("out_clk %b out_data 0x%h during rst_n", out_clk, out_data));
+            if (status !== 1'b0)
+                fail("status high during rst_n");
+            if (spi_miso !== 1'b0)
+                fail("spi_miso high during rst_n");
+        end
+
+    // =========================================================================
+    // Multicycle paths at the pins
+    // =========================================================================
+    // The func constraints give status a multicycle path of 4 and the output
+    // data a setup multicycle of 2 from clk to out_clk. Both rest on the pins
+    // changing only at the clk edges checked here.
+    int  core_rises;
+    real core_rise_ns = -1.0;
+    real core_fall_ns = -1.0;
+    int  out_clk_rise = -1;
+    int  status_rise  = -1;
+    int  status_checks;
+    int  output_checks;
+
+    always @(posedge clk) begin
+        core_rises++;
+        core_rise_ns = $realtime;
+    end
+
+    always @(negedge clk)
+        core_fall_ns = $realtime;
+
+    always @(out_clk)
+        out_clk_rise = core_rises;
+
+    // status loads one core cycle in four, so it changes only at rising clk
+    // edges a multiple of four apart. Its phase is taken again from the first
+    // change after rst_n, which clears the pin at once.
+    always @(negedge rst_n or posedge test_mode)
+        status_rise = -1;
+
+    always @(status) begin
+        if (rst_n !== 1'b1 || test_mode !== 1'b0 || !reset_applied)
+            status_rise = -1;
+        else if ($realtime != core_rise_ns)
+            fail($sformatf("status changed to %b away from a rising clk edge", status));
+        else begin
+            if (status_rise >= 0) begin
+                status_checks++;
+                if ((core_rises - status_rise) % 4 != 0)
+                    fail($sformatf("status changed to %b %0d core cycles after its previous change, not a multiple of 4",
+                                   status, core_rises - status_rise));
+            end
+            status_rise = core_rises;
+        end
+    end
+
+    // out_data and out_valid load only at the falling clk edge of the core
+    // cycle that an out_clk edge starts. Resets clear them at once: rst_n, and
+    // the core pipeline reset with the write of RESET[0], 22 ns to 29 ns after
+    // SCK edge 32 of its frame. A clear up to one core cycle later than that
+    // is taken as the reset.
+    always @(out_data or out_valid) begin
+        bit cleared = out_valid === 1'b0 && out_data === 4'h0;
+        if (rst_n !== 1'b1 || test_mode !== 1'b0 || !reset_applied)
+            ;
+        else if (cleared && $realtime - pipeline_reset_write_ns <= 36.0)
+            ;
+        else begin
+            output_checks++;
+            if ($realtime != core_fall_ns)
+                fail($sformatf("out_valid %b out_data 0x%h changed away from a falling clk edge", out_valid, out_data));
+            else if (out_clk_rise != core_rises)
+                fail($sformatf("out_valid %b out_data 0x%h changed %0d core cycles after an out_clk edge, expected in the same cycle",
+                               out_valid, out_data, core_rises - out_clk_rise));
+        end
+    end
 
     // =========================================================================
     // Traffic generator
@@ -1921,6 +2020,54 @@ module pep_chip_tb;
     endtask
 
     // =========================================================================
+    // Run: sampling edge of a global register read
+    // =========================================================================
+    // A read returns a global register as it stands just before the 4th rising
+    // core clock edge after SCK edge 8. SHOT_COUNT follows shot through a
+    // two-stage synchronizer, so it cannot change sooner than the 2nd core edge
+    // after the strobe rises. A strobe that rises after the 2nd core edge
+    // after SCK edge 8 therefore must not be seen by the read, and one that
+    // rises 10 core cycles before SCK edge 8 must be.
+    task automatic run_read_sample();
+        int          strobe_edges [5] = '{-1, 2, 3, 4, 5};
+        logic [15:0] count;
+        logic [15:0] value;
+
+        reg_read(SHOT_COUNT, count);
+        foreach (strobe_edges[index]) begin
+            real strobe_ns;
+            fork
+                reg_read(SHOT_COUNT, value);
+                begin
+                    // SCK edge 8 comes 15 half periods after the frame starts
+                    if (strobe_edges[index] < 0)
+                        #(SCK_HALF_NS * 15.0 - 10.0 * period_ns);
+                    else begin
+                        @(spi_edge_8);
+                        repeat (strobe_edges[index])
+                            @(posedge clk);
+                        #1.0;
+                    end
+                    strobe_ns = $realtime;
+                    shot = 1'b1;
+                    #(STROBE_NS);
+                    shot = 1'b0;
+                end
+            join
+            if (strobe_edges[index] < 0 && value !== count + 16'd1)
+                fail($sformatf("SHOT_COUNT read as %0d with a strobe 10 core cycles before SCK edge 8, expected %0d",
+                               value, count + 16'd1));
+            if (strobe_edges[index] >= 0 && value !== count)
+                fail($sformatf("SHOT_COUNT read as %0d with a strobe after core edge %0d behind SCK edge 8, expected %0d",
+                               value, strobe_edges[index], count));
+            count++;
+            reg_expect(SHOT_COUNT, count, "SHOT_COUNT after the strobe");
+            wait_until(strobe_ns + SHOT_SPACING_NS);
+        end
+        reg_write(STATUS, 16'h03FF);
+    endtask
+
+    // =========================================================================
     // Run: rst_n in mid-traffic
     // =========================================================================
     task automatic run_reset_chip();
@@ -3055,6 +3202,23 @@ module pep_chip_tb;
     endtask
 
     // =========================================================================
+    // Status pin phases, at the end of every run
+    // =========================================================================
+    // With STOP_TIMEOUT at 1 a port counts as stopped between its floor words,
+    // so STATUS[5:4] are set soon after the write. Sets and clears then reach
+    // the status flop at unrelated core clock phases.
+    task automatic run_status_phases();
+        pulse_rst_n(RST_N_MIN_NS);
+        for (int round = 0; round < 3; round++) begin
+            reg_write(STOP_TIMEOUT, 16'd1);
+            reg_write(STOP_TIMEOUT, 16'd1024);
+            check_status(16'h0030);
+            reg_write(STATUS, 16'h0030);
+            check_status(16'h0000);
+        end
+    endtask
+
+    // =========================================================================
     // Main sequence
     // =========================================================================
     string test_names [$];
@@ -3069,8 +3233,16 @@ module pep_chip_tb;
         model_defaults(1'b1);
         $display("test %s, seed %0d, core clock %0.4f ns", test_name, seed, period_ns);
 
-        // The first SPI frame starts as rst_n is released
-        #200.0;
+        // Power-up from any register state, with rst_n held for its minimum
+        // length. rst_n falls just after time zero, and spi_cs_n rises only
+        // inside the reset, so that the SCK shifter's reset, whose clock is
+        // idle, sees the falling edge that a simulated flop needs. The first
+        // SPI frame starts as rst_n is released.
+        #1.0;
+        rst_n = 1'b0;
+        #(RST_N_MIN_NS / 2.0);
+        spi_cs_n = 1'b1;
+        #(RST_N_MIN_NS / 2.0);
         rst_n = 1'b1;
         #1.0;
         reg_expect(ID, 16'h5045, "ID in the first frame after rst_n");
@@ -3092,6 +3264,7 @@ module pep_chip_tb;
                 "early_hits":     run_early_hits();
                 "spi":            run_spi();
                 "spi_release":    run_spi_release();
+                "read_sample":    run_read_sample();
                 "reset_chip":     run_reset_chip();
                 "reset_core":     run_reset_core();
                 "core_settings":  run_core_settings();
@@ -3108,7 +3281,10 @@ module pep_chip_tb;
                 default:          fail($sformatf("unknown test %s", test_names[index]));
             endcase
         end
+        run_status_phases();
 
+        $display("pins: %0d status changes checked against the one before, %0d output changes against out_clk",
+                 status_checks, output_checks);
         $display("%0d notes, %0d errors, %0.1f us simulated", note_count, error_count, $realtime / 1000.0);
         if (error_count == 0)
             $display("BENCH PASS");
