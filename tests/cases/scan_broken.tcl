@@ -15,13 +15,28 @@ proc core_net {port} {
   error "no pad on $port"
 }
 
+# The first scan input (or lockup latch) behind a net, through any buffers
+# that placement repair put on the way
 proc scan_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach one $nets {
+      foreach iterm [$one getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+          return $iterm
+        }
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
     }
+    set nets $next
   }
-  error "no scan flop on [$net getName]"
+  error "no scan flop behind [$net getName]"
 }
 
 # Chain 1 loses its first flop's scan input
@@ -34,18 +49,27 @@ puts "cut chain 1 at [[$cut getInst] getName]"
 # the beam.
 set head_net [core_net scan_in\[0\]]
 set head     [[scan_input $head_net] getInst]
-foreach iterm [[[$head findITerm Q] getNet] getITerms] {
-  set master [[[$iterm getInst] getMaster] getName]
-  set pin    [[$iterm getMTerm] getName]
-  if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
-    set second $iterm
+set second [scan_input [[$head findITerm Q] getNet]]
+
+# findInst does not take a hierarchical name in this database, so the block
+# copy is found among all instances.
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq "u_core/u_beam_a"} {
+    set beam_a $inst
   }
 }
-
-set beam_in [[$block findInst u_core/u_beam_a] findITerm scan_in]
-foreach iterm [[$beam_in getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set lockup [$iterm getInst]
+set net [[$beam_a findITerm scan_in] getNet]
+set lockup ""
+while {$lockup eq ""} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    set lockup $driver
   }
 }
 set tail_net [[$lockup findITerm D] getNet]
