@@ -50,8 +50,8 @@ include flow/flow.mk
 # Chip GDS with seal ring and fill, from the flow's GDS
 # -----------------------------------------------------------------------------
 
-# The seal ring fills the pad ring's outer 70 um, outside the bond pads.
-CHIP_SEAL_OFFSET := 70
+# The seal ring lies in the pad ring's outer 66 um, outside the bond pads.
+CHIP_SEAL_OFFSET := 66
 CHIP_GDS         := $(CHIP_DIR)/results/pep_chip.gds
 
 .PHONY: chip-gds
