@@ -98,11 +98,24 @@ if not pads:
 # Each pad with its bond pad, edge and bonded net
 # -----------------------------------------------------------------------------
 
+# A bond pad sits a few um out from its pad, joined to it by exit metal.
+reach = int(5 * micron)
+
+
+def grown(box):
+    return (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+
+
+def gap(first, second):
+    return max(first[0] - second[2], second[0] - first[2], first[1] - second[3], second[1] - first[3], 0)
+
+
 rows = []
 used = set()
+gaps = set()
 for pad in pads:
     pad_box = box_of(pad)
-    near = [bond for bond in bonds if touching(box_of(bond), pad_box)]
+    near = [bond for bond in bonds if touching(grown(box_of(bond)), pad_box)]
     if len(near) != 1:
         stop(f"{pad.getName()} touches {len(near)} bond pads, not one")
     bond = near[0]
@@ -110,12 +123,13 @@ for pad in pads:
         stop(f"bond pad {bond.getName()} serves two pads")
     used.add(bond.getName())
     bond_box = box_of(bond)
+    gaps.add(gap(bond_box, pad_box))
 
     # The bonded pin is the one whose shapes reach the bond pad.
     bonded = []
     for iterm in pad.getITerms():
         box = iterm.getBBox()
-        if iterm.getNet() and touching((box.xMin(), box.yMin(), box.xMax(), box.yMax()), bond_box):
+        if iterm.getNet() and touching((box.xMin(), box.yMin(), box.xMax(), box.yMax()), grown(bond_box)):
             bonded.append(iterm)
     if len(bonded) != 1:
         stop(f"{pad.getName()} has {len(bonded)} pins on its bond pad, not one")
@@ -315,6 +329,10 @@ text = [
     "==========================================",
     "",
 ]
+if len(gaps) != 1:
+    stop(f"the bond pads lie at {len(gaps)} different distances from their pads")
+exit_gap = um(gaps.pop())
+exit_text = "abutting it" if exit_gap == 0 else f"{exit_gap:g} um from it and joined to it by exit metal"
 text += heading("1 Pad ring", "=")
 text += paragraph(
     f"The die is {width} x {height} um, seal ring included, and carries {len(rows)} pads",
@@ -322,7 +340,7 @@ text += paragraph(
     f"{counts['east']} on the east and {counts['north']} on the north.",
     f"Of these, {signal_count} carry signals and {len(rows) - signal_count} bring in supplies.",
     f"Every pad has a bond pad of its own ({bond_master.getName()}), placed outside the pad",
-    "cell toward the die edge.")
+    f"cell toward the die edge, {exit_text}.")
 text += paragraph(
     f"Signal pads switch between IOVDD and IOVSS ({io_volts:g} V nominal) and meet the core",
     f"at VDD ({core_volts:g} V nominal). All pads share one I/O ring, so every pad cell is",
