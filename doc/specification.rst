@@ -897,7 +897,9 @@ The kit's pad cells carry solid metal only 3 um in from their outer edge,
 and the kit's rule Pad.fR recommends 7 um of exit metal from a bond pad on
 every metal layer. Each bond pad therefore sits 4 um out from its pad cell,
 joined to it by a 70 x 4 um bridge on Metal2 to TopMetal2, which gives the
-7 um. The bond pads then lie 31.7 um from the seal ring.
+7 um. The database holds the bridge on Metal2 to Metal5, the signal layers,
+and chip finishing adds it on TopMetal1 and TopMetal2 in the GDS. The bond
+pads then lie 31.7 um from the seal ring.
 
 11.2 Die
 --------

@@ -134,6 +134,35 @@ for index in seal.layer_indexes():
 report(f"seal ring merged, inner area {fill_area.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # -----------------------------------------------------------------------------
+# Bond pad exit metal
+# -----------------------------------------------------------------------------
+
+# The database joins each bond pad to its pad across their gap on Metal2 to
+# Metal5, which signals may use. The same bridge on TopMetal1 and TopMetal2
+# completes the 7 um of exit metal that Pad.fR asks for on every layer.
+reach = um(5.0)
+pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
+bridges = 0
+for bond in top.each_inst():
+    if not bond.cell.name.startswith("bondpad_"):
+        continue
+    b = bond.bbox()
+    near = [pad for pad in pads if pad.bbox().overlaps(b.enlarged(reach, reach))]
+    if len(near) != 1:
+        fail(f"bond pad at {b.to_dtype(dbu)} is near {len(near)} pads, not one")
+    p = near[0].bbox()
+    if max(p.left, b.left) < min(p.right, b.right):
+        gap = db.Box(max(p.left, b.left), min(p.top, b.top), min(p.right, b.right), max(p.bottom, b.bottom))
+    else:
+        gap = db.Box(min(p.right, b.right), max(p.bottom, b.bottom), max(p.left, b.left), min(p.top, b.top))
+    if gap.empty() or gap.width() == 0 or gap.height() == 0:
+        continue
+    for number in TOP_METALS.values():
+        top.shapes(layer(number, 0)).insert(gap)
+    bridges += 1
+report(f"exit metal on the top metals at {bridges} bond pads")
+
+# -----------------------------------------------------------------------------
 # Keep-outs
 # -----------------------------------------------------------------------------
 

@@ -106,7 +106,9 @@ connect_by_abutment
 # The kit's pad cells carry solid metal only 3 um in from their outer edge,
 # and Pad.fR asks for 7 um of exit metal from the bond pad on every metal
 # layer. Each bond pad therefore sits 4 um out from its pad, joined to it by
-# a bridge of that metal on Metal2 to TopMetal2.
+# a bridge of that metal. The database holds the bridge on Metal2 to Metal5,
+# the signal layers; chip finishing adds it on TopMetal1 and TopMetal2 in the
+# GDS.
 set bond_gap 4.0
 place_bondpad -bond bondpad_70x70 $ring_pads -offset [list 5.0 [expr { -70.0 - $bond_gap }]]
 place_io_terminals $ring_terminals
@@ -119,7 +121,7 @@ set supply_of {
   sg13g2_IOPadIOVdd {IOVDD POWER}
   sg13g2_IOPadIOVss {IOVSS GROUND}
 }
-set bridge_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set bridge_layers {Metal2 Metal3 Metal4 Metal5}
 set bridges 0
 foreach name $ring_pads {
   set pad  [$block findInst $name]
