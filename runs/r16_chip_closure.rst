@@ -223,3 +223,54 @@ load enable, which reloads from the held address in idle cycles and is
 correct before it is used, so no pin shows it; it also stays a survivor.
 Gate simulation and coverage were not run with the new bench here; CI runs
 coverage on the landing commit.
+
+7 Fault targets
+===============
+
+Each of the project's own checks was run once more on a bad input, on run
+16's files. Two of the bad inputs could no longer be made, so those checks
+had not been seen to fail since the design changed under them:
+
+* ``clock-report-fault``: the case looked for a plain flop to detour, and
+  since scan insertion every flop is a scan flop. It now takes either, and
+  the report rejects the detour (``FAIL clk rise registers 2.393 ns from
+  their mean, limit 0.500 ns``).
+* ``scan-shift-fault`` and ``chip-check-fault``: the case looked for the
+  first scan flop and the lockup latch on the pads' own nets, where
+  placement repair had since put buffers. It now walks through them, and
+  both checks reject the broken chains.
+
+``utilization-fault``, ``current-density-fault``, ``flat-timing-fault``,
+``block-gds-check-fault``, ``pad-list-fault``, ``io-supply-current-fault``,
+``io-timing-fault``, ``io-timing-check-fault`` and ``views-fault`` each
+rejected their bad input.
+
+8 Run 16: whole sign-off
+========================
+
+The whole ``signoff run --record`` of run 16, in a checkout of 4f2b7cb,
+gave SIGNOFF PASS with 31 checks and wrote the chip's row of
+runs/signoff.csv::
+
+    PASS  drc          3 of 3 items passed, 9606 s
+    PASS  lvs          26 of 26 items passed, 1103 s
+    SIGNOFF PASS pep_chip: 31 passed; not applicable: frozen, faults, record
+
+============================ ============ ============
+Figure                       Run 14       Run 16
+============================ ============ ============
+func setup, slow             +0.036 ns    +0.373 ns
+func hold, fast              +0.077 ns    +0.086 ns
+shift hold, fast             +0.060 ns    +0.062 ns
+power                        100.02 mW    100.10 mW
+cell area                    923,791 um2  923,958 um2
+static IR drop, VDD          1.03%        1.03%
+============================ ============ ============
+
+The chip DRC's extra rules again put 165 markers (139 ``M2.d``, 26
+``M3.d``) inside the blocks in sign-off's stripped copy, and 672 ``Pad.fR``
+markers at the bond pads, neither counted. Section 1 shows that the first
+are not in the chip GDS. The second are real: the kit's pad cells carry
+solid metal only 3 um in from their outer edge, where the kit's
+recommended rule asks for 7 um of exit metal from the bond pad. Run 17
+moves the bond pads 4 um out and bridges the gap.

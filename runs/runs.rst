@@ -28,6 +28,7 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 13   pep_chip  8f1a601  signoff     +0.036    0         +0.077     0         0    52.1% at floorplan
 14   pep_chip  7b7b99e  signed off  +0.036    0         +0.077     0         0    52.1% at floorplan
 15   pep_chip  1c752b4  signoff     +0.096    0         +0.064     0         0    52.1% at floorplan
+16   pep_chip  4f2b7cb  signed off  +0.373    0         +0.062     0         0    52.1% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -50,6 +51,7 @@ The records of the runs that changed the design are:
 * run 11: r11_chip_first_signoff.rst
 * runs 12 and 13: r12_chip_repair_round.rst
 * runs 14 and 15: r15_chip_signed_off.rst
+* run 16: r16_chip_closure.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -64,7 +66,11 @@ runs/signoff.csv; its shift-mode hold is +0.060 ns (fast corner). Run 15 is
 ``make signoff`` from a clean checkout of 1c752b4: both levels rebuilt,
 ``pep_beam`` SIGNOFF PASS, ``pep_chip`` SIGNOFF OPEN on ``record`` alone
 (the clone had no chip row); its hold column is func mode's fast corner,
-and shift mode holds by +0.052 ns.
+and shift mode holds by +0.052 ns. Run 16 is run 14's routed chip (routed
+at 8f1a601) with the repair round of 4f2b7cb, whose new first step centres
+both ``pep_beam`` copies' clocks. Its whole ``signoff run --record`` (in a
+checkout of 4f2b7cb, DRC with the extra rules 9,606 s) gives SIGNOFF PASS;
+its hold column is shift mode's fast corner, and func holds by +0.086 ns.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set
