@@ -184,12 +184,13 @@ foreach name $ring_pads {
 }
 puts "pep_chip_padring: $bridges bond pads bridged to their pads"
 
-# A terminal gets one pin on the pad's edge and one over its bond pad, and the
-# detailed router takes one pin a port (DRT-0302). The pin on the pad's edge
-# stays: it overlaps the pad's own pin, which the bridge joins to the bond
-# pad, so the router adds no wire to reach it. The placer draws it on TopMetal2, above the
-# chip's top signal layer; the pad's pin has the same rectangle on Metal5
-# (the kit's I/O LEF), so the pin is drawn there instead.
+# A terminal gets a pin on the pad's edge, and one over its bond pad where
+# the two abut, and the detailed router takes one pin a port (DRT-0302). The
+# pin on the pad's edge stays: it overlaps the pad's own pin, which the
+# bridge joins to the bond pad, so the router adds no wire to reach it. The
+# placer draws it on TopMetal2, above the chip's top signal layer; the pad's
+# pin has the same rectangle on Metal5 (the kit's I/O LEF), so the pin is
+# drawn there instead, whether or not the terminal had a second pin.
 set pin_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach bterm [$block getBTerms] {
   set pad_box ""
@@ -198,7 +199,7 @@ foreach bterm [$block getBTerms] {
       set pad_box [[$iterm getInst] getBBox]
     }
   }
-  if { $pad_box eq "" || [llength [$bterm getBPins]] < 2 } {
+  if { $pad_box eq "" || [llength [$bterm getBPins]] == 0 } {
     continue
   }
   foreach bpin [$bterm getBPins] {
