@@ -226,7 +226,8 @@ testbench's workload run (``test=workload``) on the chip's netlist, averaged
 over the 253.5 us of that run (25.36 uJ). In that run ``clk`` runs at
 140 MHz throughout, and both TDC ports send at the full 50 M words/s over
 five shots 25 us apart, which is about half of the run (``tdc_x_valid`` high
-49% of the time). The rebuild of run 15 gave 100.12 mW by the same analysis.
+49% of the time). The rebuilds of runs 15 and 17 gave 100.12 mW and
+99.72 mW by the same analysis.
 
 The figure divides into sign-off's groups as listed below.
 
@@ -302,48 +303,29 @@ inputs tied inactive.
 8 Known limits of this release
 ==============================
 
-The design is not signed off. Both levels pass the ``signoff`` command,
-``pep_chip`` in run 14 and ``pep_beam`` in runs 10 and 15, but three of the
-project's own checks fail on the routed chip. These misses stand in the
-project's pending sign-off list and are listed below. None of them affects
-a pin timing budget.
+The design is not signed off. ``pep_beam`` passes sign-off as a release
+(run 17). ``pep_chip`` passes a whole sign-off in run 16, with its bond pads
+abutting their pads, and in run 17, with the bond pads moved out for the
+kit's exit-metal rule, passes every check but one. The open items are
+listed below.
 
 =============================== ======================================== ============= ======
 Check                           Result                                   Target        Run
 =============================== ======================================== ============= ======
-flat timing, hold               -0.018 ns (slow) and -0.014 ns (fast) in no negative   15
-                                both modes, from ``u_beam_a``            slack
-                                ``reg_rdata[15]`` into the register hub
-flat timing, setup              -0.041 ns, ``func`` slow, at a scan data no negative   14
-                                input in ``u_beam_b`` behind chain 1's   slack
-                                lockup latch
-flat timing, parasitics         58 (run 15) and 66 (run 14) routed nets  every net     14, 15
-                                without parasitics, cause not found      extracted
-clock skew, core rising edge    0.372 ns from the registers' mean,       0.300 ns      15
-                                ``func`` slow
-clock skew, core falling edge   0.819 ns from the mean, ``func`` slow    0.300 ns      15
-clock skew, tdc_b_clk falling   0.989 ns from the mean, ``func`` slow    0.400 ns      15
-clock skew, blocks              0.995 ns (``u_beam_a``) and 0.635 ns     0.300 ns      15
-                                (``u_beam_b``) ahead of the chip's mean,
-                                ``func`` slow
-clock skew, ``shift``           rising edge 0.978 ns, falling edge       0.800 ns      15
-                                1.333 ns, ``u_beam_a`` 1.061 ns ahead,
-                                slow
-current density, IOVDD, IOVSS   not checked, sign-off writes no current  LEF limits    15
-                                file for these nets
+signal layers                   44 port pins on TopMetal2 at the pads'   Metal1 to     17
+                                edges, corrected in the pad ring script  Metal5
+                                and not yet rebuilt
+current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    17
+                                own estimate from the output loads is
+                                at most 9.7% of the IO rails' limit
 =============================== ======================================== ============= ======
 
-At the fast corner the clock report of run 15 fails in ``func`` by less
-(core falling edge 0.344 ns, ``u_beam_a`` 0.382 ns, ``tdc_b_clk`` falling
-edge 0.505 ns) and passes in ``shift``. Through the block's timing views,
-sign-off reads the hold path above with +0.136 ns (slow) and +0.064 ns
-(fast) and the setup path with +0.036 ns.
-Sign-off's own port skew and clock slew checks pass on the same database.
-The current density of VDD (at most 72.4% of the limit, Metal1) and VSS
-(76.2%) passes.
+Flat timing of the whole chip with pads and 10 pF passes at the slow,
+typical and fast corners in both modes, and every pin budget is met (the
+interface description, section 9). The clock report passes against the
+specification's budgets (section 13.6). The current density of VDD (at
+most 85.9% of the limit, Metal1) and VSS (62.8%) passes.
 
-Two further points are known. The chip's DRC counts no marker, and notes
-672 Pad.fR markers where each bond pad meets its I/O cell without counting
-them (run 14). The databases rebuilt by run 15 differ slightly from those of
-runs 10 and 14, within 2% on every main figure, and the cause was not
-traced.
+The SRAMs' test inputs are tied inactive, so the memories cannot be tested
+through scan or BIST, and no scan capture patterns exist. Figures rest on
+sign-off analyses and simulation of the routed design, not on silicon.

@@ -29,6 +29,7 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 14   pep_chip  7b7b99e  signed off  +0.036    0         +0.077     0         0    52.1% at floorplan
 15   pep_chip  1c752b4  signoff     +0.096    0         +0.064     0         0    52.1% at floorplan
 16   pep_chip  4f2b7cb  signed off  +0.373    0         +0.062     0         0    52.1% at floorplan
+17   pep_chip  32153ce  signoff     +0.361    0         +0.053     0         0    52.1% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -52,6 +53,7 @@ The records of the runs that changed the design are:
 * runs 12 and 13: r12_chip_repair_round.rst
 * runs 14 and 15: r15_chip_signed_off.rst
 * run 16: r16_chip_closure.rst
+* run 17: r17_release.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -71,6 +73,12 @@ at 8f1a601) with the repair round of 4f2b7cb, whose new first step centres
 both ``pep_beam`` copies' clocks. Its whole ``signoff run --record`` (in a
 checkout of 4f2b7cb, DRC with the extra rules 9,606 s) gives SIGNOFF PASS;
 its hold column is shift mode's fast corner, and func holds by +0.086 ns.
+Run 17 is both levels rebuilt in a clean clone at 32153ce, with the bond
+pads moved out for ``Pad.fR`` and the clock-tree hook made repeatable; its
+block is byte for byte run 10's. ``signoff run --release`` gives SIGNOFF
+PASS for ``pep_beam`` and, for ``pep_chip``, 31 checks passed and
+``routing`` failed on 44 port pins on TopMetal2 (fixed in the script at
+d9f3087, not rebuilt). Its hold column is shift mode's fast corner.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set

@@ -144,7 +144,12 @@ for inst in instances:
         if not top_own.is_empty():
             own.append(f"{key[0]}/{key[1]}")
         if key in minimum:
-            count = region.with_area(0, int(minimum[key] / chip.dbu ** 2), False).count()
+            # Whole shapes that reach into the outline, since a wire clipped
+            # at the outline would look smaller than it is.
+            whole = db.Region(chip_top.begin_shapes_rec_touching(index, box))
+            whole.merge()
+            whole = whole.interacting(db.Region(box))
+            count = whole.with_area(0, int(minimum[key] / chip.dbu ** 2), False).count()
             if count:
                 small.append(f"{key[0]}/{key[1]} {count}")
     print(f"     {label}: the top's own shapes on {', '.join(own) if own else 'no layer'}")

@@ -11,14 +11,41 @@ The specification is [doc/specification.rst](doc/specification.rst).
 
 ![pep_chip after routing](doc/pep_chip_routed.png)
 
-The picture shows the routed `pep_chip` (run 13): the pad ring, the eight
+The picture shows the routed `pep_chip` of run 17: the pad ring, the eight
 FIFOs in three rows (orange, turned MX so that their pins face north), the two
 `pep_beam` blocks (green) and the standard cells (blue). It is made by
 `make picture` from the routed database.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The design is **not signed off**, and release 1.0 is not made. `pep_beam`
+gives SIGNOFF PASS under `signoff run --release` (run 17, rebuilt from a
+clean clone and identical byte for byte to run 10's signed-off block).
+`pep_chip` gives SIGNOFF PASS in run 16, a whole `signoff run --record` with
+the kit's extra DRC rules, on run 14's routed chip with the repair round of
+commit 4f2b7cb; its figures are the chip's row of runs/signoff.csv. Run 17
+rebuilt the chip from a clean clone with the bond pads moved out for the
+kit's `Pad.fR` rule, and its `signoff run --release` passed 31 checks,
+compared its figures with run 16's, and failed `routing`: 44 port pins were
+left on TopMetal2 by the pad ring script. The script is corrected at commit
+d9f3087 (its floorplan puts every port pin on Metal5), but the chip has not
+been rebuilt and signed off with it.
+
+The project's own checks pass on both run 16 and run 17: flat timing of the
+whole chip with pads and 10 pF at three corners in both modes, the clock
+report against the specification's skew and insertion budgets, scan shift,
+the four-state reset check, utilization, current density of VDD and VSS,
+the IO supplies' current, the committed pad list and I/O timing table, and
+the block geometry in the chip GDS. The IO supplies' current density stays
+a 'tool:' row, because sign-off writes no current file for IOVDD and IOVSS.
+
+A rebuild now repeats: two builds of the chip from one commit at two
+checkout paths give identical databases through the repair round, and run
+17's block equals run 10's. The cause was the clock-tree hook sorting
+database handles by memory address (runs/r17_release.rst).
+
+The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
+on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -28,11 +55,60 @@ a clean clone, identical to run 10's signed-off block), the chip's from
 run 17 unless another run is named, and the bench figures from the commit
 that lands this README.
 
-TABLE_PLACEHOLDER
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, record compared | run 17 |
+| pep_chip sign-off | SIGNOFF PASS | PASS, 31 checks with the extra DRC rules (run 16); 31 passed, `routing` failed (run 17, `--release`) | runs 16 and 17 |
+| pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +1.127 ns | run 17 |
+| pep_beam static IR drop | <= 1.0% | 0.072% | run 17 |
+| pep_chip setup slack, func, every corner | >= 0 | +0.361 ns (slow) | run 17 |
+| pep_chip hold slack, func, every corner | >= 0 | +0.067 ns (fast) | run 17 |
+| pep_chip setup slack, shift | >= 0 | +0.983 ns (slow) | run 17 |
+| pep_chip hold slack, shift | >= 0 | +0.053 ns (fast) | run 17 |
+| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 17, fed at the supply pads |
+| pep_chip DRC | clean | clean, no Pad.fR marker at the bond pads (extra rules left out of a release); run 16 clean with the extra rules | runs 16 and 17 |
+| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 17 |
+| pep_chip routing, signals on Metal1 to Metal5 | clean | 44 port pins on TopMetal2 (open, fixed in the script) | run 17 |
+| Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | run 17 |
+| Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | chip bench, `test=workload` |
+| Frame close to record and new window | <= 272 cycles | 163 | beam bench, `test=workload` |
+| Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | run 17 release |
+| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 80%; pep_beam 90%, 95% | run 17 release |
+| Flat timing with pads and 10 pF, both modes, three corners | no negative slack | func setup +0.307 ns (slow), hold +0.053 ns (shift, fast); every interface budget met | run 17, `make flat-timing` |
+| Clock skew and insertion | specification, section 13.6 | core rising 0.364 ns of 0.50; blocks +0.108 and +0.223 ns of 0.30 | run 17, `make clock-report` |
+| DC current density, VDD and VSS | within the LEF limits | VDD 85.9%, VSS 62.8% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | run 17, `make current-density` |
+| IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | run 17, `make io-supply-current` |
+| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 17, `make scan-shift` |
+| Power, sustained workload | reported | 99.7 mW (typical corner) | run 17 |
 
 ## Closed and open
 
-CLOSED_PLACEHOLDER
+Closed: the specification, interface description, integration notes and
+review table; both Murphi models; the RTL of both levels, frozen; the
+reference model and generated cases; both benches with coverage and mutants
+in CI, the chip bench with pin checks of its two multicycle paths and runs
+from ones and random register starts; scan insertion in two balanced chains;
+the project's clock-tree step and the repair round on the routed chip, which
+now stops on any net without parasitics and centres both blocks' clocks;
+routing and GDS of both levels with seal ring, fill and bond pad exit
+metal; sign-off of `pep_beam` under `--release` and of `pep_chip` (run 16);
+repeatable rebuilds; the hand-off views (`make views`), the pad list and
+bond plan (doc/pad_list.rst) and the I/O timing table (doc/io_timing.rst),
+each committed with its generator and compared by sign-off; every project
+check with its fault target.
+
+Open, in signoff/pending: the chip's port pins on TopMetal2 in run 17
+(corrected in the script, not rebuilt), and the IO supplies' current
+density in sign-off (a 'tool:' row, with `make io-supply-current` standing
+in). Not run at the current commit: `make signoff` as one command (last
+whole at 1c752b4, run 15) and a chip rebuild with the port pins on Metal5.
+Known weaknesses, each in the run records: sign-off's DRC copy strips the
+blocks' via cells, so its extra rules show 165 uncounted minimum-area
+markers inside the blocks that the chip GDS does not have (run 16); two
+mutants (output registers loading in every cycle, chip 105) give the same
+pins as the design; a `frame_close` port in the block's SPEF is not joined
+to its net when flat timing reads it; the supply pads' instance names do
+not follow their edges.
 
 ## Tools
 
