@@ -45,39 +45,24 @@ foreach name $inputs {
   }
 }
 
-# Liberty names of the corner, shared with the other timing scripts
+# Liberty files of the corner, and the flat design, shared with the other
+# timing scripts
 source [file join [file dirname [info script]] corners.tcl]
-set libraries [list \
-  $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
-  $sram_dir/RM_IHPSG13_2P_256x16_c2_bm_bist_$sram_corner.lib]
-if {$level eq "pep_chip"} {
-  lappend libraries $platform_dir/lib/sg13g2_io_$pad_corner.lib \
-    $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
-}
-foreach path $libraries {
-  if {![file readable $path]} {
-    stop "missing $path"
-  }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+set libraries [flat_libraries $corner $level]
 
 # -----------------------------------------------------------------------------
 # Design, constraints and parasitics
 # -----------------------------------------------------------------------------
 
-foreach path $libraries {
-  read_liberty $path
-}
 set beams {}
 if {$level eq "pep_chip"} {
-  read_verilog $::env(BEAM_NETLIST)
-  read_verilog $::env(CHIP_NETLIST)
-  link_design pep_chip
-  set beams [get_cells -hierarchical -filter "ref_name == pep_beam"]
-  if {[llength $beams] != 2} {
-    stop "[llength $beams] pep_beam copies linked, 2 expected"
-  }
+  set beams [flat_link $libraries]
   set source "$::env(CHIP_NETLIST), $::env(BEAM_NETLIST)"
 } else {
+  foreach path $libraries {
+    read_liberty $path
+  }
   read_db $::env(DB)
   if {[[ord::get_db_block] getName] ne $level} {
     stop "$::env(DB) holds [[ord::get_db_block] getName], not $level"
@@ -93,10 +78,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 if {$level eq "pep_chip"} {
-  read_spef $::env(CHIP_SPEF)
-  foreach beam $beams {
-    read_spef -path [get_full_name $beam] $::env(BEAM_SPEF)
-  }
+  flat_parasitics $beams
   set parasitics "extracted, $::env(CHIP_SPEF), $::env(BEAM_SPEF)"
 } elseif {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
   read_spef $::env(SPEF)

@@ -36,39 +36,18 @@ foreach name {SDC CHIP_NETLIST BEAM_NETLIST CHIP_SPEF BEAM_SPEF} {
   }
 }
 
-# Liberty names of the corner, shared with the other timing scripts
+# Liberty names of the corner, and the flat design shared with the other
+# timing scripts
 source [file join [file dirname [info script]] corners.tcl]
-set libraries [list \
-  $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
-  $platform_dir/lib/sg13g2_io_$pad_corner.lib \
-  $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib \
-  $sram_dir/RM_IHPSG13_2P_256x16_c2_bm_bist_$sram_corner.lib]
-foreach path $libraries {
-  if {![file readable $path]} {
-    stop "missing $path"
-  }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+set libraries [flat_libraries $corner pep_chip]
 
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
 
 set_cmd_units -time ns -capacitance pF
-
-foreach path $libraries {
-  read_liberty $path
-}
-
-# pep_beam enters as its own final netlist, so both copies are timed through
-# their gates and not through the block's view.
-read_verilog $::env(BEAM_NETLIST)
-read_verilog $::env(CHIP_NETLIST)
-link_design pep_chip
-
-set beams [get_cells -hierarchical -filter "ref_name == pep_beam"]
-if {[llength $beams] != 2} {
-  stop "[llength $beams] pep_beam copies linked, 2 expected"
-}
+set beams [flat_link $libraries]
 
 # -----------------------------------------------------------------------------
 # Constraints, board load and parasitics
@@ -87,10 +66,7 @@ if {$::clock_tree_built} {
 set outputs [all_outputs]
 set_load 10.0 $outputs
 
-read_spef $::env(CHIP_SPEF)
-foreach beam $beams {
-  read_spef -path [get_full_name $beam] $::env(BEAM_SPEF)
-}
+flat_parasitics $beams
 
 # Drivers without parasitics: board nets between the ports and the pads and
 # outputs that drive nothing are expected, any other one is a gap in a SPEF.

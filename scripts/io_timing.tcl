@@ -178,30 +178,10 @@ proc measure {} {
   # Design, constraints and parasitics, as flat timing reads them
   # ---------------------------------------------------------------------------
 
-  source [file join [file dirname [info script]] corners.tcl]
-  set libraries [list \
-    $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
-    $platform_dir/lib/sg13g2_io_$pad_corner.lib \
-    $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib \
-    $sram_dir/RM_IHPSG13_2P_256x16_c2_bm_bist_$sram_corner.lib]
-  foreach path $libraries {
-    if {![file readable $path]} {
-      stop "missing $path"
-    }
-  }
-
+  source [file join [file dirname [info script]] flat_design.tcl]
+  set libraries [flat_libraries $corner pep_chip]
   set_cmd_units -time ns -capacitance pF
-  foreach path $libraries {
-    read_liberty $path
-  }
-  read_verilog $::env(BEAM_NETLIST)
-  read_verilog $::env(CHIP_NETLIST)
-  link_design pep_chip
-
-  set beams [get_cells -hierarchical -filter "ref_name == pep_beam"]
-  if {[llength $beams] != 2} {
-    stop "[llength $beams] pep_beam copies linked, 2 expected"
-  }
+  set beams [flat_link $libraries]
 
   set ::clock_tree_built 1
   set ::sta_recovery_removal_checks_enabled 1
@@ -209,10 +189,7 @@ proc measure {} {
   set_propagated_clock [all_clocks]
   set_load 10.0 [all_outputs]
 
-  read_spef $::env(CHIP_SPEF)
-  foreach beam $beams {
-    read_spef -path [get_full_name $beam] $::env(BEAM_SPEF)
-  }
+  flat_parasitics $beams
 
   # Drivers without parasitics. Only the board nets between the ports and
   # the pads may lack them on a reported path.
