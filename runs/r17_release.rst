@@ -4,8 +4,9 @@ Run 17: clean rebuild with bond pad exit metal
 
 Run 17 rebuilds both levels from an empty build folder in a fresh clone,
 with the bond pads moved out for ``Pad.fR`` and the clock-tree hook made
-repeatable. It is the database of release 1.0. This record also holds the
-repeatability checks that came before it.
+repeatable. Its chip release sign-off failed on the port pins, and run 18
+(its record, "Run 18: release 1.0") is the database of release 1.0. This
+record also holds the repeatability checks that came before it.
 
 1 Rebuilds that repeat
 ======================

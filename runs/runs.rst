@@ -30,6 +30,7 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 15   pep_chip  1c752b4  signoff     +0.096    0         +0.064     0         0    52.1% at floorplan
 16   pep_chip  4f2b7cb  signed off  +0.373    0         +0.062     0         0    52.1% at floorplan
 17   pep_chip  32153ce  signoff     +0.361    0         +0.053     0         0    52.1% at floorplan
+18   pep_chip  c6a2a5c  signed off  +0.361    0         +0.053     0         0    52.1% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -54,6 +55,7 @@ The records of the runs that changed the design are:
 * runs 14 and 15: r15_chip_signed_off.rst
 * run 16: r16_chip_closure.rst
 * run 17: r17_release.rst
+* run 18: r18_release.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -79,6 +81,12 @@ block is byte for byte run 10's. ``signoff run --release`` gives SIGNOFF
 PASS for ``pep_beam`` and, for ``pep_chip``, 31 checks passed and
 ``routing`` failed on 44 port pins on TopMetal2 (fixed in the script at
 d9f3087, not rebuilt). Its hold column is shift mode's fast corner.
+Run 18 is release 1.0, commit c6a2a5c: the chip rebuilt with every port
+pin on Metal5, twice (from run 17's folder from the floorplan on, and from
+an empty build folder), with identical final databases. ``signoff run
+--release`` gives SIGNOFF PASS for both levels in the empty-folder build,
+and for ``pep_chip`` in the other. Every figure equals run 17's; its hold
+column is shift mode's fast corner.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set
@@ -99,3 +107,13 @@ the buffer that carries the forwarded clock (run 9), the test-mode bypass of
 chain 1) and the beam's repeat window for same-tag markers (the chip bench's
 ``held`` run). From the freeze on, an RTL change needs a reason from a report,
 a review or a failing test.
+
+Release 1.0
+===========
+
+Release 1.0 is commit c6a2a5c, built as run 18. In a fresh clone of that
+commit with an empty build folder, ``signoff run --release`` gave SIGNOFF
+PASS for ``pep_beam`` (30 checks, 6 min) and for ``pep_chip`` (32 checks,
+24 min) on 2026-12-24. The chip's own checks on the same databases passed,
+except the IO supplies' current density, which stays a 'tool:' row in
+signoff/pending.

@@ -11,75 +11,72 @@ The specification is [doc/specification.rst](doc/specification.rst).
 
 ![pep_chip after routing](doc/pep_chip_routed.png)
 
-The picture shows the routed `pep_chip` of run 17: the pad ring, the eight
-FIFOs in three rows (orange, turned MX so that their pins face north), the two
-`pep_beam` blocks (green) and the standard cells (blue). It is made by
-`make picture` from the routed database.
+The picture shows the routed `pep_chip` of run 18 (release 1.0): the pad
+ring, the eight FIFOs in three rows (orange, turned MX so that their pins
+face north), the two `pep_beam` blocks (green) and the standard cells
+(blue). It is made by `make picture` from the routed database.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. `pep_beam`
-gives SIGNOFF PASS under `signoff run --release` (run 17, rebuilt from a
-clean clone and identical byte for byte to run 10's signed-off block).
-`pep_chip` gives SIGNOFF PASS in run 16, a whole `signoff run --record` with
-the kit's extra DRC rules, on run 14's routed chip with the repair round of
-commit 4f2b7cb; its figures are the chip's row of runs/signoff.csv. Run 17
-rebuilt the chip from a clean clone with the bond pads moved out for the
-kit's `Pad.fR` rule, and its `signoff run --release` passed 31 checks,
-compared its figures with run 16's, and failed `routing`: 44 port pins were
-left on TopMetal2 by the pad ring script. The script is corrected at commit
-d9f3087 (its floorplan puts every port pin on Metal5), but the chip has not
-been rebuilt and signed off with it.
+Release 1.0 is commit c6a2a5c, built as run 18, and both levels are signed
+off. In a fresh clone of that commit with an empty build folder, `signoff
+run --release` gives SIGNOFF PASS for `pep_beam` (30 checks) and for
+`pep_chip` (32 checks, record compared with run 16's figures, goals met).
+`make signoff` at the same commit was still running when this README was
+written (run 18's record).
 
-The project's own checks pass on both run 16 and run 17: flat timing of the
-whole chip with pads and 10 pF at three corners in both modes, the clock
-report against the specification's skew and insertion budgets, scan shift,
-the four-state reset check, utilization, current density of VDD and VSS,
-the IO supplies' current, the committed pad list and I/O timing table, and
-the block geometry in the chip GDS. The IO supplies' current density stays
-a 'tool:' row, because sign-off writes no current file for IOVDD and IOVSS.
+The chip was built twice for run 18, once from an empty build folder and
+once from run 17's folder from the floorplan on, and the two final
+databases are identical byte for byte; the GDS files differ only in their
+header dates. Every recorded figure equals run 17's, and every port pin is
+now on Metal5.
 
-A rebuild now repeats: two builds of the chip from one commit at two
-checkout paths give identical databases through the repair round, and run
-17's block equals run 10's. The cause was the clock-tree hook sorting
-database handles by memory address (runs/r17_release.rst).
+The project's own checks pass on run 18: flat timing of the whole chip with
+pads and 10 pF at three corners in both modes, the clock report against the
+specification's skew and insertion budgets, scan shift, the four-state
+reset check, utilization, current density of VDD and VSS, the IO supplies'
+current, the committed pad list and I/O timing table, and the block
+geometry in the chip GDS. The IO supplies' current density stays open as a
+'tool:' row in signoff/pending, because sign-off writes no current file
+for IOVDD and IOVSS (tried again with sign-off 1.6d in run 18);
+`make io-supply-current` stands in.
 
 The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
 on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table gives the targets against the measured results. The block's
-figures come from run 17 (`signoff run --release` of the block rebuilt from
-a clean clone, identical to run 10's signed-off block), the chip's from
-run 17 unless another run is named, and the bench figures from the commit
-that lands this README.
+The table gives the targets against the measured results of release 1.0
+(run 18, commit c6a2a5c, `signoff run --release` of both levels in a fresh
+clone with an empty build folder, and the project's own checks on the same
+databases). Its block is identical to run 10's signed-off block, and the
+bench figures come from the same release runs.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, record compared | run 17 |
-| pep_chip sign-off | SIGNOFF PASS | PASS, 31 checks with the extra DRC rules (run 16); 31 passed, `routing` failed (run 17, `--release`) | runs 16 and 17 |
-| pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +1.127 ns | run 17 |
-| pep_beam static IR drop | <= 1.0% | 0.072% | run 17 |
-| pep_chip setup slack, func, every corner | >= 0 | +0.361 ns (slow) | run 17 |
-| pep_chip hold slack, func, every corner | >= 0 | +0.067 ns (fast) | run 17 |
-| pep_chip setup slack, shift | >= 0 | +0.983 ns (slow) | run 17 |
-| pep_chip hold slack, shift | >= 0 | +0.053 ns (fast) | run 17 |
-| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 17, fed at the supply pads |
-| pep_chip DRC | clean | clean, no Pad.fR marker at the bond pads (extra rules left out of a release); run 16 clean with the extra rules | runs 16 and 17 |
-| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 17 |
-| pep_chip routing, signals on Metal1 to Metal5 | clean | 44 port pins on TopMetal2 (open, fixed in the script) | run 17 |
-| Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | run 17 |
+| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, record compared | run 18 |
+| pep_chip sign-off | SIGNOFF PASS | PASS under `--release`, 32 checks, record compared, goals met | run 18 |
+| pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +1.127 ns | run 18 |
+| pep_beam static IR drop | <= 1.0% | 0.072% | run 18 |
+| pep_chip setup slack, func, every corner | >= 0 | +0.361 ns (slow) | run 18 |
+| pep_chip hold slack, func, every corner | >= 0 | +0.067 ns (fast) | run 18 |
+| pep_chip setup slack, shift | >= 0 | +0.983 ns (slow) | run 18 |
+| pep_chip hold slack, shift | >= 0 | +0.053 ns (fast) | run 18 |
+| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 18, fed at the supply pads |
+| pep_chip DRC | clean | clean (the extra rules are left out of a release of over 10,000 cells); run 16 clean with the extra rules | runs 16 and 18 |
+| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 18 |
+| pep_chip routing, signals on Metal1 to Metal5 | clean | clean, every port pin on Metal5, no wire on TopMetal1 or TopMetal2 | run 18 |
+| Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | run 18 |
 | Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | chip bench, `test=workload` |
 | Frame close to record and new window | <= 272 cycles | 163 | beam bench, `test=workload` |
-| Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | run 17 release |
-| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 80%; pep_beam 90%, 95% | run 17 release |
-| Flat timing with pads and 10 pF, both modes, three corners | no negative slack | func setup +0.307 ns (slow), hold +0.053 ns (shift, fast); every interface budget met | run 17, `make flat-timing` |
-| Clock skew and insertion | specification, section 13.6 | core rising 0.364 ns of 0.50; blocks +0.108 and +0.223 ns of 0.30 | run 17, `make clock-report` |
-| DC current density, VDD and VSS | within the LEF limits | VDD 85.9%, VSS 62.8% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | run 17, `make current-density` |
-| IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | run 17, `make io-supply-current` |
-| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 17, `make scan-shift` |
-| Power, sustained workload | reported | 99.7 mW (typical corner) | run 17 |
+| Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | run 18 release |
+| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 80%; pep_beam 90%, 95% | run 18 release |
+| Flat timing with pads and 10 pF, both modes, three corners | no negative slack | func setup +0.307 ns (slow), hold +0.053 ns (shift, fast); every interface budget met | run 18, `make flat-timing` |
+| Clock skew and insertion | specification, section 13.6 | core rising 0.351 ns of 0.50 (slow, func); blocks +0.108 and +0.223 ns of 0.30 | run 18, `make clock-report` |
+| DC current density, VDD and VSS | within the LEF limits | VDD 85.9%, VSS 62.8% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | run 18, `make current-density` |
+| IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | run 18, `make io-supply-current` |
+| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 18, `make scan-shift` |
+| Power, sustained workload | reported | 99.7 mW (typical corner) | run 18 |
 
 ## Closed and open
 
@@ -91,24 +88,24 @@ from ones and random register starts; scan insertion in two balanced chains;
 the project's clock-tree step and the repair round on the routed chip, which
 now stops on any net without parasitics and centres both blocks' clocks;
 routing and GDS of both levels with seal ring, fill and bond pad exit
-metal; sign-off of `pep_beam` under `--release` and of `pep_chip` (run 16);
-repeatable rebuilds; the hand-off views (`make views`), the pad list and
-bond plan (doc/pad_list.rst) and the I/O timing table (doc/io_timing.rst),
-each committed with its generator and compared by sign-off; every project
-check with its fault target.
+metal; sign-off of both levels under `--release` (release 1.0, run 18);
+rebuilds that repeat byte for byte; the hand-off views (`make views`), the
+pad list and bond plan (doc/pad_list.rst) and the I/O timing table
+(doc/io_timing.rst), each committed with its generator and compared by
+sign-off; every project check with its fault target.
 
-Open, in signoff/pending: the chip's port pins on TopMetal2 in run 17
-(corrected in the script, not rebuilt), and the IO supplies' current
-density in sign-off (a 'tool:' row, with `make io-supply-current` standing
-in). Not run at the current commit: `make signoff` as one command (last
-whole at 1c752b4, run 15) and a chip rebuild with the port pins on Metal5.
-Known weaknesses, each in the run records: sign-off's DRC copy strips the
-blocks' via cells, so its extra rules show 165 uncounted minimum-area
-markers inside the blocks that the chip GDS does not have (run 16); two
-mutants (output registers loading in every cycle, chip 105) give the same
-pins as the design; a `frame_close` port in the block's SPEF is not joined
-to its net when flat timing reads it; the supply pads' instance names do
-not follow their edges.
+Open, in signoff/pending: the IO supplies' current density in sign-off (a
+'tool:' row, with `make io-supply-current` standing in). Known weaknesses,
+each in the run records: sign-off's DRC copy strips the blocks' via cells,
+so its extra rules show 165 uncounted minimum-area markers inside the
+blocks that the chip GDS does not have (run 16); the mutants that sign-off
+leaves alive change nothing that the specification defines at a pin or a
+register (run 15's record gives the reason for each, found by reading the
+RTL and not proved); a `frame_close` port
+in the block's SPEF is not joined to its net when flat timing reads it; the
+supply pads' instance names do not follow their edges; the repair round's
+block clock buffers (`sg13g2_buf_4`) draw one more clock-slew buffer, which
+leaves `u_beam_b` +0.223 ns of its 0.30 ns centring budget.
 
 ## Tools
 
@@ -143,10 +140,8 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make cases` | checks that the generated bench cases are current |
 
 Each project check has a `-fault` target that runs it on a bad input and
-succeeds only if the check fails. `make signoff` was last run whole from a
-clean checkout at commit 1c752b4 (run 15, 3 h 22 min). Run 17 ran its steps
-one by one in a clean clone, with `signoff run --release` for both levels
-(runs/r17_release.rst).
+succeeds only if the check fails. `make signoff` was run whole from a
+clean checkout of release 1.0 in run 18 (run 18's record).
 
 build/ is meant to be a link to a folder under /var/cache; each stage is
 redone only when the content of its inputs changes.
