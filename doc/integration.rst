@@ -226,8 +226,8 @@ testbench's workload run (``test=workload``) on the chip's netlist, averaged
 over the 253.5 us of that run (25.36 uJ). In that run ``clk`` runs at
 140 MHz throughout, and both TDC ports send at the full 50 M words/s over
 five shots 25 us apart, which is about half of the run (``tdc_x_valid`` high
-49% of the time). The rebuilds of runs 15 and 17 gave 100.12 mW and
-99.72 mW by the same analysis.
+49% of the time). The rebuilds of runs 15, 17 and 18 gave 100.12 mW,
+99.72 mW and 99.72 mW by the same analysis.
 
 The figure divides into sign-off's groups as listed below.
 
@@ -287,7 +287,7 @@ Both chains start with falling-edge registers, so a bit driven on
 ``scan_in`` after a rising ``clk`` edge reaches ``scan_out`` 4,492 cycles
 later, one less than the chain length. The scan shift simulation of run 15
 shifted one pattern through both chains at once and compared 4,492 bits of
-each, with none wrong.
+each, with none wrong, and run 18's gave the same.
 
 The scan inputs may change up to 10 ns after a rising edge of ``clk`` at its
 pin, and ``scan_out`` is valid from 10 ns before the next rising edge until
@@ -303,19 +303,14 @@ inputs tied inactive.
 8 Known limits of this release
 ==============================
 
-The design is not signed off. ``pep_beam`` passes sign-off as a release
-(run 17). ``pep_chip`` passes a whole sign-off in run 16, with its bond pads
-abutting their pads, and in run 17, with the bond pads moved out for the
-kit's exit-metal rule, passes every check but one. The open items are
-listed below.
+Release 1.0 is run 18. Both ``pep_beam`` and ``pep_chip`` pass sign-off as a
+release, with every port pin on Metal5 and the bond pads moved out for the
+kit's exit-metal rule. One item stays open, listed below.
 
 =============================== ======================================== ============= ======
 Check                           Result                                   Target        Run
 =============================== ======================================== ============= ======
-signal layers                   44 port pins on TopMetal2 at the pads'   Metal1 to     17
-                                edges, corrected in the pad ring script  Metal5
-                                and not yet rebuilt
-current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    17
+current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    18
                                 own estimate from the output loads is
                                 at most 9.7% of the IO rails' limit
 =============================== ======================================== ============= ======
