@@ -115,9 +115,58 @@ so the row stays, with ``make io-supply-current`` standing in.
 3 make signoff
 ==============
 
-``make signoff RUN_LABEL="run 18"`` was started at c6a2a5c in build B at
-22:34 and had not ended when this record was first written; its result is
-added below when it ends.
+``make signoff RUN_LABEL="run 18" SIGNOFF_CORES=8`` ran at c6a2a5c in build B
+from 22:34 to 01:43 (189 min). Its layout steps found every stage current
+(``Nothing to be done for 'chip-gds'``), so it judged the databases of
+section 1. Its steps ended as follows::
+
+    PASS  pep_beam to GDS and its views
+    PASS  pep_chip to GDS, seal ring and fill
+    PASS  pad list from the final chip
+    PASS  signoff pep_beam
+    PASS  pep_chip netlist and extraction
+    PASS  I/O timing table
+    PASS  signoff pep_chip
+    PASS  scan shift through both chains
+    PASS  four-state reset check
+    PASS  flat timing with pads
+    PASS  utilization at the floorplan
+    PASS  clock skew and insertion delay
+    FAIL  DC current density
+    PASS  IO supply current
+    PASS  pep_beam geometry in the chip GDS
+    PASS  committed pad list
+    PASS  committed I/O timing table
+    PASS  hand-off views
+
+Sign-off gave SIGNOFF PASS for ``pep_beam`` (30 checks) and for
+``pep_chip`` (32 checks, not applicable: frozen, faults). The chip's DRC
+ran the kit's extra rules in 9,866 s and counted no marker::
+
+    PASS  drc          3 of 3 items passed, 9866 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pep_chip: 32 passed; not applicable: frozen, faults
+
+Its extra rule group 5 still lists 140 ``M2.d`` and 26 ``M3.d`` markers,
+which it does not count. They are the case of run 16 (165 markers there):
+sign-off's DRC copy strips the blocks' standard and via cells and keeps
+their wires, and ``make block-gds-check`` passes, so the chip GDS holds each
+block's own geometry.
+
+The only failed step is the current density, on the two missing files of
+the pending 'tool:' row::
+
+    FAIL IOVDD currents                     missing build/signoff/pep_chip/ir/IOVDD.current.csv
+    FAIL IOVSS currents                     missing build/signoff/pep_chip/ir/IOVSS.current.csv
+
+VDD (85.9% of the limit, Metal1) and VSS (62.8%) pass, as in run 17. Flat
+timing gives +0.307 ns of func setup (slow) and +0.053 ns of shift hold
+(fast), the clock report puts the core's rising edge within 0.351 ns of its
+mean (slow, func) and the block copies +0.108 ns and +0.223 ns from the
+chip's mean, scan shift compares 4,492 bits of each chain with none wrong,
+and ``make views`` wrote the 23 hand-off views and read back each LEF and
+Liberty file. The same own checks, run on build A's identical databases
+before ``make signoff`` ended, gave the same lines.
 
 4 Antenna probe of the chip GDS
 ===============================

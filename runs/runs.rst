@@ -85,7 +85,8 @@ Run 18 is release 1.0, commit c6a2a5c: the chip rebuilt with every port
 pin on Metal5, twice (from run 17's folder from the floorplan on, and from
 an empty build folder), with identical final databases. ``signoff run
 --release`` gives SIGNOFF PASS for both levels in the empty-folder build,
-and for ``pep_chip`` in the other. Every figure equals run 17's; its hold
+and for ``pep_chip`` in the other, and ``make signoff`` gives SIGNOFF PASS
+for both levels in the first. Every figure equals run 17's; its hold
 column is shift mode's fast corner.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
@@ -114,6 +115,7 @@ Release 1.0
 Release 1.0 is commit c6a2a5c, built as run 18. In a fresh clone of that
 commit with an empty build folder, ``signoff run --release`` gave SIGNOFF
 PASS for ``pep_beam`` (30 checks, 6 min) and for ``pep_chip`` (32 checks,
-24 min) on 2026-12-24. The chip's own checks on the same databases passed,
-except the IO supplies' current density, which stays a 'tool:' row in
-signoff/pending.
+24 min) on 2026-12-24. ``make signoff`` from the same clone gave SIGNOFF
+PASS for both levels, the chip's DRC with the kit's extra rules, and passed
+every project check but the IO supplies' current density, which stays a
+'tool:' row in signoff/pending (189 min).

@@ -22,8 +22,10 @@ Release 1.0 is commit c6a2a5c, built as run 18, and both levels are signed
 off. In a fresh clone of that commit with an empty build folder, `signoff
 run --release` gives SIGNOFF PASS for `pep_beam` (30 checks) and for
 `pep_chip` (32 checks, record compared with run 16's figures, goals met).
-`make signoff` at the same commit was still running when this README was
-written (run 18's record).
+`make signoff` at the same commit, from that clone, gives SIGNOFF PASS for
+both levels, the chip's DRC with the kit's extra rules, and every project
+check passes except the IO supplies' current density, which is the one
+pending row (189 min).
 
 The chip was built twice for run 18, once from an empty build folder and
 once from run 17's folder from the floorplan on, and the two final
@@ -34,11 +36,11 @@ now on Metal5.
 The project's own checks pass on run 18: flat timing of the whole chip with
 pads and 10 pF at three corners in both modes, the clock report against the
 specification's skew and insertion budgets, scan shift, the four-state
-reset check, utilization, current density of VDD and VSS, the IO supplies'
-current, the committed pad list and I/O timing table, and the block
-geometry in the chip GDS. The IO supplies' current density stays open as a
-'tool:' row in signoff/pending, because sign-off writes no current file
-for IOVDD and IOVSS (tried again with sign-off 1.6d in run 18);
+reset check, utilization, the IO supplies' current, the committed pad list
+and I/O timing table, and the block geometry in the chip GDS. `make
+current-density` passes VDD and VSS and fails on IOVDD and IOVSS, because
+sign-off writes no current file for them (tried again with sign-off 1.6d in
+run 18). That item stays open as a 'tool:' row in signoff/pending, and
 `make io-supply-current` stands in.
 
 The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
@@ -63,7 +65,7 @@ bench figures come from the same release runs.
 | pep_chip setup slack, shift | >= 0 | +0.983 ns (slow) | run 18 |
 | pep_chip hold slack, shift | >= 0 | +0.053 ns (fast) | run 18 |
 | pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 18, fed at the supply pads |
-| pep_chip DRC | clean | clean (the extra rules are left out of a release of over 10,000 cells); run 16 clean with the extra rules | runs 16 and 18 |
+| pep_chip DRC | clean | clean under `--release` (which leaves out the extra rules) and under `make signoff` with the extra rules | run 18 |
 | pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 18 |
 | pep_chip routing, signals on Metal1 to Metal5 | clean | clean, every port pin on Metal5, no wire on TopMetal1 or TopMetal2 | run 18 |
 | Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | run 18 |
@@ -97,15 +99,15 @@ sign-off; every project check with its fault target.
 Open, in signoff/pending: the IO supplies' current density in sign-off (a
 'tool:' row, with `make io-supply-current` standing in). Known weaknesses,
 each in the run records: sign-off's DRC copy strips the blocks' via cells,
-so its extra rules show 165 uncounted minimum-area markers inside the
-blocks that the chip GDS does not have (run 16); the mutants that sign-off
+so its extra rules show 166 uncounted minimum-area markers inside the
+blocks that the chip GDS does not have (run 18); the mutants that sign-off
 leaves alive change nothing that the specification defines at a pin or a
 register (run 15's record gives the reason for each, found by reading the
-RTL and not proved); a `frame_close` port
-in the block's SPEF is not joined to its net when flat timing reads it; the
-supply pads' instance names do not follow their edges; the repair round's
-block clock buffers (`sg13g2_buf_4`) draw one more clock-slew buffer, which
-leaves `u_beam_b` +0.223 ns of its 0.30 ns centring budget.
+RTL and not proved); a `frame_close` port in the block's SPEF is not joined
+to its net when flat timing reads it; the supply pads' instance names do
+not follow their edges; the repair round's block clock buffers
+(`sg13g2_buf_4`) draw one more clock-slew buffer, which leaves `u_beam_b`
++0.223 ns of its 0.30 ns centring budget.
 
 ## Tools
 
@@ -141,7 +143,8 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 
 Each project check has a `-fault` target that runs it on a bad input and
 succeeds only if the check fails. `make signoff` was run whole from a
-clean checkout of release 1.0 in run 18 (run 18's record).
+clean checkout of release 1.0 in run 18, in 189 min at 8 threads (run 18's
+record).
 
 build/ is meant to be a link to a folder under /var/cache; each stage is
 redone only when the content of its inputs changes.
