@@ -36,8 +36,9 @@ pep_chip 6_final.spef     identical but for the ``*DATE`` line
 pep_chip.gds (sign-off's) identical but for the GDS header dates
                           (17,834,006 records compared)
 pep_beam 6_final.gds      identical but for the GDS header dates
-pep_beam 6_final.odb      differs only in the RTL source paths that the
-                          database keeps (``/work/clean17/rtl/...``)
+pep_beam 6_final.odb      differs, first where the database keeps an
+                          RTL source path (``/work/clean17/rtl/...``,
+                          A's block being run 17's); not compared further
 ========================= ==============================================
 
 This is the comparison that run 17 left out (its two clones were compared
