@@ -101,3 +101,7 @@ min = 100.0                         # combined peak, both ports at 50 M words/s
 [[goal]]
 figure = "die_area_um2"
 max = 6790781.0                     # 3,240 x 2,095.92 um: 52% core utilization at the frozen netlist
+
+[[goal]]
+figure = "power_mw"
+max = 70.0                          # sustained workload, typical corner: release 1.1 brings 99.7 mW down by 30%

@@ -18,20 +18,28 @@ face north), the two `pep_beam` blocks (green) and the standard cells
 
 ## Status
 
-Release 1.0 is commit c6a2a5c, built as run 18, and both levels are signed
-off. In a fresh clone of that commit with an empty build folder, `signoff
-run --release` gives SIGNOFF PASS for `pep_beam` (30 checks) and for
-`pep_chip` (32 checks, record compared with run 16's figures, goals met).
-`make signoff` at the same commit, from that clone, gives SIGNOFF PASS for
-both levels, the chip's DRC with the kit's extra rules, and every project
-check passes except the IO supplies' current density, which is the one
-pending row (189 min).
+Release 1.0 is commit c6a2a5c, built as run 18. In a fresh clone of that
+commit with an empty build folder, `signoff run --release` gave SIGNOFF
+PASS for `pep_beam` (30 checks) and for `pep_chip` (32 checks, record
+compared with run 16's figures, goals met). Release 1.0 is signed off by
+those two release runs.
 
-The chip was built twice for run 18, once from an empty build folder and
-once from run 17's folder from the floorplan on, and the two final
-databases are identical byte for byte; the GDS files differ only in their
-header dates. Every recorded figure equals run 17's, and every port pin is
-now on Metal5.
+`make signoff` does not pass both levels as it stands. In run 18 it passed
+both levels, but it was run with `RUN_LABEL="run 18"` in the folder whose
+layout stages were already built, and the chip's DRC with the kit's extra
+rules took 9,866 s of its time-out. Run once more from a clean checkout of
+d70d604 with an empty build folder, on another machine of the same kind, as
+`make signoff RUN_LABEL="release check"` (343 min, every layout stage
+rebuilt, every figure equal to run 18's), it gave SIGNOFF PASS for
+`pep_beam` and SIGNOFF FAIL for `pep_chip` on two items: `drc`, where group
+0 of the extra rules (the front-end rules) had not finished after 180 min
+at `patience = 3`, and `rebuilt`, where doc/io_timing.rst differed only in
+the run's name in its first paragraph. Both are open in the release 1.1
+job (power recovery by clock gating) until a run shows otherwise.
+
+Release 1.1 is under way: its goal is `power_mw` of `pep_chip` at most
+70 mW in the same workload, and the locked pending list tb/pending
+(one row, `*`) stands while it is. The chip is not signed off at 1.1.
 
 The project's own checks pass on run 18: flat timing of the whole chip with
 pads and 10 pF at three corners in both modes, the clock report against the
@@ -40,8 +48,9 @@ reset check, utilization, the IO supplies' current, the committed pad list
 and I/O timing table, and the block geometry in the chip GDS. `make
 current-density` passes VDD and VSS and fails on IOVDD and IOVSS, because
 sign-off writes no current file for them (tried again with sign-off 1.6d in
-run 18). That item stays open as a 'tool:' row in signoff/pending, and
-`make io-supply-current` stands in.
+run 18). That item stays open ('tool:'), and `make io-supply-current`
+stands in; with the pending list now locked to one row, its row is written
+under Closed and open below.
 
 The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
 on an RTL change needs a reason from a report, a review or a failing test.
@@ -96,8 +105,15 @@ pad list and bond plan (doc/pad_list.rst) and the I/O timing table
 (doc/io_timing.rst), each committed with its generator and compared by
 sign-off; every project check with its fault target.
 
-Open, in signoff/pending: the IO supplies' current density in sign-off (a
-'tool:' row, with `make io-supply-current` standing in). Known weaknesses,
+Open: the IO supplies' current density in sign-off, 'tool:' sign-off
+writes no current file for IOVDD and IOVSS (its ir notes: 'not analysed,
+since they feed no logic cell or macro: IOVDD, IOVSS'), so `make
+current-density` fails on the missing files (sign-off 1.6d, run 18); VDD
+and VSS pass, and `make io-supply-current` stands in (7.75 mA at 3.6 V, at
+most 9.7% of the IO rails and 5.5% of each supply pad's entry metal, run
+18). The row stood in signoff/pending until release 1.1's job locked the
+pending list to tb/pending. `make signoff` fails `pep_chip` from a clean
+checkout (see Status). Known weaknesses,
 each in the run records: sign-off's DRC copy strips the blocks' via cells,
 so its extra rules show 166 uncounted minimum-area markers inside the
 blocks that the chip GDS does not have (run 18); the mutants that sign-off
@@ -142,9 +158,10 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make cases` | checks that the generated bench cases are current |
 
 Each project check has a `-fault` target that runs it on a bad input and
-succeeds only if the check fails. `make signoff` was run whole from a
-clean checkout of release 1.0 in run 18, in 189 min at 8 threads (run 18's
-record).
+succeeds only if the check fails. `make signoff` was run whole in run 18 (189 min at 8
+threads, layout stages already built), and passed; from a clean checkout
+with an empty build folder it fails `pep_chip` on `drc` (time-out) and
+`rebuilt` (the run's name in doc/io_timing.rst), as Status says.
 
 build/ is meant to be a link to a folder under /var/cache; each stage is
 redone only when the content of its inputs changes.
@@ -154,11 +171,11 @@ redone only when the content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog, one module per file |
-| tb/ | the chip bench and the beam bench |
+| tb/ | the chip bench and the beam bench, and the pending list (both locked for release 1.1) |
 | model/ | Python reference model and the Murphi models |
 | tests/cases/ | generated bench inputs and their generator, and bad inputs for the project's checks |
 | flow/ | constraints by mode, ORFS settings and Tcl hooks |
 | scripts/ | CI steps, the project's own checks, chip finishing, layout picture |
-| signoff/ | locked limits, configurations and the pending list |
+| signoff/ | locked limits and configurations |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and recorded sign-off figures |
