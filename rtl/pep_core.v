@@ -233,6 +233,7 @@ module pep_core (
         .clk           (clk),
         .rst_n         (pipeline_rst_n),
         .cfg_rst_n     (core_rst_n),
+        .test_mode     (test_mode),
         .fifo_empty    ({port_b_rd_empty, port_a_rd_empty}),
         .fifo_rd_en    ({port_b_rd_en, port_a_rd_en}),
         .fifo_rd_data  ({port_b_rd_data, port_a_rd_data}),

@@ -8,6 +8,7 @@ module pep_leaf #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        cfg_rst_n,
+    input  wire        test_mode,
 
     input  wire        fifo_empty,
     output wire        fifo_rd_en,
@@ -37,17 +38,38 @@ module pep_leaf #(
     reg [8:0]  gain_value;
     reg [15:0] offset_value;
 
-    always @(posedge clk or negedge cfg_rst_n) begin
+    // The gates also open while the reset is low, so that the reset is seen
+    // by a clock edge as well, as in the ungated registers
+    wire gain_clk;
+    wire offset_clk;
+
+    pep_clock_gate u_gain_gate (
+        .clk         (clk),
+        .enable      (gain_write | ~cfg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (gain_clk)
+    );
+
+    pep_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (offset_write | ~cfg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (offset_clk)
+    );
+
+    always @(posedge gain_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            gain_value   <= 9'd64;
+            gain_value <= 9'd64;
+        end else if (gain_write) begin
+            gain_value <= reg_wdata[8:0];
+        end
+    end
+
+    always @(posedge offset_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
             offset_value <= 16'd0;
-        end else begin
-            if (gain_write) begin
-                gain_value <= reg_wdata[8:0];
-            end
-            if (offset_write) begin
-                offset_value <= reg_wdata;
-            end
+        end else if (offset_write) begin
+            offset_value <= reg_wdata;
         end
     end
 
@@ -140,7 +162,23 @@ module pep_leaf #(
         end
     end
 
-    always @(posedge clk) begin
+    // Pipeline gates
+    wire capture_clk;
+    wire calibrate_clk;
+    wire sum_clk;
+    wire item_clk;
+
+    // Each stage is clocked only behind a valid word, from the stage's own
+    // valid register. The data that release 1.0 loaded in the other cycles
+    // was never read.
+    pep_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
         capture_word <= fifo_rd_data[21:0];
     end
 
@@ -218,7 +256,14 @@ module pep_leaf #(
         end
     end
 
-    always @(posedge clk) begin
+    pep_clock_gate u_calibrate_gate (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (test_mode),
+        .gated_clk   (calibrate_clk)
+    );
+
+    always @(posedge calibrate_clk) begin
         calibrate_floor   <= word_floor;
         calibrate_marker  <= word_marker;
         calibrate_tag     <= word_marker ? shot_now : frame_tag;
@@ -243,7 +288,14 @@ module pep_leaf #(
         end
     end
 
-    always @(posedge clk) begin
+    pep_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (calibrate_valid),
+        .test_enable (test_mode),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
         sum_floor  <= calibrate_floor;
         sum_marker <= calibrate_marker;
         sum_tag    <= calibrate_tag;
@@ -275,7 +327,15 @@ module pep_leaf #(
         end
     end
 
-    always @(posedge clk) begin
+    // A floor is injected only while the leaf discards
+    pep_clock_gate u_item_gate (
+        .clk         (clk),
+        .enable      (sum_valid | discarding),
+        .test_enable (test_mode),
+        .gated_clk   (item_clk)
+    );
+
+    always @(posedge item_clk) begin
         if (floor_inject) begin
             out_item <= {LEAF, 1'b1, shot_now, floor_top, {20{floor_top}}};
         end else begin

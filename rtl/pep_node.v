@@ -9,6 +9,7 @@ module pep_node #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        a_valid,
     input  wire [26:0] a_item,
@@ -99,6 +100,7 @@ module pep_node #(
     pep_node_queue #(.DEPTH(DEPTH_A)) u_queue_a (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .push       (a_valid),
         .push_item  (a_item),
         .pop        (a_pop),
@@ -111,6 +113,7 @@ module pep_node #(
     pep_node_queue #(.DEPTH(DEPTH_B)) u_queue_b (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .push       (b_valid),
         .push_item  (b_item),
         .pop        (b_pop),
@@ -243,7 +246,18 @@ module pep_node #(
         end
     end
 
-    always @(posedge clk) begin
+    // A move needs both heads, so the gate opens on the two valid bits and
+    // leaves the move itself as the load condition
+    wire out_clk;
+
+    pep_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (a_head_valid & b_head_valid),
+        .test_enable (test_mode),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
         if (move) begin
             out_item <= select_b ? b_head : a_head;
         end

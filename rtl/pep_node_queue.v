@@ -6,6 +6,7 @@ module pep_node_queue #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        push,
     input  wire [26:0] push_item,
     input  wire        pop,
@@ -53,7 +54,17 @@ module pep_node_queue #(
     assign ring_write = push & next_valid & (~pop | ~ring_empty);
     assign ring_read  = pop & next_valid & ~ring_empty;
 
-    always @(posedge clk) begin
+    // The ring is clocked only for a push
+    wire ring_clk;
+
+    pep_clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (test_mode),
+        .gated_clk   (ring_clk)
+    );
+
+    always @(posedge ring_clk) begin
         if (push) begin
             ring[write_index] <= push_item;
         end
@@ -93,10 +104,34 @@ module pep_node_queue #(
         end
     end
 
-    always @(posedge clk) begin
+    // The gates open only while the register holds an item or one arrives,
+    // from registers alone, so that the pop decision stays off the enables.
+    // The loads that this skips land in an empty head or next, which its
+    // valid bit keeps unread.
+    wire head_clk;
+    wire next_clk;
+
+    pep_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_valid | push),
+        .test_enable (test_mode),
+        .gated_clk   (head_clk)
+    );
+
+    pep_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_valid | push),
+        .test_enable (test_mode),
+        .gated_clk   (next_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (take) begin
             head <= following;
         end
+    end
+
+    always @(posedge next_clk) begin
         if (pop | ~next_valid) begin
             next <= next_load;
         end

@@ -237,14 +237,50 @@ if { $port_names ne "" } {
 }
 puts "pep_cts: [llength $port_pins] falling-edge port register clocks"
 
-# Candidate nets: outputs of the tree's buffers, by clock
+# A net behind a clock gate, found by walking up the buffers above it. Macro
+# pins and port registers must stay on free-running nets.
+proc ::pep_is_gated { net } {
+    for { set depth 0 } { $depth < 64 } { incr depth } {
+        set driver [pep_net_driver $net]
+        if { $driver eq "" } {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if { [string match "sg13g2_*lgcp_*" $master_name] } {
+            return 1
+        }
+        if { ![pep_is_clock_buffer $inst] && ![string match "sg13g2_inv_*" $master_name] } {
+            return 0
+        }
+        set upper ""
+        foreach iterm [$inst getITerms] {
+            if { [$iterm isInputSignal] } {
+                set upper [$iterm getNet]
+            }
+        }
+        if { $upper eq "" || $upper eq "NULL" } {
+            return 0
+        }
+        set net $upper
+    }
+    error "pep_cts: no clock root above [$net getName]"
+}
+
+# Candidate nets: outputs of the tree's buffers ahead of every clock gate, by
+# clock
 set candidates {}
+set gated_nets 0
 foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
         continue
     }
     set driver [pep_net_driver $net]
     if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
+        continue
+    }
+    if { [pep_is_gated $net] } {
+        incr gated_nets
         continue
     }
     set arrival [pep_arrival $driver]
@@ -256,7 +292,7 @@ foreach net [$block getNets] {
     set box [[$driver getInst] getBBox]
     lappend candidates [list $net $clock $arrival $fall [$box xMin] [$box yMin]]
 }
-puts "pep_cts: [llength $candidates] tree nets, [llength $macro_pins] macro clock pins"
+puts "pep_cts: [llength $candidates] tree nets, $gated_nets gated tree nets left out, [llength $macro_pins] macro clock pins"
 
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
