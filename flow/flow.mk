@@ -61,8 +61,11 @@ BEAM_VIEWS   = $(BEAM_DIR)/results/pep_beam.lef \
 $(BEAM_DIR)/synth.sha: always
 	$(call content_hash,$(RTL_FILES) $(PROJECT_DIR)/flow/pep_beam.sdc $(PROJECT_DIR)/flow/pep_beam/config.mk)
 
+# The block's synthesis reads every RTL file, so its placement hashes the
+# netlist and settings rather than the sources: a change outside the block
+# redoes only its synthesis.
 $(BEAM_DIR)/place.sha: $(BEAM_DIR)/synth.done always
-	$(call content_hash,$(BEAM_DIR)/synth.sha $(BEAM_DIR)/results/1_2_yosys.v $(BEAM_SCRIPTS))
+	$(call content_hash,$(BEAM_DIR)/results/1_2_yosys.v $(PROJECT_DIR)/flow/pep_beam.sdc $(PROJECT_DIR)/flow/pep_beam/config.mk $(BEAM_SCRIPTS))
 
 # The top reads the routed block's views. CI, which stops at placement, sets
 # BEAM_VIEW_STAGE = 3_place to build the top against the placed block.

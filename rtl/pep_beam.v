@@ -100,6 +100,7 @@ module pep_beam #(
         .clk              (clk),
         .rst_n            (rst_n),
         .reg_rst_n        (reg_rst_n),
+        .test_mode        (test_mode),
         .reg_valid        (reg_valid),
         .reg_write        (reg_write),
         .reg_addr         (reg_addr),
@@ -132,6 +133,7 @@ module pep_beam #(
     pep_window u_window (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .ev_valid         (ev_valid),
         .ev_marker        (ev_marker),
         .ev_channel       (ev_channel),
@@ -223,6 +225,7 @@ module pep_beam #(
     ) u_record (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .list_done        (list_done),
         .list_valid       (list_valid),
         .list_bin         (list_bin),

@@ -5,6 +5,7 @@ module pep_beam_regs (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        reg_rst_n,
+    input  wire        test_mode,
 
     input  wire        reg_valid,
     input  wire        reg_write,
@@ -60,12 +61,27 @@ module pep_beam_regs (
     wire [2:0]  status_set = {record_overrun, count_saturated, tag_error};
 
     // ------------------------------------------------------------------------
+    // Gated clock
+    // ------------------------------------------------------------------------
+    // Every recentring update comes with a frame result. The clock also runs
+    // in reset, because a simulation whose reset is low from the start sees
+    // no reset edge and applies the reset values only on a clock edge.
+    wire        register_clk;
+
+    pep_clock_gate u_register_gate (
+        .clk         (clk),
+        .enable      (write | result_valid | ~rst_n | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (register_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Control registers
     // ------------------------------------------------------------------------
     // Settings and read data sit on the register reset, which the core
     // pipeline reset does not reach, so software settings survive it and a
     // read during it is answered.
-    always @(posedge clk or negedge reg_rst_n) begin
+    always @(posedge register_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             win_start       <= 16'h4000;
             win_shift       <= 4'd4;
@@ -100,17 +116,20 @@ module pep_beam_regs (
     // ------------------------------------------------------------------------
     // Frame results and sticky status
     // ------------------------------------------------------------------------
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             best      <= 9'd0;
             threshold <= 16'd0;
-            status    <= 3'd0;
-        end else begin
-            if (result_valid) begin
-                best      <= {result_passed, result_bin};
-                threshold <= result_threshold;
-            end
+        end else if (result_valid) begin
+            best      <= {result_passed, result_bin};
+            threshold <= result_threshold;
+        end
+    end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status <= 3'd0;
+        end else begin
             if (write && reg_addr == BEAM_STATUS)
                 status <= (status & ~reg_wdata[2:0]) | status_set;
             else

@@ -46,10 +46,26 @@ module pep_finder #(
 
     reg  [1:0]  state;
     reg         pending;
+    reg  [6:0]  address_delayed;
+    reg  [6:0]  read_pair;
 
     wire        last_address = (finder_address == 7'd127);
 
-    always @(posedge clk or negedge rst_n) begin
+    // The delayed addresses follow the sequence by two edges after it stops.
+    // The clock also runs in reset, because a simulation whose reset is low
+    // from the start sees no reset edge.
+    wire        sequence_clk;
+
+    pep_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      ((state != IDLE) | scan_start | frame_close | ~rst_n
+                      | (address_delayed != finder_address)
+                      | (read_pair != address_delayed)),
+        .test_enable (test_mode),
+        .gated_clk   (sequence_clk)
+    );
+
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= CLEAR_ALL;
             finder_address <= 7'd0;
@@ -102,8 +118,6 @@ module pep_finder #(
     // One more step with zero counts tests bin 255 against the bin above it.
     reg         read_delayed;
     reg         read_valid;
-    reg  [6:0]  address_delayed;
-    reg  [6:0]  read_pair;
     reg         flush;
     reg         flush_delayed;
 
@@ -123,7 +137,7 @@ module pep_finder #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sequence_clk) begin
         address_delayed <= finder_address;
         read_pair       <= address_delayed;
     end
@@ -169,7 +183,20 @@ module pep_finder #(
 
     wire [16:0] threshold_sum = {1'b0, product[23:8]} + {1'b0, thr_offset};
 
-    always @(posedge clk or negedge rst_n) begin
+    // The product holds once the multiplier has shifted out, and the
+    // multiplicand once it has shifted to zero, so the clock stops only when
+    // no register of the multiply would change.
+    wire        multiply_clk;
+
+    pep_clock_gate u_multiply_gate (
+        .clk         (clk),
+        .enable      (scan_start | (multiply_step != 4'd0) | ~rst_n
+                      | (multiplier != 8'd0) | (multiplicand != 24'd0)),
+        .test_enable (test_mode),
+        .gated_clk   (multiply_clk)
+    );
+
+    always @(posedge multiply_clk or negedge rst_n) begin
         if (!rst_n) begin
             multiply_step <= 4'd0;
             threshold     <= 16'd0;
@@ -184,7 +211,7 @@ module pep_finder #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge multiply_clk) begin
         if (scan_start) begin
             product      <= 24'd0;
             multiplicand <= {8'd0, frame_background};

@@ -6,6 +6,7 @@ module pep_record #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     test_mode,
 
     input  wire                     list_done,
     input  wire [CANDIDATES-1:0]    list_valid,
@@ -60,6 +61,38 @@ module pep_record #(
     wire        beat_taken = rec_valid & rec_ready;
 
     // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+    // The sequence clock also runs in reset, because a simulation whose reset
+    // is low from the start sees no reset edge.
+    wire        sequence_clk;
+    wire        divider_clk;
+    wire        step_clk;
+    wire        divider_enable;
+    wire        step_enable;
+
+    pep_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (list_done | (state != IDLE) | rec_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (sequence_clk)
+    );
+
+    pep_clock_gate u_divider_gate (
+        .clk         (clk),
+        .enable      (divider_enable),
+        .test_enable (test_mode),
+        .gated_clk   (divider_clk)
+    );
+
+    pep_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_enable),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Threshold test
     // ------------------------------------------------------------------------
     wire [CANDIDATES-1:0] passing;
@@ -104,7 +137,14 @@ module pep_record #(
     wire [8:0]  fraction  = negative ? 9'd0 - {1'b0, quotient} : {1'b0, quotient};
     wire [15:0] placed    = {selected_bin, 8'd0} + {{7{fraction[8]}}, fraction};
 
-    always @(posedge clk) begin
+    // Between centroids the divider keeps stepping until its remainder is
+    // zero, after which every step holds its value. The gate stops it only
+    // there, so it holds exactly what a free-running divider would.
+    assign divider_enable = (state == DIVIDE)
+                          | (remainder != 18'd0)
+                          | (quotient != {8{divisor == 18'd0}});
+
+    always @(posedge divider_clk) begin
         if (state == DIVIDE && iteration == 4'd0) begin
             remainder <= {2'b00, magnitude};
             divisor   <= selected_sum;
@@ -119,7 +159,7 @@ module pep_record #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sequence_clk) begin
         if (state == DIVIDE && iteration == 4'd9)
             centroid[index] <= placed;
     end
@@ -133,6 +173,8 @@ module pep_record #(
 
     reg  [19:0] step_raw;
     reg  [17:0] step;
+    reg  [17:0] step_next;
+    reg  [15:0] start_next;
 
     wire [20:0] limit      = {5'b00000, step_limit};
     wire [20:0] raw_wide   = {step_raw[19], step_raw};
@@ -140,29 +182,39 @@ module pep_record #(
     wire        beneath    = raw_wide[20] & ((21'd0 - raw_wide) > limit);
     wire [17:0] target     = {2'b00, win_start} + step;
 
-    always @(posedge clk) begin
-        step_raw <= best_scaled[23:4];
-
+    always @(*) begin
         if (above)
-            step <= limit[17:0];
+            step_next = limit[17:0];
         else if (beneath)
-            step <= 18'd0 - limit[17:0];
+            step_next = 18'd0 - limit[17:0];
         else
-            step <= raw_wide[17:0];
+            step_next = raw_wide[17:0];
 
         if (target[17])
-            recenter_start <= 16'd0;
+            start_next = 16'd0;
         else if (target[16])
-            recenter_start <= 16'hFFFF;
+            start_next = 16'hFFFF;
         else
-            recenter_start <= target[15:0];
+            start_next = target[15:0];
+    end
+
+    // The stages follow the list and the registers, which change once a
+    // frame, so the clock runs only while a stage would take a new value.
+    assign step_enable = (step_raw != best_scaled[23:4])
+                       | (step != step_next)
+                       | (recenter_start != start_next);
+
+    always @(posedge step_clk) begin
+        step_raw       <= best_scaled[23:4];
+        step           <= step_next;
+        recenter_start <= start_next;
     end
 
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
             index     <= 3'd0;
@@ -244,10 +296,8 @@ module pep_record #(
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
-            rec_valid <= 1'b0;
-            last_beat <= 1'b0;
             position  <= 5'd0;
             field     <= 2'd0;
             candidate <= 3'd0;
@@ -267,7 +317,14 @@ module pep_record #(
                     end
                 end
             end
+        end
+    end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rec_valid <= 1'b0;
+            last_beat <= 1'b0;
+        end else begin
             if (state == LOAD) begin
                 rec_valid <= 1'b1;
                 last_beat <= 1'b0;
@@ -280,9 +337,12 @@ module pep_record #(
 
     // The window start of the record is the register just after its update,
     // so a bus write that won against the recentring is the one reported.
-    always @(posedge clk) begin
+    always @(posedge sequence_clk) begin
         if (state == LOAD)
             start_sent <= win_start;
+    end
+
+    always @(posedge clk) begin
         if (load_beat)
             rec_data <= beat_data;
     end

@@ -4,6 +4,7 @@
 module pep_window (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        ev_valid,
     input  wire        ev_marker,
@@ -87,17 +88,41 @@ module pep_window (
     wire        close       = complete & frame_open & ~finder_busy;
     wire        overrun     = complete & frame_open & finder_busy;
 
+    reg         bin_event;
+    reg         bin_background;
+    reg         bin_close;
+    reg         bin_first;
+
+    // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+    // Both clocks also run in reset, because a simulation whose reset is low
+    // from the start sees no reset edge and applies the reset values only on
+    // a clock edge.
+    wire        frame_clk;
+    wire        count_clk;
+
+    pep_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (marker | window_load | bin_close | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (frame_clk)
+    );
+
+    pep_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (bin_close | bin_first | bin_event | bin_background | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Frame pulses
+    // ------------------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_open     <= 1'b0;
-            open_tag       <= 2'd0;
-            pending_tag    <= 2'd0;
-            pending_mask   <= 4'd0;
-            open_bank      <= 1'b0;
             frame_close    <= 1'b0;
             frame_busy     <= 1'b0;
-            frame_tag      <= 2'd0;
-            frame_count    <= 16'd0;
             tag_error      <= 1'b0;
             record_overrun <= 1'b0;
         end else begin
@@ -109,7 +134,22 @@ module pep_window (
             // so the close and its pulse cover the gap. The clear after
             // reset is left out, because markers are ignored during it.
             frame_busy     <= close | frame_close | (finder_busy & clear_done);
+        end
+    end
 
+    // ------------------------------------------------------------------------
+    // Frame state
+    // ------------------------------------------------------------------------
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_open     <= 1'b0;
+            open_tag       <= 2'd0;
+            pending_tag    <= 2'd0;
+            pending_mask   <= 4'd0;
+            open_bank      <= 1'b0;
+            frame_tag      <= 2'd0;
+            frame_count    <= 16'd0;
+        end else begin
             if (marker && !repeated) begin
                 pending_tag <= in_tag;
                 if (restart)
@@ -150,7 +190,7 @@ module pep_window (
     reg  [15:0] active_start;
     reg  [3:0]  active_shift;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_start <= 16'h4000;
             active_shift <= 4'd4;
@@ -196,11 +236,6 @@ module pep_window (
     wire [19:0] shifted   = sub_offset[19:0] >> sub_shift;
     wire        in_window = ~sub_offset[20] & (shifted[19:8] == 12'd0);
 
-    reg         bin_event;
-    reg         bin_background;
-    reg         bin_close;
-    reg         bin_first;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             item_valid     <= 1'b0;
@@ -237,27 +272,28 @@ module pep_window (
     wire [16:0] background_next = {1'b0, background} + 17'd1;
     wire [16:0] events_next     = {1'b0, events} + 17'd1;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
-            background       <= 16'd0;
-            events           <= 16'd0;
+            background <= 16'd0;
+            events     <= 16'd0;
+        end else if (bin_close || bin_first) begin
+            background <= 16'd0;
+            events     <= 16'd0;
+        end else begin
+            if (bin_background && !background_next[16])
+                background <= background_next[15:0];
+            if (bin_event && !events_next[16])
+                events <= events_next[15:0];
+        end
+    end
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
             frame_background <= 16'd0;
             frame_events     <= 16'd0;
-        end else begin
-            if (bin_close || bin_first) begin
-                background <= 16'd0;
-                events     <= 16'd0;
-            end else begin
-                if (bin_background && !background_next[16])
-                    background <= background_next[15:0];
-                if (bin_event && !events_next[16])
-                    events <= events_next[15:0];
-            end
-
-            if (bin_close) begin
-                frame_background <= background;
-                frame_events     <= events;
-            end
+        end else if (bin_close) begin
+            frame_background <= background;
+            frame_events     <= events;
         end
     end
 
