@@ -383,6 +383,7 @@ module pep_core (
     pep_reg_hub u_reg_hub (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .request_toggle   (request_toggle),
         .request_write    (request_write),
         .request_address  (request_address),

@@ -4,6 +4,7 @@
 module pep_dispatch (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        root_valid,
     input  wire [26:0] root_item,
     output reg         root_ready,
@@ -149,14 +150,39 @@ module pep_dispatch (
     end
 
     // Each beam sees its own items only, so the other beam's inputs stay still
-    always @(posedge clk) begin
-        if (deliver & ~event_port) begin
+    wire       deliver_a;
+    wire       deliver_b;
+    wire       ev_a_clk;
+    wire       ev_b_clk;
+
+    assign deliver_a = deliver & ~event_port;
+    assign deliver_b = deliver & event_port;
+
+    pep_clock_gate u_ev_a_gate (
+        .clk         (clk),
+        .enable      (deliver_a),
+        .test_enable (test_mode),
+        .gated_clk   (ev_a_clk)
+    );
+
+    always @(posedge ev_a_clk) begin
+        if (deliver_a) begin
             ev_a_marker  <= event_marker;
             ev_a_channel <= event_item[25:24];
             ev_a_tag     <= event_item[22:21];
             ev_a_time    <= event_item[19:0];
         end
-        if (deliver & event_port) begin
+    end
+
+    pep_clock_gate u_ev_b_gate (
+        .clk         (clk),
+        .enable      (deliver_b),
+        .test_enable (test_mode),
+        .gated_clk   (ev_b_clk)
+    );
+
+    always @(posedge ev_b_clk) begin
+        if (deliver_b) begin
             ev_b_marker  <= event_marker;
             ev_b_channel <= event_item[25:24];
             ev_b_tag     <= event_item[22:21];

@@ -455,6 +455,7 @@ module pep_merge (
     pep_dispatch u_dispatch (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .root_valid   (node_valid[6]),
         .root_item    (node_item[188:162]),
         .root_ready   (root_ready),

@@ -69,7 +69,6 @@ module pep_out (
     wire        queue_pop;
     wire        queue_flush;
     wire [28:0] queue_entry;
-    integer     entry;
 
     // Packet formatter
     reg  [1:0]  divider;
@@ -111,6 +110,11 @@ module pep_out (
     reg  [15:0] events_sent;
     reg  [15:0] events_dropped;
     reg  [15:0] records_sent;
+
+    // Gates open in reset, so that the reset also acts at clock edges
+    wire        in_reset;
+
+    assign in_reset = !rst_n;
 
     // -------------------------------------------------------------------------
     // Hit capture
@@ -170,17 +174,43 @@ module pep_out (
     assign queue_entry = queue[queue_head];
     assign queue_pop   = start_event || queue_flush;
 
+    // One gate per entry, opened by the write to that entry
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_entry
+            wire entry_load;
+            wire entry_clk;
+
+            assign entry_load = token_take && (queue_tail == slot);
+
+            pep_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_load || in_reset),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue[slot] <= 29'd0;
+                end else begin
+                    if (entry_load) begin
+                        queue[slot] <= {hit_beam, hit_bin, hit_time};
+                    end
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1)
-                queue[entry] <= 29'd0;
             queue_head  <= 3'd0;
             queue_tail  <= 3'd0;
             queue_count <= 4'd0;
         end else begin
             if (token_take) begin
-                queue[queue_tail] <= {hit_beam, hit_bin, hit_time};
-                queue_tail        <= queue_tail + 3'd1;
+                queue_tail <= queue_tail + 3'd1;
             end
 
             if (queue_pop)
@@ -247,7 +277,20 @@ module pep_out (
 
     assign beat_end = slot_end && active && (nibble == 2'd3);
 
-    always @(posedge clk or negedge rst_n) begin
+    // Every branch below needs a start or an active slot end
+    wire        formatter_load;
+    wire        formatter_clk;
+
+    assign formatter_load = start_record_a || start_record_b || start_event || (slot_end && active);
+
+    pep_clock_gate u_formatter_gate (
+        .clk         (clk),
+        .enable      (formatter_load || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (formatter_clk)
+    );
+
+    always @(posedge formatter_clk or negedge rst_n) begin
         if (!rst_n) begin
             active        <= 1'b0;
             packet_record <= 1'b0;
@@ -376,19 +419,57 @@ module pep_out (
     // Counters
     // -------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            events_sent    <= 16'd0;
+    wire        sent_load;
+    wire        dropped_load;
+    wire        records_load;
+    wire        sent_clk;
+    wire        dropped_clk;
+    wire        records_clk;
+
+    assign sent_load    = start_event && events_sent != 16'hFFFF;
+    assign dropped_load = event_drop && events_dropped != 16'hFFFF;
+    assign records_load = (start_record_a || start_record_b) && records_sent != 16'hFFFF;
+
+    pep_clock_gate u_sent_gate (
+        .clk         (clk),
+        .enable      (sent_load || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (sent_clk)
+    );
+
+    always @(posedge sent_clk or negedge rst_n) begin
+        if (!rst_n)
+            events_sent <= 16'd0;
+        else if (sent_load)
+            events_sent <= events_sent + 16'd1;
+    end
+
+    pep_clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      (dropped_load || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (dropped_clk)
+    );
+
+    always @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n)
             events_dropped <= 16'd0;
-            records_sent   <= 16'd0;
-        end else begin
-            if (start_event && events_sent != 16'hFFFF)
-                events_sent <= events_sent + 16'd1;
-            if (event_drop && events_dropped != 16'hFFFF)
-                events_dropped <= events_dropped + 16'd1;
-            if ((start_record_a || start_record_b) && records_sent != 16'hFFFF)
-                records_sent <= records_sent + 16'd1;
-        end
+        else if (dropped_load)
+            events_dropped <= events_dropped + 16'd1;
+    end
+
+    pep_clock_gate u_records_gate (
+        .clk         (clk),
+        .enable      (records_load || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (records_clk)
+    );
+
+    always @(posedge records_clk or negedge rst_n) begin
+        if (!rst_n)
+            records_sent <= 16'd0;
+        else if (records_load)
+            records_sent <= records_sent + 16'd1;
     end
 
     // -------------------------------------------------------------------------
@@ -396,10 +477,22 @@ module pep_out (
     // -------------------------------------------------------------------------
 
     // The counters are read-only, so writes are ignored.
-    always @(posedge clk or negedge rst_n) begin
+    wire        read_load;
+    wire        read_clk;
+
+    assign read_load = reg_valid && !reg_write;
+
+    pep_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= 16'd0;
-        end else if (reg_valid && !reg_write) begin
+        end else if (read_load) begin
             case (reg_addr)
                 4'hA:    reg_rdata <= events_sent;
                 4'hB:    reg_rdata <= events_dropped;

@@ -83,6 +83,7 @@ module pep_port (
     pep_rx u_rx (
         .port_clk          (port_clk),
         .rst_n             (receiver_rst_n),
+        .test_mode         (test_mode),
         .tdc_data          (tdc_data),
         .tdc_valid         (tdc_valid),
         .shot              (shot),
@@ -182,8 +183,17 @@ module pep_port (
         end
     end
 
+    wire        copy_hold_clk;
+
+    pep_clock_gate u_copy_hold_gate (
+        .clk         (port_clk),
+        .enable      (copy_idle),
+        .test_enable (test_mode),
+        .gated_clk   (copy_hold_clk)
+    );
+
     // Held from the request until the core acknowledges it
-    always @(posedge port_clk) begin
+    always @(posedge copy_hold_clk) begin
         if (copy_idle) begin
             copy_hold <= {port_stale, port_substituted, port_floors, port_markers, port_drops, port_words};
         end
@@ -194,6 +204,9 @@ module pep_port (
     // -------------------------------------------------------------------------
 
     wire        copy_request_seen;
+    wire        copy_new;
+    wire        copy_core_clk;
+    wire        core_in_reset;
     reg         copy_acknowledge;
     reg  [95:0] copy_core;
 
@@ -204,13 +217,30 @@ module pep_port (
         .q     (copy_request_seen)
     );
 
+    assign copy_new      = (copy_request_seen != copy_acknowledge);
+    assign core_in_reset = !core_rst_n;
+
+    // The acknowledge toggle stays on clk as a crossing source
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             copy_acknowledge <= 1'b0;
-            copy_core        <= 96'd0;
-        end else if (copy_request_seen != copy_acknowledge) begin
+        end else if (copy_new) begin
             copy_acknowledge <= copy_request_seen;
-            copy_core        <= copy_hold;
+        end
+    end
+
+    pep_clock_gate u_copy_core_gate (
+        .clk         (clk),
+        .enable      (copy_new || core_in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (copy_core_clk)
+    );
+
+    always @(posedge copy_core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            copy_core <= 96'd0;
+        end else if (copy_new) begin
+            copy_core <= copy_hold;
         end
     end
 

@@ -4,6 +4,7 @@
 module pep_reg_hub (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // SPI handshake
     input  wire         request_toggle,
@@ -122,6 +123,23 @@ module pep_reg_hub (
     reg  [15:0] local_value;
     reg  [15:0] selected_rdata;
 
+    wire        access_clk;
+    wire        issue_clk;
+    wire        merge_stage_clk;
+    wire        beam_a_stage_clk;
+    wire        beam_b_stage_clk;
+    wire        merge_bus_clk;
+    wire        beam_a_bus_clk;
+    wire        beam_b_bus_clk;
+    wire        global_clk;
+    wire        response_clk;
+    wire        in_reset;
+
+    // Every gate of a reset group also opens in reset. The reset value then
+    // lands at clock edges as before, which an RTL simulation needs when
+    // reset is already low at time zero and never shows a falling edge.
+    assign in_reset = !rst_n;
+
     // -------------------------------------------------------------------------
     // Request capture
     // -------------------------------------------------------------------------
@@ -135,18 +153,32 @@ module pep_reg_hub (
 
     assign request_new = request_sync ^ request_seen;
 
-    // The held fields were written at least two clock edges before the
-    // synchronized toggle shows a new request, so they are stable here.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_seen   <= 1'b0;
-            access_valid   <= 1'b0;
+            request_seen <= 1'b0;
+            access_valid <= 1'b0;
+        end else begin
+            request_seen <= request_sync;
+            access_valid <= request_new;
+        end
+    end
+
+    // The gate takes the synchronizer's output, never its stages
+    pep_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (request_new || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (access_clk)
+    );
+
+    // The held fields were written at least two clock edges before the
+    // synchronized toggle shows a new request, so they are stable here.
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write   <= 1'b0;
             access_address <= 7'd0;
             access_wdata   <= 16'd0;
         end else begin
-            request_seen <= request_sync;
-            access_valid <= request_new;
             if (request_new) begin
                 access_write   <= request_write;
                 access_address <= request_address;
@@ -178,15 +210,30 @@ module pep_reg_hub (
             issue_beam_a <= 1'b0;
             issue_beam_b <= 1'b0;
             issue_out    <= 1'b0;
-            issue_write  <= 1'b0;
-            issue_addr   <= 4'd0;
-            issue_wdata  <= 16'd0;
         end else begin
             issue_merge  <= access_valid && select_merge;
             issue_beam_a <= access_valid && select_beam_a;
             issue_beam_b <= access_valid && select_beam_b;
             issue_out    <= access_valid && select_out;
+        end
+    end
+
+    // Also clocks the local read data and its source under Response
+    pep_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (access_valid || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (issue_clk)
+    );
+
+    always @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_write <= 1'b0;
+            issue_addr  <= 4'd0;
+            issue_wdata <= 16'd0;
+        end else begin
             if (access_valid) begin
+
                 issue_write <= access_write;
                 issue_addr  <= access_address[3:0];
                 issue_wdata <= access_wdata;
@@ -205,41 +252,15 @@ module pep_reg_hub (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_stage_valid  <= 1'b0;
-            merge_stage_write  <= 1'b0;
-            merge_stage_addr   <= 4'd0;
-            merge_stage_wdata  <= 16'd0;
             beam_a_stage_valid <= 1'b0;
-            beam_a_stage_write <= 1'b0;
-            beam_a_stage_addr  <= 4'd0;
-            beam_a_stage_wdata <= 16'd0;
             beam_b_stage_valid <= 1'b0;
-            beam_b_stage_write <= 1'b0;
-            beam_b_stage_addr  <= 4'd0;
-            beam_b_stage_wdata <= 16'd0;
             out_stage_valid    <= 1'b0;
             out_stage_write    <= 1'b0;
             out_stage_addr     <= 4'd0;
         end else begin
-            merge_stage_valid <= issue_merge;
-            if (issue_merge) begin
-                merge_stage_write <= issue_write;
-                merge_stage_addr  <= issue_addr;
-                merge_stage_wdata <= issue_wdata;
-            end
-
+            merge_stage_valid  <= issue_merge;
             beam_a_stage_valid <= issue_beam_a;
-            if (issue_beam_a) begin
-                beam_a_stage_write <= issue_write;
-                beam_a_stage_addr  <= issue_addr;
-                beam_a_stage_wdata <= issue_wdata;
-            end
-
             beam_b_stage_valid <= issue_beam_b;
-            if (issue_beam_b) begin
-                beam_b_stage_write <= issue_write;
-                beam_b_stage_addr  <= issue_addr;
-                beam_b_stage_wdata <= issue_wdata;
-            end
 
             out_stage_valid <= issue_out;
             if (issue_out) begin
@@ -249,49 +270,152 @@ module pep_reg_hub (
         end
     end
 
+    // First stage, gated per client group
+    pep_clock_gate u_merge_stage_gate (
+        .clk         (clk),
+        .enable      (issue_merge || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (merge_stage_clk)
+    );
+
+    always @(posedge merge_stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_stage_write <= 1'b0;
+            merge_stage_addr  <= 4'd0;
+            merge_stage_wdata <= 16'd0;
+        end else begin
+            if (issue_merge) begin
+                merge_stage_write <= issue_write;
+                merge_stage_addr  <= issue_addr;
+                merge_stage_wdata <= issue_wdata;
+            end
+        end
+    end
+
+    pep_clock_gate u_beam_a_stage_gate (
+        .clk         (clk),
+        .enable      (issue_beam_a || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (beam_a_stage_clk)
+    );
+
+    always @(posedge beam_a_stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beam_a_stage_write <= 1'b0;
+            beam_a_stage_addr  <= 4'd0;
+            beam_a_stage_wdata <= 16'd0;
+        end else begin
+            if (issue_beam_a) begin
+                beam_a_stage_write <= issue_write;
+                beam_a_stage_addr  <= issue_addr;
+                beam_a_stage_wdata <= issue_wdata;
+            end
+        end
+    end
+
+    pep_clock_gate u_beam_b_stage_gate (
+        .clk         (clk),
+        .enable      (issue_beam_b || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (beam_b_stage_clk)
+    );
+
+    always @(posedge beam_b_stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beam_b_stage_write <= 1'b0;
+            beam_b_stage_addr  <= 4'd0;
+            beam_b_stage_wdata <= 16'd0;
+        end else begin
+            if (issue_beam_b) begin
+                beam_b_stage_write <= issue_write;
+                beam_b_stage_addr  <= issue_addr;
+                beam_b_stage_wdata <= issue_wdata;
+            end
+        end
+    end
+
+    // Second stage. The out group's five flops stay on clk, because a gate
+    // saves nothing on so few.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_reg_valid  <= 1'b0;
-            merge_reg_write  <= 1'b0;
-            merge_reg_addr   <= 4'd0;
-            merge_reg_wdata  <= 16'd0;
             beam_a_reg_valid <= 1'b0;
-            beam_a_reg_write <= 1'b0;
-            beam_a_reg_addr  <= 4'd0;
-            beam_a_reg_wdata <= 16'd0;
             beam_b_reg_valid <= 1'b0;
-            beam_b_reg_write <= 1'b0;
-            beam_b_reg_addr  <= 4'd0;
-            beam_b_reg_wdata <= 16'd0;
             out_reg_valid    <= 1'b0;
             out_reg_write    <= 1'b0;
             out_reg_addr     <= 4'd0;
         end else begin
-            merge_reg_valid <= merge_stage_valid;
-            if (merge_stage_valid) begin
-                merge_reg_write <= merge_stage_write;
-                merge_reg_addr  <= merge_stage_addr;
-                merge_reg_wdata <= merge_stage_wdata;
-            end
-
+            merge_reg_valid  <= merge_stage_valid;
             beam_a_reg_valid <= beam_a_stage_valid;
-            if (beam_a_stage_valid) begin
-                beam_a_reg_write <= beam_a_stage_write;
-                beam_a_reg_addr  <= beam_a_stage_addr;
-                beam_a_reg_wdata <= beam_a_stage_wdata;
-            end
-
             beam_b_reg_valid <= beam_b_stage_valid;
-            if (beam_b_stage_valid) begin
-                beam_b_reg_write <= beam_b_stage_write;
-                beam_b_reg_addr  <= beam_b_stage_addr;
-                beam_b_reg_wdata <= beam_b_stage_wdata;
-            end
 
             out_reg_valid <= out_stage_valid;
             if (out_stage_valid) begin
                 out_reg_write <= out_stage_write;
                 out_reg_addr  <= out_stage_addr;
+            end
+        end
+    end
+
+    pep_clock_gate u_merge_bus_gate (
+        .clk         (clk),
+        .enable      (merge_stage_valid || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (merge_bus_clk)
+    );
+
+    always @(posedge merge_bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_reg_write <= 1'b0;
+            merge_reg_addr  <= 4'd0;
+            merge_reg_wdata <= 16'd0;
+        end else begin
+            if (merge_stage_valid) begin
+                merge_reg_write <= merge_stage_write;
+                merge_reg_addr  <= merge_stage_addr;
+                merge_reg_wdata <= merge_stage_wdata;
+            end
+        end
+    end
+
+    pep_clock_gate u_beam_a_bus_gate (
+        .clk         (clk),
+        .enable      (beam_a_stage_valid || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (beam_a_bus_clk)
+    );
+
+    always @(posedge beam_a_bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beam_a_reg_write <= 1'b0;
+            beam_a_reg_addr  <= 4'd0;
+            beam_a_reg_wdata <= 16'd0;
+        end else begin
+            if (beam_a_stage_valid) begin
+                beam_a_reg_write <= beam_a_stage_write;
+                beam_a_reg_addr  <= beam_a_stage_addr;
+                beam_a_reg_wdata <= beam_a_stage_wdata;
+            end
+        end
+    end
+
+    pep_clock_gate u_beam_b_bus_gate (
+        .clk         (clk),
+        .enable      (beam_b_stage_valid || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (beam_b_bus_clk)
+    );
+
+    always @(posedge beam_b_bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beam_b_reg_write <= 1'b0;
+            beam_b_reg_addr  <= 4'd0;
+            beam_b_reg_wdata <= 16'd0;
+        end else begin
+            if (beam_b_stage_valid) begin
+                beam_b_reg_write <= beam_b_stage_write;
+                beam_b_reg_addr  <= beam_b_stage_addr;
+                beam_b_reg_wdata <= beam_b_stage_wdata;
             end
         end
     end
@@ -318,7 +442,14 @@ module pep_reg_hub (
     // Global registers
     // -------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    pep_clock_gate u_global_gate (
+        .clk         (clk),
+        .enable      (global_write || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (global_clk)
+    );
+
+    always @(posedge global_clk or negedge rst_n) begin
         if (!rst_n) begin
             control       <= 4'hF;
             reset_request <= 3'd0;
@@ -429,14 +560,21 @@ module pep_reg_hub (
         if (!rst_n) begin
             issued          <= 1'b0;
             pending         <= 4'd0;
-            read_source     <= SOURCE_LOCAL;
-            local_rdata     <= 16'd0;
             response_toggle <= 1'b0;
-            response_data   <= 16'd0;
         end else begin
             issued  <= access_valid;
             pending <= {pending[2:0], issued};
 
+            if (pending[3])
+                response_toggle <= !response_toggle;
+        end
+    end
+
+    always @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_source <= SOURCE_LOCAL;
+            local_rdata <= 16'd0;
+        end else begin
             if (access_valid) begin
                 local_rdata <= local_value;
                 if (select_merge)
@@ -450,12 +588,25 @@ module pep_reg_hub (
                 else
                     read_source <= SOURCE_LOCAL;
             end
-
-            if (pending[3]) begin
-                response_data   <= selected_rdata;
-                response_toggle <= !response_toggle;
-            end
         end
     end
+
+    // The toggle stays on clk as the source of the SCK-side synchronizer
+    pep_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (pending[3] || in_reset),
+        .test_enable (test_mode),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_data <= 16'd0;
+        end else begin
+            if (pending[3])
+                response_data <= selected_rdata;
+        end
+    end
+
 
 endmodule
