@@ -458,12 +458,12 @@ views-fault:
 .PHONY: io-timing io-timing-check io-timing-fault io-timing-check-fault
 
 # The table is measured like flat timing, one sta session for each mode and
-# corner, and names the run it was measured on (RUN_LABEL="run 14").
+# corner. It names no run, so that a rebuild with equal figures equals the
+# committed copy.
 IO_TIMING_DIR       ?= build/io_timing
 IO_TIMING_COMMITTED ?= doc/io_timing.rst
 
 io-timing:
-	@test -n "$(RUN_LABEL)" || { echo "io timing: RUN_LABEL is not set" ; exit 1 ; }
 	rm -rf $(IO_TIMING_DIR)/figures
 	mkdir -p $(IO_TIMING_DIR)/figures
 	@for mode in func shift ; do \
@@ -481,7 +481,7 @@ io-timing:
 	        sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/io_timing.tcl || exit 1 ; \
 	  done ; \
 	done
-	FIGURES_DIR=$(IO_TIMING_DIR)/figures TABLE=$(IO_TIMING_DIR)/io_timing.rst RUN_LABEL="$(RUN_LABEL)" \
+	FIGURES_DIR=$(IO_TIMING_DIR)/figures TABLE=$(IO_TIMING_DIR)/io_timing.rst \
 	    sta -no_init -no_splash -exit scripts/io_timing.tcl
 
 io-timing-check:
@@ -492,7 +492,7 @@ io-timing-check:
 # without its parasitics.
 io-timing-fault:
 	mkdir -p $(IO_TIMING_DIR)/missing_spef
-	if $(MAKE) --no-print-directory io-timing RUN_LABEL="the missing SPEF" IO_TIMING_DIR=$(IO_TIMING_DIR)/missing_spef \
+	if $(MAKE) --no-print-directory io-timing IO_TIMING_DIR=$(IO_TIMING_DIR)/missing_spef \
 	        FLAT_CHIP_SPEF_slow=$(IO_TIMING_DIR)/missing_spef/none.spef > $(IO_TIMING_DIR)/missing_spef/io_timing.log 2>&1 ; then \
 	    echo "io timing made a table without the chip's slow SPEF" ; exit 1 ; \
 	elif grep '^io timing: no CHIP_SPEF' $(IO_TIMING_DIR)/missing_spef/io_timing.log ; then \

@@ -267,6 +267,12 @@ module pep_core (
     // Beams
     // -------------------------------------------------------------------------
 
+    // Frame close outputs load nothing in the chip. Each still gets a net
+    // of its own, kept through synthesis, because flat timing can join the
+    // block's parasitics on that port only to a net above it.
+    (* keep *) wire beam_a_frame_close;
+    (* keep *) wire beam_b_frame_close;
+
     pep_beam u_beam_a (
         .clk         (clk),
         .rst_n       (pipeline_rst_n),
@@ -288,7 +294,7 @@ module pep_core (
         .rec_data    (rec_a_data),
         .rec_last    (rec_a_last),
         .rec_ready   (rec_a_ready),
-        .frame_close (),
+        .frame_close (beam_a_frame_close),
         .frame_busy  (beam_a_busy),
         .frame_error (frame_a_error),
         .test_mode   (test_mode),
@@ -318,7 +324,7 @@ module pep_core (
         .rec_data    (rec_b_data),
         .rec_last    (rec_b_last),
         .rec_ready   (rec_b_ready),
-        .frame_close (),
+        .frame_close (beam_b_frame_close),
         .frame_busy  (beam_b_busy),
         .frame_error (frame_b_error),
         .test_mode   (test_mode),

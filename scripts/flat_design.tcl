@@ -47,10 +47,19 @@ proc flat_link {libraries} {
   return $beams
 }
 
-# The chip's extraction, and the block's under each copy's path
+# The chip's extraction, and the block's under each copy's path. A SPEF node
+# that the reader cannot join to its net (warning 1655) drops that net's
+# parasitics, so it stops the run.
 proc flat_parasitics {beams} {
+  sta::redirect_string_begin
   read_spef $::env(CHIP_SPEF)
   foreach beam $beams {
     read_spef -path [get_full_name $beam] $::env(BEAM_SPEF)
+  }
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  set unjoined [regexp -all -inline {(?n)^Warning 1655: .*$} $messages]
+  if {[llength $unjoined] > 0} {
+    stop "[llength $unjoined] SPEF nodes not joined to their nets, first: [lindex $unjoined 0]"
   }
 }

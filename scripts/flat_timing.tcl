@@ -70,6 +70,8 @@ flat_parasitics $beams
 
 # Drivers without parasitics: board nets between the ports and the pads and
 # outputs that drive nothing are expected, any other one is a gap in a SPEF.
+# An output without a net (a clock tree's dummy load) is counted before its
+# net is asked for.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -89,10 +91,9 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   if {[llength $pin] != 1} {
     stop "unparsed line of the annotation report: $line"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
     incr board
-  } elseif {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  } elseif {[$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]] == 0} {
     incr floating
   } else {
     lappend missing [get_full_name $pin]
@@ -115,6 +116,16 @@ puts ""
 verdict [expr {[llength $missing] == 0}] "parasitics cover the chip" \
   "[llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
 puts ""
+
+# The blocks' frame_close outputs load nothing in the chip. Their nets must
+# still carry the block's parasitics.
+foreach beam $beams {
+  set net [get_nets -quiet "[get_full_name $beam]/frame_close"]
+  if {[llength $net] != 1} {
+    stop "no net [get_full_name $beam]/frame_close"
+  }
+  report_net -digits 4 $net
+}
 
 # -----------------------------------------------------------------------------
 # Whole chip

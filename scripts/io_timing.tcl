@@ -384,7 +384,7 @@ proc paragraph {channel text} {
 proc write_table {} {
   global rows corners corner_titles pulse_widths
 
-  require {FIGURES_DIR TABLE RUN_LABEL}
+  require {FIGURES_DIR TABLE}
   set files [lsort [glob -nocomplain -directory $::env(FIGURES_DIR) *.txt]]
   if {[llength $files] == 0} {
     stop "no figures in $::env(FIGURES_DIR)"
@@ -442,9 +442,9 @@ proc write_table {} {
 
   heading $channel "9 Timing at the pins" =
   paragraph $channel "
-    The figures below were measured by flat timing of the routed chip of
-    $::env(RUN_LABEL), with its pads, both ``pep_beam`` copies, sign-off's
-    extraction of each level and 10 pF on every output. Every
+    The figures below were measured by flat timing of the routed chip,
+    with its pads, both ``pep_beam`` copies, sign-off's extraction of each
+    level and 10 pF on every output. Every
     figure is in ns and counts from the clock edge at its pin. Inputs are
     driven through an ``sg13g2_buf_4``, as in the constraints of each mode,
     and every figure includes the 5% derate and the 0.2 ns setup or 0.05 ns

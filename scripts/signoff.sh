@@ -20,9 +20,6 @@ step() {
     fi
 }
 
-# The run that the I/O timing table names
-run_label="${RUN_LABEL:-make signoff}"
-
 # Layouts, the block first, since the top reads its routed views
 step "pep_beam to GDS and its views" \
     make beam-final beam-abstract
@@ -40,7 +37,7 @@ step "signoff pep_beam" \
 step "pep_chip netlist and extraction" \
     signoff run signoff/pep_chip.toml -j "$jobs" --only parasitics --out build/signoff/pep_chip.rc
 step "I/O timing table" \
-    make io-timing FLAT_CHIP_SIGNOFF=build/signoff/pep_chip.rc RUN_LABEL="$run_label"
+    make io-timing FLAT_CHIP_SIGNOFF=build/signoff/pep_chip.rc
 step "signoff pep_chip" \
     signoff run signoff/pep_chip.toml -j "$jobs" --out build/signoff/pep_chip
 

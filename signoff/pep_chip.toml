@@ -182,3 +182,14 @@ built     = "build/pep_chip/pad_list.rst"
 [[rebuilt]]
 committed = "doc/io_timing.rst"
 built     = "build/io_timing/io_timing.rst"
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# The timing table rebuilt with one setup figure changed must fail the
+# comparison with its committed copy.
+[[fault]]
+name  = "io_timing_figure_changed"
+build = "sed -i -e '0,/^setup time/s/[0-9][0-9]*\\.[0-9][0-9]$/9.99/' build/io_timing/io_timing.rst"
+fails = "rebuilt:doc/io_timing.rst"

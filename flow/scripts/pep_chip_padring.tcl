@@ -3,32 +3,32 @@
 # =============================================================================
 
 # Each edge lists its pads in order (south and north left to right, west and
-# east bottom to top). A port name stands for the pad on that port; a supply
-# master takes the next unused supply pad of that kind.
+# east bottom to top). A port name stands for the pad on that port, and a
+# supply pad is named by its instance, which carries its edge.
 set south {
   tdc_a_data[0] tdc_a_data[1] tdc_a_data[2] tdc_a_data[3] tdc_a_data[4]
   tdc_a_data[5] tdc_a_data[6] tdc_a_data[7] tdc_a_data[8] tdc_a_data[9]
   tdc_a_valid tdc_a_clk
-  sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+  u_pad_iovdd_south u_pad_iovss_south
   tdc_b_data[0] tdc_b_data[1] tdc_b_data[2] tdc_b_data[3] tdc_b_data[4]
   tdc_b_data[5] tdc_b_data[6] tdc_b_data[7] tdc_b_data[8] tdc_b_data[9]
   tdc_b_valid tdc_b_clk
   out_data[0] out_data[1] out_data[2] out_data[3] out_valid out_clk
 }
 set west {
-  sg13g2_IOPadVdd sg13g2_IOPadVss
+  u_pad_vdd_west u_pad_vss_west
   scan_in[0] scan_out[0] scan_en test_mode
-  sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+  u_pad_iovdd_west u_pad_iovss_west
 }
 set east {
-  sg13g2_IOPadVdd sg13g2_IOPadVss
+  u_pad_vdd_east u_pad_vss_east
   scan_in[1] scan_out[1] status
-  sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+  u_pad_iovdd_east u_pad_iovss_east
 }
 set north {
-  sg13g2_IOPadVdd sg13g2_IOPadVss
+  u_pad_vdd_north_left u_pad_vss_north_left
   spi_sck spi_cs_n spi_mosi spi_miso clk rst_n shot
-  sg13g2_IOPadVdd sg13g2_IOPadVss
+  u_pad_vdd_north_right u_pad_vss_north_right
 }
 
 # -----------------------------------------------------------------------------
@@ -37,20 +37,13 @@ set north {
 
 set block [ord::get_db_block]
 
-set supply_pads {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isPad] && [string match "sg13g2_IOPad*V*" $master]} {
-    dict lappend supply_pads $master [$inst getName]
-  }
-}
-
 proc pad_of {block entry} {
-  upvar supply_pads supply_pads
-  if {[dict exists $supply_pads $entry]} {
-    set names [dict get $supply_pads $entry]
-    dict set supply_pads $entry [lrange $names 1 end]
-    return [lindex $names 0]
+  set inst [$block findInst $entry]
+  if {$inst ne "NULL"} {
+    if {![[$inst getMaster] isPad]} {
+      utl::error FLW 8 "$entry is not a pad"
+    }
+    return $entry
   }
   set bterm [$block findBTerm $entry]
   if {$bterm eq "NULL"} {
@@ -90,6 +83,14 @@ foreach {row entries} [list IO_SOUTH $south IO_WEST $west IO_EAST $east IO_NORTH
   }
   place_pads -row $row {*}$names
   lappend ring_pads {*}$names
+}
+
+# Every pad of the netlist is in the ring, exactly once
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isPad] && [llength [lsearch -all -exact $ring_pads $name]] != 1} {
+    utl::error FLW 9 "pad $name is placed [llength [lsearch -all -exact $ring_pads $name]] times in the ring"
+  }
 }
 
 place_corners sg13g2_Corner

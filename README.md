@@ -140,12 +140,12 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command: benches, coverage and mutants of both levels, pep_beam through placement with its early sign-off and floorplan and scan check, pep_chip synthesis with its early sign-off, the four-state reset check |
-| `make signoff RUN_LABEL="run N"` | both levels from the RTL to GDS, `signoff run` on each, the I/O timing table named after the run, every project check below and the hand-off views; hours |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, the I/O timing table, every project check below and the hand-off views; hours |
 | `make beam-final`, `make beam-abstract` | pep_beam to GDS, and its views one corner a session |
 | `make chip-place`, `chip-cts`, `chip-grt`, `chip-route`, `chip-eco`, `chip-final` | pep_chip by stage, each saved and redone only when its inputs change; `chip-eco` is the repair round on the routed chip, the blocks' clock centring first |
 | `make chip-gds` | the chip GDS with seal ring, fill and the bond pads' exit metal on the top metals |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, each LEF and Liberty read back |
-| `make pad-list`, `make io-timing RUN_LABEL="run N"` | the pad list and bond plan, and the I/O timing table, written from the final chip; `pad-list-check` and `io-timing-check` compare them with doc/ |
+| `make pad-list`, `make io-timing` | the pad list and bond plan, and the I/O timing table, written from the final chip; `pad-list-check` and `io-timing-check` compare them with doc/ |
 | `make scan-shift` | shifts a pattern through both scan chains in Verilator |
 | `make reset-xcheck` | four-state reset simulation of `pep_chip` in Icarus |
 | `make flat-timing` | the whole chip in OpenSTA with both `pep_beam` copies, pads and 10 pF, both modes, three corners, from sign-off's netlists and extraction |
