@@ -534,3 +534,74 @@ $(RELEASE_1_0_NETLIST):
 	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src chip-synth BEAM_VIEW_STAGE=3_place NUM_CORES=$(NUM_CORES) \
 	    || { rm -f $@ ; exit 1 ; }
 	test -s $@
+
+# -----------------------------------------------------------------------------
+# Power by unit, register group and window
+# -----------------------------------------------------------------------------
+.PHONY: power-report power-report-fault
+
+POWER_DIR := build/power_report
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The kit's pad models drive their inout pin from the core side, which
+# Verilator takes for an assignment to an input, so that error is waived.
+POWER_VERILATOR := verilator --timing --timescale 1ns/1ps --trace -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-initial unique --x-assign unique --cc --main --exe --prefix Vtrace --top-module power_trace -Itb -Irtl
+POWER_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Sign-off's power check on the whole workload and on the TDC traffic, the
+# clock pin split of each run, and an RTL trace of each level's workload run
+# for the load rates. The rest of the workload is whole less traffic.
+power-report:
+	mkdir -p $(POWER_DIR)
+	$(SIGNOFF) run signoff/pep_chip.toml --only power -j $(NUM_CORES) --out $(POWER_DIR)/pep_chip
+	$(SIGNOFF) run signoff/pep_chip_traffic.toml --only power -j $(NUM_CORES) --out $(POWER_DIR)/pep_chip_traffic
+	$(SIGNOFF) run signoff/pep_beam.toml --only power -j $(NUM_CORES) --out $(POWER_DIR)/pep_beam
+	for run in pep_chip pep_chip_traffic pep_beam ; do \
+	  case $$run in pep_beam) block_lib=none ;; *) block_lib=build/pep_beam/results/pep_beam_typ.lib ;; esac ; \
+	  RUN_DIR=$(POWER_DIR)/$$run BLOCK_LIB=$$block_lib SPLIT_OUT=$(POWER_DIR)/$$run.split.tsv \
+	      openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl || exit 1 ; \
+	done
+	for level in pep_chip pep_beam ; do \
+	  printf 'module power_trace;\n    %s_tb bench();\n    initial begin\n        $$dumpfile("%s");\n        $$dumpvars(0, bench.dut);\n    end\nendmodule\n' \
+	      $$level $(POWER_DIR)/$$level.vcd > $(POWER_DIR)/$$level.trace.sv ; \
+	  files=$$($(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$$level.json'))['files']))") ; \
+	  $(POWER_VERILATOR) --Mdir $(POWER_DIR)/$$level.obj -o trace_bench $(POWER_MODELS) $$files \
+	      tb/$${level}_tb.sv $(POWER_DIR)/$$level.trace.sv > $(POWER_DIR)/$$level.verilator.log 2>&1 || exit 1 ; \
+	  $(MAKE) -s -C $(POWER_DIR)/$$level.obj -f Vtrace.mk -j $(NUM_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 > /dev/null || exit 1 ; \
+	  $(POWER_DIR)/$$level.obj/trace_bench +verilator+seed+1 +test=workload +period_ns=7.1428 > $(POWER_DIR)/$$level.trace.log ; \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$level.trace.log || { cat $(POWER_DIR)/$$level.trace.log ; exit 1 ; } ; \
+	done
+	$(PYTHON) scripts/power_split.py --level pep_chip --whole $(POWER_DIR)/pep_chip \
+	    --whole-split $(POWER_DIR)/pep_chip.split.tsv --traffic $(POWER_DIR)/pep_chip_traffic \
+	    --traffic-split $(POWER_DIR)/pep_chip_traffic.split.tsv --trace $(POWER_DIR)/pep_chip.vcd \
+	    --out $(POWER_DIR)/pep_chip.rst
+	$(PYTHON) scripts/power_split.py --level pep_beam --whole $(POWER_DIR)/pep_beam \
+	    --whole-split $(POWER_DIR)/pep_beam.split.tsv --trace $(POWER_DIR)/pep_beam.vcd \
+	    --inside $(POWER_DIR)/pep_chip.vcd --out $(POWER_DIR)/pep_beam.rst
+	cat $(POWER_DIR)/pep_chip.rst $(POWER_DIR)/pep_beam.rst > $(POWER_DIR)/power_split.rst
+
+# The generator must stop on a row of instances.tsv that it cannot read.
+power-report-fault:
+	rm -rf $(POWER_DIR)/garbled
+	mkdir -p $(POWER_DIR)/garbled/power
+	cp $(POWER_DIR)/pep_beam/report.json $(POWER_DIR)/garbled/
+	cp $(POWER_DIR)/pep_beam/power/clocks.log $(POWER_DIR)/garbled/power/
+	awk 'NR == 100 { $$3 = "none" } { print }' OFS='\t' $(POWER_DIR)/pep_beam/power/instances.tsv \
+	    > $(POWER_DIR)/garbled/power/instances.tsv
+	if $(PYTHON) scripts/power_split.py --level pep_beam --whole $(POWER_DIR)/garbled \
+	        --whole-split $(POWER_DIR)/pep_beam.split.tsv --trace $(POWER_DIR)/pep_beam.vcd \
+	        --inside $(POWER_DIR)/pep_chip.vcd --out $(POWER_DIR)/garbled/power_split.rst \
+	        > $(POWER_DIR)/garbled/power_split.log 2>&1 ; then \
+	    echo "power split read a garbled instances.tsv" ; exit 1 ; \
+	elif grep '^power split: instances.tsv line 100 cannot be read' $(POWER_DIR)/garbled/power_split.log ; then \
+	    echo "power split stopped on the garbled row, as it must" ; \
+	else \
+	    cat $(POWER_DIR)/garbled/power_split.log ; echo "power split failed, but not on the garbled row" ; exit 1 ; \
+	fi

@@ -219,33 +219,41 @@ rate limit of the specification, section 7.3.
 6 Power
 =======
 
-Run 14's sign-off power figure for the sustained workload is 100.0 mW. It is
+Run 18's sign-off power figure for the sustained workload is 99.72 mW. It is
 the power of the routed chip in ``func`` at the typical corner (1.20 V,
 3.3 V, 25 C) with extracted parasitics, using the activity of the chip
 testbench's workload run (``test=workload``) on the chip's netlist, averaged
-over the 253.5 us of that run (25.36 uJ). In that run ``clk`` runs at
-140 MHz throughout, and both TDC ports send at the full 50 M words/s over
-five shots 25 us apart, which is about half of the run (``tdc_x_valid`` high
-49% of the time). The rebuilds of runs 15, 17 and 18 gave 100.12 mW,
-99.72 mW and 99.72 mW by the same analysis.
+over the whole 303.0 us of that run (30.22 uJ). In that run ``clk`` runs at
+140 MHz throughout, and both TDC ports send at the full 50 M words/s without
+a break from 20.04 us to 145.12 us, over five shots 25 us apart
+(``tdc_x_valid`` high 41.3% of the run). Runs 14, 15 and 17 gave 100.0 mW,
+100.12 mW and 99.72 mW by the same analysis.
 
-The figure divides into sign-off's groups as listed below.
+The figure divides into sign-off's groups as listed below. The traffic
+window is the interval in which the ports send, measured by the same check
+on that interval alone. The rest of the run is the whole run's energy less
+the traffic window's, over the remaining 177.9 us.
 
-========================================================= ==========
-Group                                                     Power (mW)
-========================================================= ==========
-clock network                                             39.19
-sequential cells                                          33.40
-combinational cells                                       2.13
-macros (two ``pep_beam`` at 9.954 each, eight FIFOs 0.59) 20.49
-pad cells                                                 4.81
-total                                                     100.02
-========================================================= ==========
+========================================================= ======== ======== ========
+Group (mW)                                                Whole    Traffic  Rest
+========================================================= ======== ======== ========
+clock network                                             39.29    39.27    39.31
+sequential cells                                          33.37    33.93    32.98
+combinational cells                                       1.91     3.28     0.95
+macros (two ``pep_beam`` at 9.954 each, eight FIFOs)      20.40    21.25    19.81
+pad cells                                                 4.74     5.10     4.49
+total                                                     99.72    102.83   97.53
+========================================================= ======== ======== ========
+
+The clock network and the clock pins of the registers (32.3 mW of the
+sequential group) take 71.6 mW in each window, because the clock runs
+whether or not the registers load. The split by unit and register group, with each
+group's load rate, is in the specification's power section.
 
 The two ``pep_beam`` blocks count with 9.954 mW each, the figure of the
-block's own sign-off on its own testbench's workload (run 10), not with the
+block's own sign-off on its own testbench's workload (run 18), not with the
 chip run's activity. Nearly all the pad power is in the nine 16 mA output
-pads (4.72 mW). Glitch power is left out, because the activity comes from a
+pads (4.65 mW). Glitch power is left out, because the activity comes from a
 simulation without cell delays.
 
 Run 14's static IR drop is 1.03% (12.4 mV) on VDD and 0.85% on VSS, against
@@ -253,8 +261,8 @@ the 2.0% share of ``pep_chip``, with ideal supplies at the pads. IOVDD and
 IOVSS were not analysed.
 
 Not measured: power at the slow and fast corners, peak power within a shot,
-power with the clocks running and no traffic, the current of each supply
-and the split of the pad power between VDD and IOVDD.
+the current of each supply and the split of the pad power between VDD and
+IOVDD.
 
 7 Scan test
 ===========

@@ -1145,6 +1145,258 @@ supply pins on TopMetal1, and the chip's TopMetal2 stripes drop vias onto
 them. Signals use Metal1 to Metal5. DC current density is held to the
 limits of the technology LEF.
 
+12.1 Power by unit and register group
+-------------------------------------
+
+The figures below are release 1.0's, from run 18's databases, written by
+``make power-report`` (``scripts/power_split.py``). Sign-off's figure is the
+mean over the whole workload run (303.0 us). The traffic window runs from
+the first to the last TDC word at the pins (20.04 us to 145.12 us), and the
+rest is the whole run's energy less the traffic window's, over the other
+177.9 us. Clock pins are the internal power of each register's clock pin,
+found by computing the register's power again with that pin held still.
+Each clock tree cell is shared among the register groups below it by their
+number of sinks. Each ``pep_beam`` counts with its own sign-off's 9.954 mW.
+
+The split of the whole run by unit is given below, in mW, with each unit's
+total in the two windows.
+
+========================== ====== ====== ========= ===== ====== ====== ======= ======
+Unit                       Clock  Clock  Registers Logic Macros Whole  Traffic Rest
+                           pins   tree   (other)         pads
+========================== ====== ====== ========= ===== ====== ====== ======= ======
+receivers                  0.87   1.59   0.23      0.24  0.00   2.94   3.00    2.89
+FIFO control               2.49   4.35   0.18      0.07  0.00   7.09   7.26    6.97
+FIFO SRAMs                 0.00   0.28   0.00      0.03  0.50   0.81   1.68    0.20
+port counters              1.88   2.28   0.02      0.21  0.00   4.40   4.43    4.37
+leaves (eight)             6.78   7.95   0.18      0.09  0.00   14.99  15.16   14.88
+node 0                     2.57   2.72   0.03      0.08  0.00   5.40   5.46    5.36
+node 1                     2.57   2.68   0.03      0.07  0.00   5.36   5.42    5.31
+node 2                     2.58   2.71   0.03      0.08  0.00   5.40   5.46    5.35
+node 3                     2.87   3.08   0.03      0.08  0.00   6.06   6.11    6.02
+node 4                     1.34   1.50   0.05      0.11  0.00   3.00   3.21    2.86
+node 5                     1.36   1.56   0.05      0.11  0.00   3.08   3.28    2.94
+node 6 (root)              1.32   1.51   0.08      0.18  0.00   3.10   3.43    2.86
+dispatch and link stages   0.97   1.01   0.08      0.08  0.00   2.14   2.25    2.06
+``pep_out``                2.29   2.47   0.05      0.09  0.00   4.90   5.01    4.82
+SPI and register hub       2.25   2.31   0.02      0.00  0.00   4.59   4.68    4.53
+clocking                   0.16   0.18   0.00      0.00  0.00   0.34   0.34    0.34
+``u_beam_a``, ``u_beam_b`` 0.00   0.15   0.00      0.00  19.91  20.07   20.07   20.07
+pads                       0.00   0.01   0.00      0.00  4.74   4.75   5.11    4.50
+top-level buffers          0.00   0.00   0.00      0.37  0.00   0.37   0.52    0.27
+tree balance loads         0.00   0.94   0.00      0.00  0.00   0.94   0.94    0.94
+total                      32.32  39.29  1.05      1.91  25.14  99.72  102.83  97.53
+========================== ====== ====== ========= ===== ====== ====== ======= ======
+
+The clock pins and the tree take 71.6 mW in both windows, so the traffic
+adds only 3.1 mW to the mean. The timer takes each SRAM's power from its
+pins' mean activity, which does not add over windows, so the FIFO SRAMs'
+rest figure is not a measurement. The register groups are listed below with
+their clock power (pins and tree, whole run) and their load rate. The rate
+is the share of clock cycles in which a register takes a new value, first
+as the mean over the group's registers and then, in parentheses, for any
+register of the group in one module instance. A load of an unchanged value
+is not seen, so the rates are lower bounds of the enables. Port-side groups
+count port cycles (20 ns), the SPI shifter SCK cycles, all others core
+cycles.
+
+====================================== ===== ====== =============== ===============
+Register group                         Bits  Clock  Rate, traffic   Rate, rest
+                                             (mW)
+====================================== ===== ====== =============== ===============
+node queue ring entries                1674  17.91  0.034 (0.151)   0.002 (0.009)
+leaf pipeline                          728   8.17   0.067 (0.347)   0.009 (0.078)
+node queue head                        378   4.04   0.151 (0.151)   0.009 (0.009)
+node queue next                        378   3.99   0.151 (0.151)   0.013 (0.013)
+register bus stages                    304   3.49   0.000 (0.000)   0.001 (0.014)
+FIFO write pointers and store          496   2.71   0.280 (0.993)   0.126 (0.648)
+synchronizers                          312   2.63   0.012 (0.024)   0.005 (0.010)
+``pep_out`` record and event queue     234   2.56   0.004 (0.006)   0.000 (0.000)
+leaf calibration registers             200   2.50   0.000 (0.000)   0.000 (0.000)
+leaf read-data capture                 192   2.35   0.146 (0.263)   0.034 (0.067)
+port counter copy, core side           192   2.35   0.107 (0.107)   0.035 (0.035)
+node output register                   196   2.14   0.277 (0.430)   0.022 (0.029)
+FIFO read pointers                     144   1.71   0.107 (0.160)   0.030 (0.045)
+leaf control, credits and tags         152   1.70   0.014 (0.169)   0.005 (0.055)
+node queue pointers and valid bits     132   1.42   0.074 (0.245)   0.006 (0.027)
+``pep_out`` packet                     99    1.13   0.027 (0.371)   0.000 (0.003)
+port counter copy, port side           192   0.98   0.300 (0.300)   0.097 (0.097)
+receiver counters                      191   0.96   0.167 (1.000)   0.030 (0.177)
+node compare state and credits         80    0.88   0.141 (0.539)   0.015 (0.062)
+receiver shot timer, floors and state  157   0.80   0.405 (1.000)   0.351 (0.924)
+hub configuration registers            63    0.73   0.000 (0.000)   0.000 (0.000)
+dispatch beam outputs                  52    0.57   0.200 (0.748)   0.000 (0.002)
+``pep_out`` counters                   48    0.54   0.004 (0.012)   0.000 (0.000)
+port handshake and flags               44    0.49   0.031 (0.215)   0.031 (0.214)
+dispatch stage and frame tracking      44    0.48   0.088 (0.250)   0.002 (0.007)
+SRAM and ``pep_beam`` clock pins       --    0.44   --              --
+receiver DDR capture                   44    0.44   0.498 (1.990)   0.499 (1.998)
+merge port watchdog                    36    0.43   0.470 (0.786)   0.601 (0.999)
+link stage                             29    0.30   0.137 (0.309)   0.023 (0.063)
+``pep_out`` rate limit                 25    0.29   0.377 (1.000)   0.375 (0.999)
+other groups (nine)                    232   1.54   --              --
+====================================== ===== ====== =============== ===============
+
+The nine smallest groups are the hub status, receiver word assembly, the
+output launch and divider, merge flags, port configuration copies, shot
+count, reset synchronizers, SPI shifter and scan lockup latches. The DDR
+capture rate is above one because it loads on both edges. The tree balance
+loads (0.94 mW) feed no register and are left out of the groups.
+
+``pep_beam`` on its own testbench's workload (127.2 us) is split below.
+Its rates are given on that workload and inside the chip's workload for
+``u_beam_a`` (``u_beam_b`` differs by at most 0.002). The beam's own
+testbench keeps its histogram and record busier than the chip's workload,
+so its sign-off figure, which the chip counts, is the higher one.
+
+=============================== ===== ====== =============== =============== ===============
+Register group                  Bits  Clock  Rate, own bench Rate, chip      Rate, chip rest
+                                      (mW)                   traffic
+=============================== ===== ====== =============== =============== ===============
+record                          186   1.99   0.046 (0.447)   0.001 (0.009)   0.000 (0.002)
+histogram pipeline              132   1.48   0.077 (0.643)   0.051 (0.656)   0.000 (0.002)
+window counters and frame state 109   1.14   0.101 (0.962)   0.107 (0.998)   0.021 (0.332)
+window stage pipeline           104   1.08   0.185 (0.641)   0.184 (0.723)   0.000 (0.002)
+finder threshold multiplier     76    0.83   0.008 (0.019)   0.002 (0.005)   0.000 (0.001)
+candidate list                  209   0.69   0.021 (0.222)   0.006 (0.058)   0.002 (0.020)
+beam configuration registers    61    0.66   0.000 (0.002)   0.000 (0.000)   0.000 (0.000)
+beam status and read data       44    0.47   0.003 (0.011)   0.000 (0.000)   0.000 (0.000)
+finder state                    33    0.35   0.057 (0.226)   0.015 (0.059)   0.005 (0.021)
+window registers                20    0.21   0.000 (0.000)   0.000 (0.000)   0.000 (0.000)
+SRAM clock pins                 --    0.12   --              --              --
+=============================== ===== ====== =============== =============== ===============
+
+Of the block's 9.95 mW, 4.46 mW is register clock pins and 4.68 mW the
+clock tree. The candidate list already runs on its own gated clock, which
+is why its clock power is low for its size.
+
+12.2 Clock gating
+-----------------
+
+Register groups that hold their value in most cycles take their clock through
+a clock gate (``pep_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test
+enable). Each gate stands beside its group, after the clock trunk, and its
+tree branch serves only that group. The test enable of every gate is
+``test_mode``, so that every gate passes the clock in ``shift`` and in
+capture. A gate serves at least 8 flops.
+
+A group's enable is its load condition of release 1.0, or a registered
+condition that contains it, so that the register still loads exactly when
+it did. A group whose registers reset asynchronously also has the reset in
+its enable. Otherwise a reset held from power-up would see no clock edge,
+which the simulations do not model as a reset.
+
+The gates of ``pep_chip`` are listed below, with the number of gates of each
+kind over the whole chip.
+
+=================================== ===== ===== ==================================== ======================================
+Group                               Gates Flops Enable                               Load condition kept
+=================================== ===== ===== ==================================== ======================================
+merge node queue ring               14    1,674 ``push``                             exact
+merge node queue ``head``           14    378   ``head_valid | push``                narrowed, see below
+merge node queue ``next``           14    378   ``next_valid | push``                narrowed, see below
+merge node ``out_item``             7     189   both heads valid                     exact (a move needs both heads)
+leaf ``gain_value``                 8     72    ``gain_write``, or reset             exact
+leaf ``offset_value``               8     128   ``offset_write``, or reset           exact
+leaf ``capture_word``               8     176   ``read_pending``                     narrowed
+leaf ``calibrate_*``                8     304   ``capture_valid``                    narrowed
+leaf ``sum_*``                      8     208   ``calibrate_valid``                  narrowed
+leaf ``out_item``                   8     216   ``sum_valid | discarding``           narrowed
+=================================== ===== ===== ==================================== ======================================
+pep_out queue entry                 8     232   entry's push                         exact
+pep_out formatter                   1     38    packet start or slot end             exact
+pep_out counters                    3     48    each counter's increment             exact
+pep_out register read data          1     16    register read                        exact
+register hub access                 1     24    new SPI request                      exact
+register hub issue                  1     40    access valid                         exact
+register hub stage and bus, by unit 6     126   the unit's stage or bus valid        exact
+register hub global settings        1     66    global register write                exact
+register hub response               1     16    response pending                     exact
+dispatch event registers            2     50    delivery to the port's beam          exact
+port copy registers (port clock)    2     192   copy idle                            exact
+port copy registers (core clock)    2     192   copy request seen                    exact
+receiver counters (port clock)      6     96    each counter's increment             exact
+=================================== ===== ===== ==================================== ======================================
+
+Every group with an asynchronous reset also has the reset in its enable.
+
+The gates of each ``pep_beam`` are listed below.
+
+=================================== ===== ===== ==================================== ======================================
+Group                               Gates Flops Enable                               Load condition kept
+=================================== ===== ===== ==================================== ======================================
+settings, ``best``, ``threshold``   1     86    register write or result valid       exact
+frame state and window              1     80    marker, window load or bin close     exact
+``background``, ``events``          1     32    bin close or a counted bin           exact
+record sequence and ``centroid``    1     70    list done, record busy or beat valid exact
+divider                             1     45    divide state or a step still moving  exact
+step chain                          1     52    a stage's next value differs         exact
+finder sequence                     1     28    scan busy, start or frame close      exact
+finder multiplier                   1     76    scan start or a step still moving    exact
+candidate list (release 1.0)        1     209   finder not idle                      exact
+=================================== ===== ===== ==================================== ======================================
+
+Every gate is placed by the placer beside its group and takes its clock from
+the trunk of its clock's tree. The tree builder builds a branch of its own
+below each gate, and the clock-tree step keeps every SRAM clock pin, each
+``pep_beam`` clock pin and the falling-edge port registers on nets ahead of
+every gate (section 11.7).
+
+The savings expected from the figures of section 12.1 are the group's clock
+power (pins and tree) times the share of cycles in which its gate stays
+closed, taken from the rates of any register of the group in one instance.
+They are upper bounds, because the trunk up to each gate still toggles.
+
+=================================================== ======== ==================
+Gates                                               Clock    Expected saving
+                                                    (mW)     (mW, whole run)
+=================================================== ======== ==================
+node queue rings                                    17.91    16.7
+node queue ``head`` and ``next``                    8.03     7.0
+node output registers                               2.14     1.7
+leaf pipeline and read-data capture                 10.52    8.6
+leaf calibration registers                          2.50     2.5
+register hub stages, bus and settings               4.22     4.2
+``pep_out`` queue, formatter and counters           4.23     4.0
+port counter copies, both sides                     3.33     3.0
+receiver counters and dispatch event registers      1.53     0.8
+each ``pep_beam``, on its own testbench             9.95     4.0
+=================================================== ======== ==================
+
+These stay on free-running clock nets:
+
+* the SRAM clock pins, whose Liberty charges no power for an idle edge and
+  whose early clocks carry the FIFO read path and the input hold (section
+  11.7),
+* the port-path registers (TDC capture, output launch, ``status``, the SPI
+  shifter) and the ``pep_beam`` port registers,
+* every synchronizer stage and the toggles that feed one, the FIFO pointers
+  and the queue pointers of ``pep_out``,
+* the one-cycle loops. Each node's compare and refill keeps its margin
+  because the ``head`` and ``next`` gates open on registered valid bits and
+  the pop decision stays on the registers' load condition, and the node
+  output gate opens on the two heads' valid bits. The histogram's increment
+  with same-bin forward is left ungated.
+* the groups whose enable is high in most cycles (the receiver's shot timer
+  and DDR capture, the rate limiter, the merge port watchdog,
+  ``frame_age``) and groups of fewer than 8 flops.
+
+Some registers load less often than in release 1.0, and their valid bit
+keeps every skipped load unread. They are listed below. Chip testbench case
+``idle_gaps`` drives each of them through the skipped loads and the loads
+that follow.
+
+============================== ======================= ===================================
+Register                       Valid bit               Release 1.0 loaded also
+============================== ======================= ===================================
+node queue ``head``            ``head_valid``          every cycle while the queue is empty
+node queue ``next``            ``next_valid``          every cycle without a next item
+leaf ``capture_word``          ``capture_valid``       every cycle
+leaf ``calibrate_*``           ``calibrate_valid``     every cycle
+leaf ``sum_*``                 ``sum_valid``           every cycle
+leaf ``out_item``              ``out_valid``           every cycle
+============================== ======================= ===================================
+
 13 Timing budgets
 =================
 
