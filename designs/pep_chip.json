@@ -81,7 +81,7 @@
       "+test=errors,split_sets",
       "+test=lost_markers,stale_hits",
       "+test=rate",
-      "+test=cases +case=normal,peak,plateau,late_start,clamp,silent,marker_drop,marker_extra"
+      "+test=cases +case=normal,peak,plateau,late_start,clamp,silent,marker_drop,marker_extra,idle_gaps"
     ]
   },
   "spec": "doc/specification.rst",

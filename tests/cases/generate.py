@@ -384,6 +384,63 @@ def case_silent():
     case.write(ALL_REGS)
 
 
+def case_idle_gaps():
+    """Bursts, lone hits and long silences on every channel of both ports."""
+
+    # FLOOR_IDLE is written while both ports are disabled. At 255 a quiet
+    # channel gets a floor only every 5.1 us (about 717 core cycles), so
+    # queues and leaf stages stay empty that long, and STOP_TIMEOUT is kept
+    # above that interval. The tree can hold an item for as long, so
+    # recentring is off and no hit meets a window change.
+    config = [
+        (0x01, 0x000C),
+        (0x05, 0xFF),
+        (0x01, 0x000F),
+        (0x06, 2048),
+        (0x41, 10),
+        (0x42, 0x00),
+        (0x45, 0),
+        (0x51, 10),
+        (0x52, 0x00),
+        (0x55, 0),
+    ]
+    case = Case("idle_gaps", 19, shot_times(5, first=12000, spacing=40000, jitter=300, seed=7), config)
+    for shot in range(4):
+        # Background early in the shot
+        for port in range(2):
+            case.add_noise(port, shot, 0.1, first=100, avoid=(401 * TICK_LSB, 2048 * TICK_LSB))
+
+        # Both ports at one word a port cycle, the channels in a new turn each shot
+        for port in range(2):
+            turn = case.random.sample(range(4), 4)
+            for coarse in range(420, 500):
+                case.add_hit(port, shot, turn[coarse % 4], coarse, case.random.randrange(64))
+        case.add_surface(0, shot, (560 + 40 * shot) * TICK_LSB, 300, 14)
+        case.add_surface(1, shot, (700 - 30 * shot) * TICK_LSB, 300, 14)
+
+        # After the tree has drained, one leaf sends a burst that its node
+        # holds behind the other input's older floor, so that its FIFO backs
+        # up. A newer hit on every other channel then lets the backlog through
+        # at one item a cycle.
+        for tick, leaf in ((1000, 2 * shot), (1350, 2 * shot + 1)):
+            port, channel = divmod(leaf, 4)
+            for coarse in range(tick, tick + 20):
+                case.add_hit(port, shot, channel, coarse, case.random.randrange(64))
+            for other in range(8):
+                if other != leaf:
+                    case.add_hit(other // 4, shot, other % 4, tick + 22 + other % 4, case.random.randrange(64))
+
+        # Lone hits, each on a queue that has drained
+        case.add_hit(0, shot, (shot + 1) % 4, 1700, case.random.randrange(64))
+        case.add_hit(1, shot, (shot + 2) % 4, 1750, case.random.randrange(64))
+
+        # One channel's burst, then silence to the end of the shot
+        channel = shot % 4
+        for coarse in range(1800, 1830, 3):
+            case.add_hit(1, shot, channel, coarse, case.random.randrange(64))
+    case.write(ALL_REGS + [0x05, 0x06])
+
+
 def marker_case(name, seed, change):
     config = [
         (0x06, 0xFFFF),
@@ -423,3 +480,4 @@ if __name__ == "__main__":
     case_silent()
     marker_case("marker_drop", 17, drop_marker)
     marker_case("marker_extra", 18, extra_marker)
+    case_idle_gaps()
