@@ -1004,6 +1004,11 @@ derived below, with the average cell area of the estimate
     cells   5,600 to 6,000 x 17.3 um2               = 0.097 to 0.104 mm2
     use     (0.115 + 0.097 to 0.104) / 0.400        = 53% to 55%
 
+The block's floorplan starts at 55% until release 1.0 and at 56% from
+release 1.1, whose clock gates and their enables add about 5% to its cells.
+The block's height then stays within the 395.64 um of its outline in the
+chip floorplan.
+
 ``u_beam_a`` takes the north-west corner of the core and ``u_beam_b`` the
 north-east corner. The core regions at the frozen netlist's floorplan are
 listed below, in core coordinates.

@@ -55,7 +55,7 @@ export REMOVE_ABC_BUFFERS = 1
 # -----------------------------------------------------------------------------
 
 export BEAM_WIDTH       = 1000
-export BEAM_UTILIZATION = 55
+export BEAM_UTILIZATION = 56
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/pep_beam_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pep_beam_macros.tcl
