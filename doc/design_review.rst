@@ -10,7 +10,9 @@ alone, in three independent passes that worked concrete cases through it and
 recomputed its budgets. Rows R1 to R15 are its findings. Rows R16 and R17
 are faults found later, R16 by the chip bench and R17 by reading the RTL
 against the specification. Rows R18 to R23 come from a second review of the
-plan by the same method. Each is fixed in the Kuantan-PEP specification, or
+plan by the same method. Rows P1 to P5 come from a review of the release
+1.1 job (power recovery by clock gating) by reading, before its work began.
+Each is fixed in the Kuantan-PEP specification, or
 held as designed where its row says so, and is covered by the bench run (by
 its plusargs) or flow run named in its row, or the row says that its
 coverage is still open.
@@ -254,3 +256,56 @@ The findings, their fixes and their coverage are listed below.
      - Chip bench ``test=core_settings`` in run
        ``+test=reset_core,core_settings``. Beam bench ``test=registers`` and
        ``test=reset``.
+   * - P1
+     - Gates that stop only while no TDC words flow could bring the mean
+       near 76 mW (estimate) while the power of the traffic window, which
+       the supplies see as their peak, falls little.
+     - serious
+     - The sign-off figure stays the mean over the whole workload, as in
+       release 1.0. The traffic window and the rest are reported apart,
+       before and after, and the gates follow each group's own load
+       condition, so they also close inside the traffic.
+     - ``make power-report`` on run 18 (specification, section 12.1) and
+       on run 19, in run 19's record.
+   * - P2
+     - Each ``pep_beam`` counts at its own testbench's activity, which is
+       busier than the beam inside the chip's workload, so a gate's saving
+       there differs from the chip's.
+     - minor
+     - The counting stays as in release 1.0 (the busier bench makes it
+       conservative), and the beam's rates inside the chip's workload are
+       reported beside it.
+     - ``make power-report`` on run 18, beam table of the specification,
+       section 12.1.
+   * - P3
+     - Sign-off's equivalence checks compare release 1.1 with its own RTL
+       only. A narrowed load condition that misses a load in a case no bench
+       run reaches would pass both and the benches.
+     - serious
+     - ``signoff/pep_chip_vs_1_0.toml`` proves the chip's final netlist
+       against release 1.0's synthesized netlist (``make
+       release-1.0-netlist``). The narrowed registers are listed with their
+       valid bits (specification, section 12.2) and driven by case
+       ``idle_gaps``.
+     - Comparison run on run 19, with its unproved points, in run 19's
+       record. Chip bench ``test=cases`` with ``idle_gaps``.
+   * - P4
+     - With the power goal pending, ``--release`` fails, and a release 1.1
+       would replace the signed-off release 1.0 with an open design.
+     - serious
+     - Release 1.1 is made only when both levels pass ``--release`` with the
+       goal met. Otherwise release 1.0 stays the signed-off release and the
+       README says which commit is signed off.
+     - README, Status.
+   * - P5
+     - SRAM clock pins draw no idle power in the kit's Liberty and their
+       early clocks hold the FIFO read path and input hold, TDC capture has
+       0.32 ns of hold, a synchronizer gated by "not empty" never sees the
+       first word, and the tree builder hangs macro pins on any net of their
+       clock.
+     - serious
+     - SRAM clock pins, port-path registers and synchronizer stages stay
+       ungated, and the clock-tree step keeps macro pins and falling-edge
+       port registers on nets ahead of every gate.
+     - Sign-off's crossings check, flat timing and the clock report of run
+       19.

@@ -1573,6 +1573,10 @@ registers must lie within its budget of the chip registers' mean on the same
 edge. The budgets are set at the slow corner, where the tree is slowest, and
 apply at the typical and fast corners unchanged.
 
+A register behind a clock gate (section 12.2) belongs to the group of its
+clock and edge like any other, so each gated branch is held to the same
+budget, measured at the register and not at the gate.
+
 ============================ =============================== ======= ===========================================
 Mode, clock and edge         Sinks                           Budget  Bound by
 ============================ =============================== ======= ===========================================
