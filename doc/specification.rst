@@ -873,7 +873,7 @@ into every channel that has taken no marker since (section 5.1).
 ============
 
 The die is long and narrow. Its width is set by the 32 pads of the south
-edge, and the core height follows from the 52% starting utilization. Pad and
+edge, and the core height follows from the starting utilization. Pad and
 macro sizes come from the kit's I/O and SRAM LEF views. The standard-cell
 area of 0.52 mm2 for about 30,000 cells is an estimate, so every size below
 that depends on it is recomputed from the first synthesis.
@@ -935,11 +935,13 @@ core ring on TopMetal1 and TopMetal2::
 
     3,240 - 2 x 320 - 2 x 40 = 2,520 um wide
 
-The core height follows from 52% utilization at the first floorplan, counted
+The core height follows from the starting utilization, counted
 as the standard cells of both levels and all twelve SRAMs over the core area.
 The floorplan script takes the areas from the synthesized netlist of the
 frozen RTL, before scan flops replace the plain ones, and rounds the height
-up to whole rows of 3.78 um. The figures are listed below.
+up to whole rows of 3.78 um. Release 1.0 started at 52%. Release 1.1's clock
+gates add cells to both levels, so it starts at 52.35%, which keeps the same
+364 rows. The figures of release 1.0 are listed below.
 
 =============================== ================================== ==============
 Item                            Source                             Area (um2)
@@ -952,7 +954,9 @@ core at 52%                     1,802,459 / 0.52                   3,466,267
 =============================== ================================== ==============
 
 The core height is 3,466,267 / 2,520 = 1,375.5 um, which the script rounds
-up to 364 rows (1,375.92 um). The flow then aligns the core's edges to the
+up to 364 rows (1,375.92 um). Release 1.1's synthesis gives 621,017 um2 of
+chip cells and 2 x 210,793 um2 for the blocks, 1,812,735 um2 in all, and at
+52.35% a core of 3,462,722 um2, which again rounds up to 364 rows. The flow then aligns the core's edges to the
 row grid, which leaves 363 rows from y = 362.88 um to 1,735.02 um in the die.
 The core is 2,520 x 1,372.14 um, 3,457,793 um2 (``core_area_um2``), and the
 starting utilization is 52.1% (``make utilization``). Scan, the clock trees

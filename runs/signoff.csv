@@ -1,17 +1,17 @@
 name,figure,value
 pep_beam,bench_recenter_cycles,163
-pep_beam,cell_area_um2,128726
-pep_beam,core_area_um2,377687
-pep_beam,die_area_um2,395640
+pep_beam,cell_area_um2,135244
+pep_beam,core_area_um2,373948
+pep_beam,die_area_um2,391860
 pep_beam,excepted_endpoints,0
 pep_beam,exceptions,4
-pep_beam,hold_slack_ns,0.124699
+pep_beam,hold_slack_ns,0.108835
 pep_beam,period_ns,7.1428
-pep_beam,power_mw,9.95359
-pep_beam,setup_slack_ns,1.12741
-pep_beam,synth_cells,6231
-pep_beam,timed_endpoints,4874
-pep_beam,wire_length_um,290079
+pep_beam,power_mw,6.24568
+pep_beam,setup_slack_ns,0.995293
+pep_beam,synth_cells,6515
+pep_beam,timed_endpoints,4886
+pep_beam,wire_length_um,311920
 pep_chip,bench_throughput_mevents,100
 pep_chip,cell_area_um2,923958
 pep_chip,core_area_um2,3.45779e+06

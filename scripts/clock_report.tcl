@@ -127,6 +127,34 @@ proc sink_arrival {pin clock} {
   return [list [dict keys $found] [dict values $found]]
 }
 
+# Clock pins of the registers behind each clock gate, found by walking the
+# gate's branch through the tree's buffers and inverters
+proc gated_pins {} {
+  set gated [dict create]
+  set pins [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ *lgcp*"] \
+              -filter "direction == output"]
+  while {[llength $pins] > 0} {
+    set next {}
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match sg13g2_buf* [get_property $cell ref_name]] ||
+            [string match sg13g2_inv* [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          dict set gated [get_full_name $load] 1
+        }
+      }
+    }
+    set pins $next
+  }
+  return $gated
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -205,6 +233,10 @@ proc beam_of {pin} {
   return ""
 }
 
+set gated_sinks [gated_pins]
+puts "clock gates' sinks: [dict size $gated_sinks] pins"
+puts ""
+
 set sinks_total 0
 foreach clock [all_clocks] {
   set name   [get_property $clock name]
@@ -214,6 +246,7 @@ foreach clock [all_clocks] {
   # left out: they sit between chain segments to absorb the skew between
   # them, and time only in shift.
   set registers {}
+  set gated_registers {}
   set block_registers {}
   set srams {}
   set unreached 0
@@ -232,6 +265,9 @@ foreach clock [all_clocks] {
       set beam [beam_of $pin]
       if {$beam eq ""} {
         dict lappend registers {*}$arrival
+        if {[dict exists $::gated_sinks [get_full_name $pin]]} {
+          dict lappend gated_registers {*}$arrival
+        }
       } else {
         dict lappend block_registers "$beam [lindex $arrival 0]" [lindex $arrival 1]
       }
@@ -269,6 +305,13 @@ foreach clock [all_clocks] {
     puts [format "  %-30s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %6.3f" "registers, $edge" [llength $values] \
       $early $average $late [expr {$late - $early}] $worst $limit]
     lappend judged [list "$name $edge registers" $worst $limit]
+  }
+  # Registers behind gates are already in their edge's group; their own
+  # spread is printed for reference
+  dict for {edge values} $gated_registers {
+    puts [format "  %-30s %6d %8.3f %8.3f %8.3f %8.3f" "  of which behind gates, $edge" [llength $values] \
+      [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
   dict for {key values} $block_registers {
     incr sinks_total [llength $values]

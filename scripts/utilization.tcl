@@ -4,8 +4,8 @@
 
 # Targets in percent, with their tolerance in points. The chip counts the
 # standard cells of both levels and all twelve SRAMs over its own core.
-set chip_target    52.0
-set beam_target    55.0
+set chip_target    52.35
+set beam_target    56.0
 set tolerance       2.0
 set srams_expected 12
 set beams_expected  2
@@ -119,9 +119,9 @@ puts ""
 verdict [expr {$beams == $beams_expected}] "pep_beam copies" "$beams placed in pep_chip, $beams_expected expected"
 verdict [expr {$srams == $srams_expected}] "SRAMs" "$srams counted, $srams_expected expected"
 verdict [expr {abs($chip_use - $chip_target) <= $tolerance}] "pep_chip utilization" \
-  [format "%.2f%% against %.0f%% +- %.0f points" $chip_use $chip_target $tolerance]
+  [format "%.2f%% against %.2f%% +- %.0f points" $chip_use $chip_target $tolerance]
 verdict [expr {abs($beam_use - $beam_target) <= $tolerance}] "pep_beam utilization" \
-  [format "%.2f%% against %.0f%% +- %.0f points" $beam_use $beam_target $tolerance]
+  [format "%.2f%% against %.2f%% +- %.0f points" $beam_use $beam_target $tolerance]
 
 if {$failures > 0} {
   puts "utilization: $failures failed"

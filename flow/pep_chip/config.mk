@@ -65,7 +65,7 @@ export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA s
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export CHIP_UTILIZATION = 52
+export CHIP_UTILIZATION = 52.35
 export BEAM_SYNTH_STAT  = $(PROJECT_DIR)/build/pep_beam/reports/synth_stat.txt
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/pep_chip_floorplan.tcl
