@@ -121,6 +121,10 @@ export PEP_SDC                = $(SDC_FILE)
 export PEP_SRAM_CLOCK_PINS    = A_CLK B_CLK
 export PEP_SRAM_EARLY         = 0.8
 
+# Each clock gate's pin is moved onto a tree net that lands the registers
+# behind it on their clock's mean (flow/scripts/pep_cts.tcl).
+export PEP_GATE_LANDING       = 1
+
 # The TDC ports' falling-edge capture registers and the output port's
 # falling-edge launch registers are moved onto branches of their own, whose
 # falling edge lands on their clock's mean arrival (port skew).

@@ -237,6 +237,67 @@ if { $port_names ne "" } {
 }
 puts "pep_cts: [llength $port_pins] falling-edge port register clocks"
 
+# Clock gates. The tree builder takes each gate's clock pin for a sink and
+# does not count the branch below the gate, whose registers then land up to
+# 0.5 ns off their clock's mean. Each gate's clock pin is moved like a macro
+# pin, onto a net that lands its registers on the mean: the mean less the
+# branch's own delay from the gate's pin to its registers.
+proc ::pep_gate_sinks { net } {
+    set sinks {}
+    set nets [list $net]
+    while { [llength $nets] > 0 } {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if { ![$iterm isInputSignal] } {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if { [pep_is_clock_buffer $inst] || [string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
+                    foreach output [$inst getITerms] {
+                        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+set gate_pins {}
+if { [info exists ::env(PEP_GATE_LANDING)] && $::env(PEP_GATE_LANDING) } {
+    foreach inst [$block getInsts] {
+        if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if { [$clock_pin getNet] eq "NULL" || $gated_net eq "NULL" } {
+            continue
+        }
+        set total 0.0
+        set count 0
+        foreach sink [pep_gate_sinks $gated_net] {
+            set arrival [pep_arrival $sink]
+            if { $arrival ne "" } {
+                set total [expr { $total + $arrival }]
+                incr count
+            }
+        }
+        if { $count == 0 } {
+            error "pep_cts: no register clock arrivals behind [$inst getName]"
+        }
+        set branch [expr { $total / $count - [pep_arrival $clock_pin] }]
+        lappend gate_pins [list $clock_pin [expr { [pep_mean_arrival [pep_pin_clock $clock_pin]] - $branch }] rise]
+    }
+}
+puts "pep_cts: [llength $gate_pins] clock gate pins"
+
 # A net behind a clock gate, found by walking up the buffers above it. Macro
 # pins and port registers must stay on free-running nets.
 proc ::pep_is_gated { net } {
@@ -297,7 +358,7 @@ puts "pep_cts: [llength $candidates] tree nets, $gated_nets gated tree nets left
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
 set old_nets {}
-foreach entry [concat $macro_pins $port_pins] {
+foreach entry [concat $macro_pins $port_pins $gate_pins] {
     lassign $entry iterm target edge
     set inst     [$iterm getInst]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -335,7 +396,11 @@ foreach entry [concat $macro_pins $port_pins] {
 
     # Own buffer beside the pin, fed from the chosen net
     set master [[[pep_net_driver $best] getInst] getMaster]
-    set name   [expr { $edge eq "fall" ? "port_clock_" : "macro_clock_" }][incr moved]
+    if { [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+        set name "gate_clock_[incr moved]"
+    } else {
+        set name [expr { $edge eq "fall" ? "port_clock_" : "macro_clock_" }][incr moved]
+    }
     set buffer [odb::dbInst_create $block $master $name]
     set net    [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -379,7 +444,7 @@ source $::env(PEP_SDC)
 detailed_placement
 estimate_parasitics -placement
 
-foreach entry [concat $macro_pins $port_pins] {
+foreach entry [concat $macro_pins $port_pins $gate_pins] {
     lassign $entry iterm target edge
     if { $edge eq "fall" } {
         set arrival [pep_fall_latency $iterm [pep_pin_clock $iterm]]

@@ -241,44 +241,49 @@ foreach name [lsort -unique $slow_pins] {
 # the wire to the pin stays long. Each SRAM input over ECO_MACRO_SLEW (slow
 # corner, extracted) therefore gets a buffer just outside the macro's edge
 # at the pin, so that only that short wire loads the pin.
-set macro_slew [expr { [info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.40 }]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+set ::pep_macro_slew [expr { [info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.40 }]
+set ::pep_macro_buffers 0
+
+proc pep_macro_inputs {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
             continue
         }
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if { $pin eq "NULL" || $pin eq "" } {
-            utl::error FLW 35 "pep_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if { $pin eq "NULL" || $pin eq "" } {
+                utl::error FLW 35 "pep_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+            if { $slew <= $::pep_macro_slew } {
+                continue
+            }
+            # Just outside the macro edge nearest the pin
+            set pin_box [$iterm getBBox]
+            set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+            set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+            set gap [expr { 3 * $units }]
+            set edges [list [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $gap }]] \
+                            [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $gap }]] \
+                            [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $gap }] $y] \
+                            [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $gap }] $y]]
+            lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+            incr ::pep_macro_buffers
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+                -location [list [expr { double($bx) / $units }] [expr { double($by) / $units }]] \
+                -buffer_name macro_input_$::pep_macro_buffers -net_name macro_input_net_$::pep_macro_buffers
+            puts [format "pep_eco: %s/%s had %.3f ns of slew: buffer macro_input_%d beside it" \
+                [$inst getName] [[$iterm getMTerm] getName] $slew $::pep_macro_buffers]
         }
-        set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-        if { $slew <= $macro_slew } {
-            continue
-        }
-        # Just outside the macro edge nearest the pin
-        set pin_box [$iterm getBBox]
-        set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-        set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-        set gap [expr { 3 * $units }]
-        set edges [list [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $gap }]] \
-                        [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $gap }]] \
-                        [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $gap }] $y] \
-                        [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $gap }] $y]]
-        lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
-        incr macro_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-            -location [list [expr { double($bx) / $units }] [expr { double($by) / $units }]] \
-            -buffer_name macro_input_$macro_buffers -net_name macro_input_net_$macro_buffers
-        puts [format "pep_eco: %s/%s had %.3f ns of slew: buffer macro_input_%d beside it" \
-            [$inst getName] [[$iterm getMTerm] getName] $slew $macro_buffers]
     }
 }
+
+pep_macro_inputs
 
 # Slew, capacitance and fanout on the extracted wires. The resizer gives a
 # net that it creates no parasitics while the others come from the SPEF, so
@@ -324,6 +329,11 @@ foreach name [array names hold_master] {
     }
 }
 puts "pep_eco: $restored hold buffers given back their cells"
+
+# The timing repairs move and resize drivers of SRAM inputs too. On run 19's
+# first routed chip one read address left them at 0.71 ns of slew, and 1.41 ns
+# at sign-off, so the inputs are looked at once more.
+pep_macro_inputs
 pep_repair_finish
 
 # -----------------------------------------------------------------------------
