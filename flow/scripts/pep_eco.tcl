@@ -244,7 +244,7 @@ foreach name [lsort -unique $slow_pins] {
 set ::pep_macro_slew [expr { [info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.40 }]
 set ::pep_macro_buffers 0
 
-proc pep_macro_inputs {} {
+proc pep_macro_inputs { span_um } {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [[ord::get_db_block] getInsts] {
         if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
@@ -260,7 +260,19 @@ proc pep_macro_inputs {} {
                 utl::error FLW 35 "pep_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
             }
             set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-            if { $slew <= $::pep_macro_slew } {
+            set span 0.0
+            if { $span_um > 0 } {
+                set xs {}
+                set ys {}
+                foreach other [[$iterm getNet] getITerms] {
+                    set other_box [$other getBBox]
+                    lappend xs [$other_box xMin]
+                    lappend ys [$other_box yMin]
+                }
+                set span [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units }]
+            }
+            if { $slew <= $::pep_macro_slew && ($span_um <= 0 || $span <= $span_um) } {
                 continue
             }
             # Just outside the macro edge nearest the pin
@@ -283,7 +295,7 @@ proc pep_macro_inputs {} {
     }
 }
 
-pep_macro_inputs
+pep_macro_inputs 0
 
 # Slew, capacitance and fanout on the extracted wires. The resizer gives a
 # net that it creates no parasitics while the others come from the SPEF, so
@@ -330,10 +342,12 @@ foreach name [array names hold_master] {
 }
 puts "pep_eco: $restored hold buffers given back their cells"
 
-# The timing repairs move and resize drivers of SRAM inputs too. On run 19's
-# first routed chip one read address left them at 0.71 ns of slew, and 1.41 ns
-# at sign-off, so the inputs are looked at once more.
-pep_macro_inputs
+# The timing repairs move and resize drivers of SRAM inputs too, and a net
+# that the resizer made has no parasitics yet, so it looks short. On run 19's
+# first routed chip a read address shared with logic 300 um away was left at
+# 1.41 ns of slew at sign-off. The inputs are looked at once more, and an
+# input whose net spans more than 200 um is given its own buffer as well.
+pep_macro_inputs 200
 pep_repair_finish
 
 # -----------------------------------------------------------------------------
