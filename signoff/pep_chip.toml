@@ -1,6 +1,12 @@
 include = "signoff/pep_chip.limits.toml"
 design  = "designs/pep_chip.json"
 
+# The kit's extra DRC rules run in groups of one hour each, times patience.
+# Group 0 (the front-end rules) took 9,217 s in run 18 and had not finished
+# after 10,800 s on a machine of the same kind; at 6 even that machine keeps
+# over a third of the time-out spare.
+patience = 6
+
 [files]
 synth = "build/pep_chip/results/1_2_yosys.v"
 odb   = "build/pep_chip/results/6_final.odb"

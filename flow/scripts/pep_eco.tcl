@@ -370,7 +370,13 @@ while { [check_antennas] && $antenna_rounds < 3 } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
+# The final fillers are the widest that fit. Each 1 or 2 um filler adds a
+# tooth of Activ to the tie strip along its row, and the kit's Act.c rule
+# runs in time that grows with the square of such a strip's corners: with
+# only those two sizes it took over 8,000 s of the chip's DRC, against
+# 2,806 s on a copy tiled with the wider ones first (8 and 4 um fillers have
+# only the rails, like the 2 um one).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if { ![design_is_routed] } {
