@@ -124,7 +124,7 @@ foreach beam $beams {
   if {[llength $net] != 1} {
     stop "no net [get_full_name $beam]/frame_close"
   }
-  report_net -digits 4 $net
+  report_net -digits 4 [get_full_name $net]
 }
 
 # -----------------------------------------------------------------------------
