@@ -31,6 +31,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 16   pep_chip  4f2b7cb  signed off  +0.373    0         +0.062     0         0    52.1% at floorplan
 17   pep_chip  32153ce  signoff     +0.361    0         +0.053     0         0    52.1% at floorplan
 18   pep_chip  c6a2a5c  signed off  +0.361    0         +0.053     0         0    52.1% at floorplan
+19   pep_chip  c7edbf6  signoff     +0.094    0         +0.059     0         0    52%, die over limit
+20   pep_chip  d05694a  signoff     -0.457    -0.632    +0.038     0         \-   52.35% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -56,6 +58,7 @@ The records of the runs that changed the design are:
 * run 16: r16_chip_closure.rst
 * run 17: r17_release.rst
 * run 18: r18_release.rst
+* runs 19 and 20: r19_release_1_1.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -88,6 +91,16 @@ an empty build folder), with identical final databases. ``signoff run
 and for ``pep_chip`` in the other, and ``make signoff`` gives SIGNOFF PASS
 for both levels in the first. Every figure equals run 17's; its hold
 column is shift mode's fast corner.
+Runs 19 and 20 are the clock-gated design of release 1.1 (55.55 mW and
+58.61 mW against 99.72 mW). Run 19 was built in the working tree's folder;
+its ``--release`` run failed only on the die area (the floorplan's 52%
+gave two more rows), one SRAM input's slew and the items that need the
+committed views and the record. Run 20 is both levels from an empty folder
+in a fresh clone at d05694a, with the floorplan at 52.35%, the clock gates'
+pins landed on their registers' mean, a second look at SRAM inputs and
+wider fillers: ``pep_beam`` passes ``--release``, and ``pep_chip`` fails on
+``slack``, ``electrical`` and ``clocks``. Their slack and hold are func
+mode's at sign-off; run 20's DRC with the extra rules was not run.
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set
@@ -119,3 +132,12 @@ PASS for ``pep_beam`` (30 checks, 6 min) and for ``pep_chip`` (32 checks,
 PASS for both levels, the chip's DRC with the kit's extra rules, and passed
 every project check but the IO supplies' current density, which stays a
 'tool:' row in signoff/pending (189 min).
+
+Release 1.1
+===========
+
+Release 1.1 (power recovery by clock gating, goal ``power_mw`` at most
+70 mW) is not made. The gated design meets the power goal (run 20:
+58.61 mW) and ``pep_beam`` passes ``--release``, but ``pep_chip`` fails
+``--release`` on run 20 (r19_release_1_1.rst). Release 1.0 stays the
+signed-off release.

@@ -18,39 +18,47 @@ face north), the two `pep_beam` blocks (green) and the standard cells
 
 ## Status
 
-Release 1.0 is commit c6a2a5c, built as run 18. In a fresh clone of that
-commit with an empty build folder, `signoff run --release` gave SIGNOFF
-PASS for `pep_beam` (30 checks) and for `pep_chip` (32 checks, record
-compared with run 16's figures, goals met). Release 1.0 is signed off by
-those two release runs.
+Release 1.0 is commit c6a2a5c, built as run 18, and is the signed-off
+release. In a fresh clone of that commit with an empty build folder,
+`signoff run --release` gave SIGNOFF PASS for `pep_beam` (30 checks) and for
+`pep_chip` (32 checks, record compared with run 16's figures, goals met).
 
-`make signoff` does not pass both levels as it stands. In run 18 it passed
-both levels, but it was run with `RUN_LABEL="run 18"` in the folder whose
-layout stages were already built, and the chip's DRC with the kit's extra
-rules took 9,866 s of its time-out. Run once more from a clean checkout of
-d70d604 with an empty build folder, on another machine of the same kind, as
-`make signoff RUN_LABEL="release check"` (343 min, every layout stage
+`make signoff` at release 1.0 passed both levels in run 18 in a folder
+whose layout stages were already built. Run once more from a clean checkout
+of d70d604 with an empty build folder, on another machine of the same kind,
+as `make signoff RUN_LABEL="release check"` (343 min, every layout stage
 rebuilt, every figure equal to run 18's), it gave SIGNOFF PASS for
-`pep_beam` and SIGNOFF FAIL for `pep_chip` on two items: `drc`, where group
-0 of the extra rules (the front-end rules) had not finished after 180 min
-at `patience = 3`, and `rebuilt`, where doc/io_timing.rst differed only in
-the run's name in its first paragraph. Both are open in the release 1.1
-job (power recovery by clock gating) until a run shows otherwise.
+`pep_beam` and SIGNOFF FAIL for `pep_chip` on `drc` (group 0 of the kit's
+extra rules had not finished after 180 min) and on `rebuilt`
+(doc/io_timing.rst differed only in the run's name). Both causes are fixed
+on main since: the table names no run, the final fillers are placed widest
+first, and sign-off's patience is 6 (run 19/20 record, section 4). A
+`make signoff` from a clean checkout has not been run since.
 
-Release 1.1 is under way: its goal is `power_mw` of `pep_chip` at most
-70 mW in the same workload, and the locked pending list tb/pending
-(one row, `*`) stands while it is. The chip is not signed off at 1.1.
+Release 1.1 (power recovery by clock gating, `power_mw` of `pep_chip` at
+most 70 mW) is not made, and main is not signed off. Main holds the gated
+design: 132 clock gates in `pep_chip` and 8 more in each `pep_beam`
+(specification, section 12.2). Its latest build, run 20 (d05694a, fresh
+clone, empty build folder), meets the power goal with 58.61 mW (99.72 mW in
+release 1.0), and `pep_beam` gives SIGNOFF PASS under `--release` at
+6.246 mW. `pep_chip` gives SIGNOFF FAIL under `--release` on `slack` (func
+setup -0.457 ns at the slow corner), `electrical` (slew on one FIFO read
+address and one leaf register, capacitance on one FIFO output, fanout 16
+on two gated branch roots) and `clocks` (port registers 1.40 ns from their
+mean in shift, against 1.2 ns). The earlier build, run 19, failed only on
+the die area, one SRAM input's slew and the items that need the committed
+views; its power was 55.55 mW. The locked benches of release 1.0 pass
+unchanged, and the comparison with release 1.0's netlist leaves exactly
+the 1,636 bits of the narrowed registers unproved. The pending list is
+locked to one row (`*`) while this work goes on.
 
-The project's own checks pass on run 18: flat timing of the whole chip with
-pads and 10 pF at three corners in both modes, the clock report against the
-specification's skew and insertion budgets, scan shift, the four-state
-reset check, utilization, the IO supplies' current, the committed pad list
-and I/O timing table, and the block geometry in the chip GDS. `make
-current-density` passes VDD and VSS and fails on IOVDD and IOVSS, because
-sign-off writes no current file for them (tried again with sign-off 1.6d in
-run 18). That item stays open ('tool:'), and `make io-supply-current`
-stands in; with the pending list now locked to one row, its row is written
-under Closed and open below.
+The project's own checks on run 20: scan shift and utilization pass; flat
+timing fails func slow setup (-0.457 ns) and the TDC port A input setup
+budget (5.63 ns against 5.50 ns); the clock report fails `tdc_b_clk` in
+func (0.459 ns of 0.40) and `clk` in shift (1.763 ns of 1.50). `make
+current-density` stays open as before ('tool:', below). The figures of
+this section come from run 20 unless named otherwise
+(runs/r19_release_1_1.rst).
 
 The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
 on an RTL change needs a reason from a report, a review or a failing test.
@@ -87,7 +95,22 @@ bench figures come from the same release runs.
 | DC current density, VDD and VSS | within the LEF limits | VDD 85.9%, VSS 62.8% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | run 18, `make current-density` |
 | IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | run 18, `make io-supply-current` |
 | Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 18, `make scan-shift` |
-| Power, sustained workload | reported | 99.7 mW (typical corner) | run 18 |
+| Power, sustained workload | at most 70 mW from release 1.1 | 99.7 mW (typical corner); the gated design of main: 58.61 mW (run 20), not signed off | run 18; run 20 |
+
+## Release 1.0
+
+Release 1.0 builds from its own commit, without this branch's later
+changes:
+
+    git clone <this repository> pep-1.0 && cd pep-1.0 && git checkout c6a2a5c
+    ln -s /var/cache/<folder of your own> build
+    make beam-final beam-abstract chip-final chip-gds NUM_CORES=8
+    signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
+    signoff run signoff/pep_chip.toml --release --out build/signoff/pep_chip.release
+
+`make release-1.0-netlist` on main builds release 1.0's synthesized chip
+netlist from that commit for the comparison in
+signoff/pep_chip_vs_1_0.toml.
 
 ## Closed and open
 
@@ -105,6 +128,13 @@ pad list and bond plan (doc/pad_list.rst) and the I/O timing table
 (doc/io_timing.rst), each committed with its generator and compared by
 sign-off; every project check with its fault target.
 
+Open, release 1.1: the chip's `--release` on the gated design (`slack`,
+`electrical`, `clocks` in run 20), the TDC input setup budget and two clock
+report budgets, `make signoff` from a clean checkout with the extra DRC
+rules, the hand-off views of the gated design, and runs/signoff.csv's chip
+row, which is still run 16's (the gated chip's figures were not recorded,
+because they fail).
+
 Open: the IO supplies' current density in sign-off, 'tool:' sign-off
 writes no current file for IOVDD and IOVSS (its ir notes: 'not analysed,
 since they feed no logic cell or macro: IOVDD, IOVSS'), so `make
@@ -119,11 +149,11 @@ so its extra rules show 166 uncounted minimum-area markers inside the
 blocks that the chip GDS does not have (run 18); the mutants that sign-off
 leaves alive change nothing that the specification defines at a pin or a
 register (run 15's record gives the reason for each, found by reading the
-RTL and not proved); a `frame_close` port in the block's SPEF is not joined
-to its net when flat timing reads it; the supply pads' instance names do
-not follow their edges; the repair round's block clock buffers
-(`sg13g2_buf_4`) draw one more clock-slew buffer, which leaves `u_beam_b`
-+0.223 ns of its 0.30 ns centring budget.
+RTL and not proved); the repair round's block clock buffers
+(`sg13g2_buf_4`) draw one more clock-slew buffer (`u_beam_b` +0.223 ns of
+its 0.30 ns centring budget in run 18, +0.251 ns in run 20). The
+`frame_close` SPEF join and the supply pad names are fixed on main (run
+20).
 
 ## Tools
 
@@ -156,6 +186,8 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make bench` | both benches through `signoff` |
 | `make picture` | the layout picture above |
 | `make cases` | checks that the generated bench cases are current |
+| `make power-report` | sign-off's power on the whole workload and on the TDC traffic window, split by unit and register group with each group's load rate (build/power_report) |
+| `make release-1.0-netlist` | release 1.0's synthesized chip netlist from its commit, for `signoff run signoff/pep_chip_vs_1_0.toml --only equiv` |
 
 Each project check has a `-fault` target that runs it on a bad input and
 succeeds only if the check fails. `make signoff` was run whole in run 18 (189 min at 8
