@@ -162,6 +162,11 @@ The chip's misses in run 20:
 * ``clocks``: in ``shift`` at the slow corner, port registers 1.40 ns from
   their mean against 1.2 ns (the TDC receivers' ``high_data``).
 
+``make power-report`` on run 20 gives 58.61 mW for the whole workload,
+64.15 mW for the traffic window and 54.71 mW for the rest. Its clock tree
+takes 25.70 mW against run 19's 22.64 mW: the buffers that land each
+gate's pin cost about 3 mW.
+
 The project's checks on run 20: flat timing fails func slow setup
 (-0.457 ns) and the TDC port A input setup budget by 0.130 ns (rising
 edge, 5.63 ns against 5.50 ns; release 1.0 needed 4.17 ns and run 19
