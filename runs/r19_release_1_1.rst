@@ -144,8 +144,12 @@ Run                          Result
 ``pep_chip --record``,       power 58.61 mW, setup -0.457 ns, hold +0.038 ns;
 power and timing only        its chip row was not committed
 ``pep_chip --release``       SIGNOFF FAIL: ``slack``, ``electrical`` and
-                             ``clocks`` (below); 24 other checks passed by the
-                             time of this record, the rest still running
+                             ``clocks`` (below); the other 30 checks passed,
+                             goals (``power_mw`` 58.61 of 70), DRC, LVS,
+                             gate simulation, ``rtl``, coverage, mutants and
+                             faults among them, and ``record`` against the
+                             row that the record run had written in that
+                             clone
 comparison with release 1.0  the same 1,636 points as run 19, all of them
                              narrowed registers, and nothing else
 ============================ ===================================================

@@ -41,7 +41,8 @@ design: 132 clock gates in `pep_chip` and 8 more in each `pep_beam`
 (specification, section 12.2). Its latest build, run 20 (d05694a, fresh
 clone, empty build folder), meets the power goal with 58.61 mW (99.72 mW in
 release 1.0), and `pep_beam` gives SIGNOFF PASS under `--release` at
-6.246 mW. `pep_chip` gives SIGNOFF FAIL under `--release` on `slack` (func
+6.246 mW. `pep_chip` gives SIGNOFF FAIL under `--release` (30 checks pass, the power
+goal, DRC and LVS among them) on `slack` (func
 setup -0.457 ns at the slow corner), `electrical` (slew on one FIFO read
 address and one leaf register, capacitance on one FIFO output, fanout 16
 on two gated branch roots) and `clocks` (port registers 1.40 ns from their
