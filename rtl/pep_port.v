@@ -83,7 +83,6 @@ module pep_port (
     pep_rx u_rx (
         .port_clk          (port_clk),
         .rst_n             (receiver_rst_n),
-        .test_mode         (test_mode),
         .tdc_data          (tdc_data),
         .tdc_valid         (tdc_valid),
         .shot              (shot),
@@ -183,17 +182,10 @@ module pep_port (
         end
     end
 
-    wire        copy_hold_clk;
-
-    pep_clock_gate u_copy_hold_gate (
-        .clk         (port_clk),
-        .enable      (copy_idle),
-        .test_enable (test_mode),
-        .gated_clk   (copy_hold_clk)
-    );
-
-    // Held from the request until the core acknowledges it
-    always @(posedge copy_hold_clk) begin
+    // Held from the request until the core acknowledges it. The TDC clock
+    // domains take no clock gate (specification, section 12.2): gated
+    // branches there moved the TDC inputs' setup time towards its budget.
+    always @(posedge port_clk) begin
         if (copy_idle) begin
             copy_hold <= {port_stale, port_substituted, port_floors, port_markers, port_drops, port_words};
         end

@@ -4,7 +4,6 @@
 module pep_rx (
     input  wire         port_clk,
     input  wire         rst_n,
-    input  wire         test_mode,
     input  wire [9:0]   tdc_data,
     input  wire         tdc_valid,
     input  wire         shot,
@@ -298,14 +297,25 @@ module pep_rx (
 
     always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
+            count_words       <= 16'd0;
             count_drops       <= 16'd0;
+            count_markers     <= 16'd0;
             count_floors      <= 16'd0;
             count_substituted <= 16'd0;
+            count_stale       <= 16'd0;
         end else begin
+            if (word_event & (count_words != 16'hFFFF)) begin
+                count_words <= count_words + 16'd1;
+            end
+
             if (drop_sum[16]) begin
                 count_drops <= 16'hFFFF;
             end else begin
                 count_drops <= drop_sum[15:0];
+            end
+
+            if (marker_event & (count_markers != 16'hFFFF)) begin
+                count_markers <= count_markers + 16'd1;
             end
 
             if (floor_sum[16]) begin
@@ -319,69 +329,8 @@ module pep_rx (
             end else begin
                 count_substituted <= substitute_sum[15:0];
             end
-        end
-    end
 
-    // Gated counters
-    wire        words_load;
-    wire        markers_load;
-    wire        stale_load;
-    wire        words_clk;
-    wire        markers_clk;
-    wire        stale_clk;
-    wire        in_reset;
-
-    assign words_load   = word_event & (count_words != 16'hFFFF);
-    assign markers_load = marker_event & (count_markers != 16'hFFFF);
-    assign stale_load   = stale_event & (count_stale != 16'hFFFF);
-    assign in_reset     = !rst_n;
-
-    pep_clock_gate u_words_gate (
-        .clk         (port_clk),
-        .enable      (words_load || in_reset),
-        .test_enable (test_mode),
-        .gated_clk   (words_clk)
-    );
-
-    always @(posedge words_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            count_words <= 16'd0;
-        end else begin
-            if (words_load) begin
-                count_words <= count_words + 16'd1;
-            end
-        end
-    end
-
-    pep_clock_gate u_markers_gate (
-        .clk         (port_clk),
-        .enable      (markers_load || in_reset),
-        .test_enable (test_mode),
-        .gated_clk   (markers_clk)
-    );
-
-    always @(posedge markers_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            count_markers <= 16'd0;
-        end else begin
-            if (markers_load) begin
-                count_markers <= count_markers + 16'd1;
-            end
-        end
-    end
-
-    pep_clock_gate u_stale_gate (
-        .clk         (port_clk),
-        .enable      (stale_load || in_reset),
-        .test_enable (test_mode),
-        .gated_clk   (stale_clk)
-    );
-
-    always @(posedge stale_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            count_stale <= 16'd0;
-        end else begin
-            if (stale_load) begin
+            if (stale_event & (count_stale != 16'hFFFF)) begin
                 count_stale <= count_stale + 16'd1;
             end
         end

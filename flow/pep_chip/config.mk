@@ -121,9 +121,12 @@ export PEP_SDC                = $(SDC_FILE)
 export PEP_SRAM_CLOCK_PINS    = A_CLK B_CLK
 export PEP_SRAM_EARLY         = 0.8
 
-# Each clock gate's pin is moved onto a tree net that lands the registers
-# behind it on their clock's mean (flow/scripts/pep_cts.tcl).
-export PEP_GATE_LANDING       = 1
+# With 1, each clock gate's pin is moved onto a tree net that lands the
+# registers behind it on their clock's mean (flow/scripts/pep_cts.tcl). Off:
+# on run 20 its buffers added about 3 mW of clock tree, and shift mode's port
+# registers came 1.40 ns from their mean (1.2 allowed), where run 19,
+# without it, passed sign-off's clock checks.
+export PEP_GATE_LANDING       = 0
 
 # The TDC ports' falling-edge capture registers and the output port's
 # falling-edge launch registers are moved onto branches of their own, whose

@@ -430,6 +430,75 @@ foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
         pep_prune $net
     }
 }
+
+# Where the upper segments of a small tree are short, the tree builder puts
+# no buffer on them, and one buffer then drives every buffer of a lower
+# level: on run 20 the roots of the SPI clock's tree, the register hub's
+# gated global clock and one queue's gated clock each drove 16 buffers,
+# against the kit's fanout limit of 8. Such a buffer is copied, each copy
+# beside it and fed from the same net, and its loads are shared out in
+# groups of at most 8 by their place (west to east, south to north), so that
+# every branch keeps one buffer stage.
+set split 0
+foreach inst [$block getInsts] {
+    if { ![pep_is_clock_buffer $inst] } {
+        continue
+    }
+    set output ""
+    set input  ""
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+            set output $iterm
+        } elseif { [$iterm isInputSignal] } {
+            set input $iterm
+        }
+    }
+    if { $output eq "" || $input eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+        continue
+    }
+    set net   [$output getNet]
+    set loads [pep_load_count $net]
+    if { $loads <= 8 } {
+        continue
+    }
+    set upper [$input getNet]
+    set groups [expr { ($loads + 7) / 8 }]
+    if { [pep_load_count $upper] + $groups - 1 > 8 } {
+        error "pep_cts: [$inst getName] drives $loads loads and its input net [$upper getName] has no room for [expr { $groups - 1 }] more"
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
+    lassign [$inst getLocation] x y
+    for { set group 1 } { $group < $groups } { incr group } {
+        set copy_name "[$inst getName]_split_$group"
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        $copy_net setSigType CLOCK
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach iterm [$copy getITerms] {
+            if { [$iterm isOutputSignal] } {
+                $iterm connect $copy_net
+            } elseif { [$iterm isInputSignal] } {
+                $iterm connect $upper
+            }
+        }
+        foreach sink [lrange $sinks [expr { $group * $loads / $groups }] [expr { ($group + 1) * $loads / $groups - 1 }]] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+    }
+    puts "pep_cts: [$inst getName] drove $loads loads, now [pep_load_count $net] and [expr { $groups - 1 }] copies"
+    incr split
+}
+puts "pep_cts: $split clock buffers over the fanout limit split"
 global_connect
 
 # -----------------------------------------------------------------------------

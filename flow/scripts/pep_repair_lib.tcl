@@ -98,6 +98,17 @@ proc ::pep_repair_begin { } {
     set ::pep_cells_before [llength [$block getInsts]]
 }
 
+# A cell with a pin on a clock net (register, clock buffer, gate, macro)
+proc ::pep_on_clock { inst } {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc ::pep_inside { x y box } {
     lassign $box x0 y0 x1 y1
     return [expr { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 }]
@@ -167,22 +178,76 @@ proc ::pep_repair_finish { } {
     }
     puts "pep_repair: [dict size $changed] new or resized cells, $moved_off moved off macros"
 
-    # Cells from before the round are locked while the new ones are legalized.
+    # Cells from before the round are locked while the new ones are legalized,
+    # except logic cells close to a new or resized cell, which may make room
+    # for it. With every old cell locked, a register resized in a full row
+    # on run 20 found its first free place 200 um away, and the nets of its
+    # D and of the FIFO output that it loads broke the slew and capacitance
+    # limits there. Cells with a pin on a clock net stay locked.
+    set units  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach_x [expr { 12 * $units }]
+    set reach_y [expr { 8 * $units }]
+    set start {}
+    set bins {}
+    foreach name [dict keys $changed] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        dict set start $name [list $x $y]
+        dict set bins "[expr { $x / $reach_x }],[expr { $y / $reach_y }]" 1
+    }
     set locked {}
+    set freed {}
     foreach inst [$block getInsts] {
-        if { [dict exists $changed [$inst getName]] } {
+        set name [$inst getName]
+        if { [dict exists $changed $name] || [$inst getPlacementStatus] ne "PLACED" } {
             continue
         }
-        if { [$inst getPlacementStatus] eq "PLACED" } {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        set near 0
+        lassign [$inst getLocation] x y
+        set bx [expr { $x / $reach_x }]
+        set by [expr { $y / $reach_y }]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if { [dict exists $bins "[expr { $bx + $dx }],[expr { $by + $dy }]"] } {
+                    set near 1
+                }
+            }
         }
+        if { $near && ![pep_on_clock $inst] } {
+            dict set start $name [list $x $y]
+            lappend freed $name
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
     detailed_placement -max_displacement {2000 500}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # How far legalization took each cell, new or old
+    set far {}
+    set moved_old 0
+    set worst 0.0
+    dict for {name place} $start {
+        lassign $place x0 y0
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr { double(abs($x - $x0) + abs($y - $y0)) / $units }]
+        set worst [expr { max($worst, $distance) }]
+        if { ![dict exists $changed $name] && $distance > 0 } {
+            incr moved_old
+        }
+        if { $distance > 30 } {
+            lappend far [format "%s %.1f um" $name $distance]
+        }
+    }
+    puts [format "pep_repair: %d old cells near them free to move, %d moved; largest move %.1f um" \
+        [llength $freed] $moved_old $worst]
+    foreach line $far {
+        utl::warn FLW 41 "pep_repair: legalization moved $line"
+    }
 
     set destroyed 0
     foreach net [pep_signal_nets $block] {
