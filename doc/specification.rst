@@ -1322,9 +1322,7 @@ register hub stage and bus, by unit 6     126   the unit's stage or bus valid   
 register hub global settings        1     66    global register write                exact
 register hub response               1     16    response pending                     exact
 dispatch event registers            2     50    delivery to the port's beam          exact
-port copy registers (port clock)    2     192   copy idle                            exact
 port copy registers (core clock)    2     192   copy request seen                    exact
-receiver counters (port clock)      6     96    each counter's increment             exact
 =================================== ===== ===== ==================================== ======================================
 
 Every group with an asynchronous reset also has the reset in its enable.
@@ -1367,8 +1365,8 @@ leaf pipeline and read-data capture                 10.52    8.6
 leaf calibration registers                          2.50     2.5
 register hub stages, bus and settings               4.22     4.2
 ``pep_out`` queue, formatter and counters           4.23     4.0
-port counter copies, both sides                     3.33     3.0
-receiver counters and dispatch event registers      1.53     0.8
+port counter copies, core side                      2.35     2.2
+dispatch event registers                            0.57     0.4
 each ``pep_beam``, on its own testbench             9.95     4.0
 =================================================== ======== ==================
 
@@ -1386,6 +1384,13 @@ These stay on free-running clock nets:
   the pop decision stays on the registers' load condition, and the node
   output gate opens on the two heads' valid bits. The histogram's increment
   with same-bin forward is left ungated.
+* every register of the TDC clock domains (the receivers and the port side
+  of each port's counter copy). Gates there gave 144 of each TDC clock's
+  652 registers a branch of their own, which moved the rising-edge setup
+  time of the TDC inputs from 4.17 ns (release 1.0) to 5.36 ns and 5.63 ns
+  (runs 19 and 20, budget 5.50 ns, section 13) and left port A's registers
+  0.409 ns from their mean (0.40 ns allowed), for at most 1.9 mW of clock
+  power (section 12.1, receiver counters and the port-side copy).
 * the groups whose enable is high in most cycles (the receiver's shot timer
   and DDR capture, the rate limiter, the merge port watchdog,
   ``frame_age``) and groups of fewer than 8 flops.
