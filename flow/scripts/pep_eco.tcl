@@ -101,6 +101,113 @@ set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETU
 # blocks' registers led the chip's. Buffers are therefore added in front of
 # each pin, beside it, one at a time on the extracted wires, until the pin
 # reaches its target. A pin that is late stays as it is and is reported.
+# Clock tree helpers of the clock step
+proc ::pep_eco_arrival { iterm } {
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    return [expr { [string is double -strict $arrival] ? $arrival : "" }]
+}
+
+proc ::pep_eco_is_clock_buffer { inst } {
+    return [expr { [[$inst getMaster] getType] eq "CORE" && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] }]
+}
+
+proc ::pep_eco_net_driver { net } {
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc ::pep_eco_load_count { net } {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc ::pep_eco_input_net { inst } {
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Register clock pins below a gate's output, through buffers and inverters
+proc ::pep_eco_gate_sinks { net } {
+    set sinks {}
+    set nets [list $net]
+    while { [llength $nets] > 0 } {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if { ![$iterm isInputSignal] } {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if { [pep_eco_is_clock_buffer $inst] || [string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
+                    foreach output [$inst getITerms] {
+                        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+# A net below a clock gate, found by walking up the buffers above it
+proc ::pep_eco_is_gated { net } {
+    for { set depth 0 } { $depth < 64 } { incr depth } {
+        set driver [pep_eco_net_driver $net]
+        if { $driver eq "" } {
+            return 0
+        }
+        set inst [$driver getInst]
+        if { [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+            return 1
+        }
+        if { ![pep_eco_is_clock_buffer $inst] && ![string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
+            return 0
+        }
+        set net [pep_eco_input_net $inst]
+        if { $net eq "" } {
+            return 0
+        }
+    }
+    utl::error FLW 44 "pep_eco: no clock root above [$net getName]"
+}
+
+# A tree buffer left without loads is removed, and so on up the tree
+proc ::pep_eco_prune { net } {
+    while { [pep_eco_load_count $net] == 0 } {
+        set driver [pep_eco_net_driver $net]
+        if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] } {
+            return
+        }
+        set inst  [$driver getInst]
+        set upper [pep_eco_input_net $inst]
+        puts "pep_eco: [$inst getName] left without loads, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if { $upper eq "" } {
+            return
+        }
+        set net $upper
+    }
+}
+
 if { $step eq "clock" } {
     pep_require {PEP_BLOCK_LATENCY}
 
@@ -188,6 +295,112 @@ if { $step eq "clock" } {
             utl::warn FLW 38 "pep_eco: $name is [format %.3f [expr { $after - $target }]] ns late"
         }
     }
+
+    # Clock gates whose registers come late. The tree builder takes a gate's
+    # clock pin for a sink and does not count the branch below it, and on
+    # run 19 (routed) a leaf's calibration registers, three buffer levels
+    # below their gate, came 0.509 ns after the clk registers' mean, against
+    # the specification's 0.50 ns. A gate whose latest register is more
+    # than ECO_GATE_LATE ns after the mean gets its clock pin moved onto a
+    # buffer of its own beside it, fed from the free-running tree net that
+    # lands the gate's registers on the mean (slow corner, extracted wires;
+    # the new short nets count as without wire until they are routed).
+    set gate_late [expr { [info exists ::env(ECO_GATE_LATE)] ? $::env(ECO_GATE_LATE) : 0.40 }]
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer_delay  0.15
+    set wire_delay_um 0.0004
+    set landed 0
+    foreach inst [$block getInsts] {
+        if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if { [$clock_pin getNet] eq "NULL" || $gated_net eq "NULL" } {
+            continue
+        }
+        set pin_name "[$inst getName]/CLK"
+        set clocks [get_property [get_pins $pin_name] clocks]
+        if { [llength $clocks] != 1 || [get_property $clocks full_name] ne "clk" } {
+            continue
+        }
+        set arrivals {}
+        foreach sink [pep_eco_gate_sinks $gated_net] {
+            set arrival [pep_eco_arrival $sink]
+            if { $arrival ne "" } {
+                lappend arrivals $arrival
+            }
+        }
+        if { [llength $arrivals] == 0 } {
+            utl::error FLW 42 "pep_eco: no register clock arrivals behind [$inst getName]"
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        if { $latest - $chip_mean <= $gate_late } {
+            continue
+        }
+        set shift  [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $chip_mean }]
+        set target [expr { [pep_eco_arrival $clock_pin] - $shift }]
+        set box    [$clock_pin getBBox]
+        set pin_x  [$box xMin]
+        set pin_y  [$box yMin]
+        set best ""
+        set best_cost 1e9
+        foreach net [$block getNets] {
+            if { [$net getSigType] ne "CLOCK" || [pep_eco_load_count $net] >= 8 } {
+                continue
+            }
+            set driver [pep_eco_net_driver $net]
+            if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] || [pep_eco_is_gated $net] } {
+                continue
+            }
+            set driver_clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
+            if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne "clk" } {
+                continue
+            }
+            set arrival [pep_eco_arrival $driver]
+            if { $arrival eq "" } {
+                continue
+            }
+            set driver_box [[$driver getInst] getBBox]
+            set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
+            set cost [expr { abs($arrival + $buffer_delay + $wire_delay_um * $distance - $target) + 0.0002 * $distance }]
+            if { $cost < $best_cost } {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if { $best eq "" } {
+            utl::error FLW 43 "pep_eco: no free-running clk tree net for $pin_name"
+        }
+        set before  [pep_eco_arrival $clock_pin]
+        set old_net [$clock_pin getNet]
+        incr landed
+        set name   "gate_landing_$landed"
+        set buffer [odb::dbInst_create $block [[[pep_eco_net_driver $best] getInst] getMaster] $name]
+        set net    [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        $clock_pin disconnect
+        $clock_pin connect $net
+        foreach buffer_term [$buffer getITerms] {
+            if { [$buffer_term isOutputSignal] } {
+                $buffer_term connect $net
+            } elseif { [$buffer_term isInputSignal] } {
+                $buffer_term connect $best
+            }
+        }
+        pep_eco_prune $old_net
+        set arrivals {}
+        foreach sink [pep_eco_gate_sinks $gated_net] {
+            lappend arrivals [pep_eco_arrival $sink]
+        }
+        puts [format "pep_eco: %s latest register %+.3f ns from the mean; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; latest now %+.3f ns" \
+            $pin_name [expr { $latest - $chip_mean }] $target $before [pep_eco_arrival $clock_pin] [$best getName] \
+            [expr { [tcl::mathfunc::max {*}$arrivals] - $chip_mean }]]
+    }
+    puts "pep_eco: $landed clock gates moved onto earlier tree nets (latest register over $gate_late ns after the mean)"
     pep_repair_finish
     global_route -end_incremental
     orfs_write_db $::env(ECO_OUTPUT)
