@@ -167,27 +167,93 @@ proc ::pep_eco_gate_sinks { net } {
     return $sinks
 }
 
-# A net below a clock gate, found by walking up the buffers above it
-proc ::pep_eco_is_gated { net } {
+# The cell at the root of a clock net: the first driver above it, through
+# buffers and inverters, that is neither
+proc ::pep_eco_root { net } {
     for { set depth 0 } { $depth < 64 } { incr depth } {
         set driver [pep_eco_net_driver $net]
         if { $driver eq "" } {
-            return 0
+            return ""
         }
         set inst [$driver getInst]
-        if { [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
-            return 1
-        }
         if { ![pep_eco_is_clock_buffer $inst] && ![string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
-            return 0
+            return $inst
         }
         set net [pep_eco_input_net $inst]
         if { $net eq "" } {
-            return 0
+            return ""
         }
     }
     utl::error FLW 44 "pep_eco: no clock root above [$net getName]"
 }
+
+# Moves a clock pin onto a buffer of its own beside it, fed from the tree net
+# of the given clock that brings the pin closest to its target arrival: a
+# net of the free-running tree from the clock's pad (not behind a gate or a
+# clock mux) with fewer than 8 loads. The pin's old branch is pruned if it is
+# left without loads. Returns the chosen net.
+proc ::pep_eco_land { pin target clock prefix } {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer_delay  0.15
+    set wire_delay_um 0.0004
+    set box   [$pin getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+    set best ""
+    set best_cost 1e9
+    foreach net [$block getNets] {
+        if { [$net getSigType] ne "CLOCK" || [pep_eco_load_count $net] >= 8 } {
+            continue
+        }
+        set driver [pep_eco_net_driver $net]
+        if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] } {
+            continue
+        }
+        set root [pep_eco_root $net]
+        if { $root eq "" || ![string match "sg13g2_IOPad*" [[$root getMaster] getName]] } {
+            continue
+        }
+        set driver_clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
+        if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne $clock } {
+            continue
+        }
+        set arrival [pep_eco_arrival $driver]
+        if { $arrival eq "" } {
+            continue
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
+        set cost [expr { abs($arrival + $buffer_delay + $wire_delay_um * $distance - $target) + 0.0002 * $distance }]
+        if { $cost < $best_cost } {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if { $best eq "" } {
+        utl::error FLW 43 "pep_eco: no free-running $clock tree net for $pin_name"
+    }
+    set old_net [$pin getNet]
+    set name    "${prefix}_[incr ::pep_eco_landed]"
+    set buffer  [odb::dbInst_create $block [[[pep_eco_net_driver $best] getInst] getMaster] $name]
+    set net     [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    $pin connect $net
+    foreach buffer_term [$buffer getITerms] {
+        if { [$buffer_term isOutputSignal] } {
+            $buffer_term connect $net
+        } elseif { [$buffer_term isInputSignal] } {
+            $buffer_term connect $best
+        }
+    }
+    pep_eco_prune $old_net
+    return $best
+}
+set ::pep_eco_landed 0
 
 # A tree buffer left without loads is removed, and so on up the tree
 proc ::pep_eco_prune { net } {
@@ -307,9 +373,6 @@ if { $step eq "clock" } {
     # the new short nets count as without wire until they are routed).
     set gate_late [expr { [info exists ::env(ECO_GATE_LATE)] ? $::env(ECO_GATE_LATE) : 0.40 }]
     set block [ord::get_db_block]
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffer_delay  0.15
-    set wire_delay_um 0.0004
     set landed 0
     foreach inst [$block getInsts] {
         if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
@@ -341,61 +404,13 @@ if { $step eq "clock" } {
         }
         set shift  [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $chip_mean }]
         set target [expr { [pep_eco_arrival $clock_pin] - $shift }]
-        set box    [$clock_pin getBBox]
-        set pin_x  [$box xMin]
-        set pin_y  [$box yMin]
-        set best ""
-        set best_cost 1e9
-        foreach net [$block getNets] {
-            if { [$net getSigType] ne "CLOCK" || [pep_eco_load_count $net] >= 8 } {
-                continue
-            }
-            set driver [pep_eco_net_driver $net]
-            if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] || [pep_eco_is_gated $net] } {
-                continue
-            }
-            set driver_clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
-            if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne "clk" } {
-                continue
-            }
-            set arrival [pep_eco_arrival $driver]
-            if { $arrival eq "" } {
-                continue
-            }
-            set driver_box [[$driver getInst] getBBox]
-            set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
-            set cost [expr { abs($arrival + $buffer_delay + $wire_delay_um * $distance - $target) + 0.0002 * $distance }]
-            if { $cost < $best_cost } {
-                set best_cost $cost
-                set best $net
-            }
-        }
-        if { $best eq "" } {
-            utl::error FLW 43 "pep_eco: no free-running clk tree net for $pin_name"
-        }
-        set before  [pep_eco_arrival $clock_pin]
-        set old_net [$clock_pin getNet]
-        incr landed
-        set name   "gate_landing_$landed"
-        set buffer [odb::dbInst_create $block [[[pep_eco_net_driver $best] getInst] getMaster] $name]
-        set net    [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
-        $clock_pin disconnect
-        $clock_pin connect $net
-        foreach buffer_term [$buffer getITerms] {
-            if { [$buffer_term isOutputSignal] } {
-                $buffer_term connect $net
-            } elseif { [$buffer_term isInputSignal] } {
-                $buffer_term connect $best
-            }
-        }
-        pep_eco_prune $old_net
+        set before [pep_eco_arrival $clock_pin]
+        set best   [pep_eco_land $clock_pin $target clk gate_landing]
         set arrivals {}
         foreach sink [pep_eco_gate_sinks $gated_net] {
             lappend arrivals [pep_eco_arrival $sink]
         }
+        incr landed
         puts [format "pep_eco: %s latest register %+.3f ns from the mean; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; latest now %+.3f ns" \
             $pin_name [expr { $latest - $chip_mean }] $target $before [pep_eco_arrival $clock_pin] [$best getName] \
             [expr { [tcl::mathfunc::max {*}$arrivals] - $chip_mean }]]
@@ -408,6 +423,76 @@ if { $step eq "clock" } {
 }
 
 if { $step eq "shift" } {
+    # Test clock inputs of the clock muxes. In shift the TDC ports' trees
+    # take clk through their clock mux, whose test input the tree builder
+    # hangs on a leaf net of clk, so that every register of a TDC tree comes
+    # one whole TDC tree after the clk registers' mean. On run 21 the
+    # receivers' capture registers, port registers for sign-off's port skew,
+    # came 1.30 ns after it in shift (1.2 ns allowed; run 19 1.13 ns). A mux
+    # whose registers come more than ECO_MUX_LATE ns after the mean, on
+    # average, gets its test input moved onto a buffer of its own, fed from
+    # the clk tree net that lands them on the mean (slow corner, extracted
+    # wires). The hold repair in shift follows.
+    set mux_late [expr { [info exists ::env(ECO_MUX_LATE)] ? $::env(ECO_MUX_LATE) : 0.30 }]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
+        if { ![string match "sg13g2_*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if { [string is double -strict $arrival] } {
+            set total [expr { $total + $arrival }]
+            incr count
+        }
+    }
+    if { $count == 0 } {
+        utl::error FLW 45 "pep_eco: no clk register arrivals in shift"
+    }
+    set shift_mean [expr { $total / $count }]
+    puts [format "pep_eco: clk registers' mean arrival in shift %.3f ns over %d pins (slow, extracted)" $shift_mean $count]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if { ![string match "sg13g2_mux2_*" [[$inst getMaster] getName]] } {
+            continue
+        }
+        set test_pin [$inst findITerm A1]
+        set out_net  [[$inst findITerm X] getNet]
+        if { [$test_pin getNet] eq "NULL" || [[$test_pin getNet] getSigType] ne "CLOCK" || $out_net eq "NULL" } {
+            continue
+        }
+        set arrivals {}
+        foreach sink [pep_eco_gate_sinks $out_net] {
+            if { ![string match "sg13g2_*" [[[$sink getInst] getMaster] getName]] } {
+                continue
+            }
+            set arrival [pep_eco_arrival $sink]
+            if { $arrival ne "" } {
+                lappend arrivals $arrival
+            }
+        }
+        if { [llength $arrivals] == 0 } {
+            continue
+        }
+        set late [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $shift_mean }]
+        if { $late <= $mux_late } {
+            puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift, left" [$inst getName] $late]
+            continue
+        }
+        set before [pep_eco_arrival $test_pin]
+        set best   [pep_eco_land $test_pin [expr { $before - $late }] clk test_clock_landing]
+        set arrivals {}
+        foreach sink [pep_eco_gate_sinks $out_net] {
+            if { [string match "sg13g2_*" [[[$sink getInst] getMaster] getName]] } {
+                lappend arrivals [pep_eco_arrival $sink]
+            }
+        }
+        puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; registers now %+.3f ns" \
+            [$inst getName] $late [expr { $before - $late }] $before [pep_eco_arrival $test_pin] [$best getName] \
+            [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $shift_mean }]]
+        incr moved
+    }
+    puts "pep_eco: $moved clock mux test inputs moved onto earlier clk tree nets"
     pep_repair_shift_hold $hold_margin
     pep_repair_finish
     global_route -end_incremental
