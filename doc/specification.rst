@@ -1116,12 +1116,28 @@ count from the pin edge and ``rst_n`` reaches every register directly:
 hold and removal miss there by up to 2.4 ns. A second session after the
 tree repairs them with the shift constraints on placement estimates.
 
+Where the upper segments of a small tree are short, the tree builder puts
+no buffer on them, and one buffer can drive every buffer of a lower level.
+After the tree, any clock buffer with more than 8 loads is therefore copied
+beside itself, fed from the same net, and its loads are shared out.
+
 After routing, a repair round reads the routed chip with parasitics
 extracted from its wires. It first stops on any routed net with loads that
 has no parasitics, and brings each ``pep_beam`` copy's clock pin onto its
-target (section 13.6). It then repairs shift-mode hold again, then slew,
-capacitance, fanout, setup and hold in func on the extracted parasitics, and
-routes again only the nets whose pins were added, moved or resized.
+target (section 13.6). The tree builder takes a clock gate's clock pin for
+a sink and does not count the branch below it, so a gate whose latest
+register comes more than 0.40 ns after the ``clk`` registers' mean has its
+clock pin moved, like a macro pin, onto a buffer fed from the net that
+lands its registers on the mean. In shift, each TDC clock mux passes
+``clk`` into the whole TDC tree from its test input, which the tree builder
+hangs on a leaf net of ``clk``, so that the TDC registers would come one
+whole TDC tree after the mean. A mux whose registers come more than 0.30 ns
+after the mean in shift has its test input moved in the same way. The
+round then repairs shift-mode hold again, then slew, capacitance, fanout,
+setup and hold in func on the extracted parasitics, and routes again only
+the nets whose pins were added, moved or resized. New and resized cells
+are legalized with the logic cells near them free to move; every other
+cell stays where it was.
 
 12 Power
 ========
@@ -1347,7 +1363,8 @@ Every gate is placed by the placer beside its group and takes its clock from
 the trunk of its clock's tree. The tree builder builds a branch of its own
 below each gate, and the clock-tree step keeps every SRAM clock pin, each
 ``pep_beam`` clock pin and the falling-edge port registers on nets ahead of
-every gate (section 11.7).
+every gate. A gate whose registers come late is moved up the tree by the
+repair round (section 11.7).
 
 The savings expected from the figures of section 12.1 are the group's clock
 power (pins and tree) times the share of cycles in which its gate stays
