@@ -265,8 +265,9 @@ The findings, their fixes and their coverage are listed below.
        release 1.0. The traffic window and the rest are reported apart,
        before and after, and the gates follow each group's own load
        condition, so they also close inside the traffic.
-     - ``make power-report`` on run 18 (specification, section 12.1) and
-       on run 19, in run 19's record.
+     - ``make power-report`` on run 18 (specification, section 12.1), on
+       run 19 (its record) and on run 22 (release 1.1, its record: whole
+       workload -42.46 mW, traffic window -40.18 mW).
    * - P2
      - Each ``pep_beam`` counts at its own testbench's activity, which is
        busier than the beam inside the chip's workload, so a gate's saving
@@ -287,8 +288,9 @@ The findings, their fixes and their coverage are listed below.
        release-1.0-netlist``). The narrowed registers are listed with their
        valid bits (specification, section 12.2) and driven by case
        ``idle_gaps``.
-     - Comparison run on run 19, with its unproved points, in run 19's
-       record. Chip bench ``test=cases`` with ``idle_gaps``.
+     - Comparison run on runs 19 to 22, with its unproved points (the
+       same 1,636 in each), in their records. Chip bench ``test=cases``
+       with ``idle_gaps``.
    * - P4
      - With the power goal pending, ``--release`` fails, and a release 1.1
        would replace the signed-off release 1.0 with an open design.
@@ -296,7 +298,8 @@ The findings, their fixes and their coverage are listed below.
      - Release 1.1 is made only when both levels pass ``--release`` with the
        goal met. Otherwise release 1.0 stays the signed-off release and the
        README says which commit is signed off.
-     - README, Status.
+     - README, Status: release 1.1 was made on run 22, with both levels
+       SIGNOFF PASS under ``--release``.
    * - P5
      - SRAM clock pins draw no idle power in the kit's Liberty and their
        early clocks hold the FIFO read path and input hold, TDC capture has
@@ -307,5 +310,6 @@ The findings, their fixes and their coverage are listed below.
      - SRAM clock pins, port-path registers and synchronizer stages stay
        ungated, and the clock-tree step keeps macro pins and falling-edge
        port registers on nets ahead of every gate.
-     - Sign-off's crossings check, flat timing and the clock report of run
-       19.
+     - Sign-off's crossings check, flat timing and the clock report of runs
+       19 and 22. From run 21 the TDC clock domains take no gate at all
+       (their gates moved the TDC input setup time towards its budget).

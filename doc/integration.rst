@@ -219,15 +219,18 @@ rate limit of the specification, section 7.3.
 6 Power
 =======
 
-Run 18's sign-off power figure for the sustained workload is 99.72 mW. It is
-the power of the routed chip in ``func`` at the typical corner (1.20 V,
-3.3 V, 25 C) with extracted parasitics, using the activity of the chip
-testbench's workload run (``test=workload``) on the chip's netlist, averaged
-over the whole 303.0 us of that run (30.22 uJ). In that run ``clk`` runs at
-140 MHz throughout, and both TDC ports send at the full 50 M words/s without
-a break from 20.04 us to 145.12 us, over five shots 25 us apart
-(``tdc_x_valid`` high 41.3% of the run). Runs 14, 15 and 17 gave 100.0 mW,
-100.12 mW and 99.72 mW by the same analysis.
+Release 1.1 (run 22) gates the clocks of the register groups that hold their
+value in most cycles (specification, section 12.2). Its sign-off power
+figure for the sustained workload is 57.26 mW, against release 1.0's
+99.72 mW (run 18). It is the power of the routed chip in ``func`` at the
+typical corner (1.20 V, 3.3 V, 25 C) with extracted parasitics, using the
+activity of the chip testbench's workload run (``test=workload``) on the
+chip's netlist, averaged over the whole 303.0 us of that run (17.35 uJ). In
+that run ``clk`` runs at 140 MHz throughout, and both TDC ports send at the
+full 50 M words/s without a break from 20.04 us to 145.12 us, over five
+shots 25 us apart (``tdc_x_valid`` high 41.3% of the run). The workload,
+the corner and the counting of each ``pep_beam`` are those of release 1.0,
+so the two releases compare.
 
 The figure divides into sign-off's groups as listed below. The traffic
 window is the interval in which the ports send, measured by the same check
@@ -235,29 +238,31 @@ on that interval alone. The rest of the run is the whole run's energy less
 the traffic window's, over the remaining 177.9 us.
 
 ========================================================= ======== ======== ========
-Group (mW)                                                Whole    Traffic  Rest
+Group (mW), release 1.1, run 22                           Whole    Traffic  Rest
 ========================================================= ======== ======== ========
-clock network                                             39.29    39.27    39.31
-sequential cells                                          33.37    33.93    32.98
-combinational cells                                       1.91     3.28     0.95
-macros (two ``pep_beam`` at 9.954 each, eight FIFOs)      20.40    21.25    19.81
+clock network                                             23.86    24.99    23.07
+sequential cells                                          13.63    15.23    12.51
+combinational cells                                       2.04     3.50     1.01
+macros (two ``pep_beam`` at 6.246 each, eight FIFOs)      12.99    13.84    12.39
 pad cells                                                 4.74     5.10     4.49
-total                                                     99.72    102.83   97.53
+total                                                     57.26    62.65    53.46
+release 1.0 (run 18), total                               99.72    102.83   97.53
 ========================================================= ======== ======== ========
 
-The clock network and the clock pins of the registers (32.3 mW of the
-sequential group) take 71.6 mW in each window, because the clock runs
-whether or not the registers load. The split by unit and register group, with each
-group's load rate, is in the specification's power section.
+The clock network and the registers' clock pins (12.60 mW of the
+sequential group) take 36.5 mW of the whole figure, against 71.6 mW in
+release 1.0. The split by unit and register group, with each group's load
+rate, is in the specification's power section for release 1.0 and in the
+run record of release 1.1 for both.
 
-The two ``pep_beam`` blocks count with 9.954 mW each, the figure of the
-block's own sign-off on its own testbench's workload (run 18), not with the
-chip run's activity. Nearly all the pad power is in the nine 16 mA output
-pads (4.65 mW). Glitch power is left out, because the activity comes from a
-simulation without cell delays.
+The two ``pep_beam`` blocks count with 6.246 mW each, the figure of the
+block's own sign-off on its own testbench's workload, not with the chip
+run's activity. Nearly all the pad power is in the nine 16 mA output pads.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
 
-Run 14's static IR drop is 1.03% (12.4 mV) on VDD and 0.85% on VSS, against
-the 2.0% share of ``pep_chip``, with ideal supplies at the pads. IOVDD and
+Run 22's static IR drop is 0.60% on the worse of VDD and VSS, against the
+2.0% share of ``pep_chip``, with ideal supplies at the pads. IOVDD and
 IOVSS were not analysed.
 
 Not measured: power at the slow and fast corners, peak power within a shot,
@@ -287,21 +292,22 @@ section 3).
 ===== =============== ================ ============== ============ =============== ======
 Chain Input           Output           Chip registers Block        Block registers Length
 ===== =============== ================ ============== ============ =============== ======
-0     ``scan_in[0]``  ``scan_out[0]``  3,519          ``u_beam_a`` 974             4,493
-1     ``scan_in[1]``  ``scan_out[1]``  3,519          ``u_beam_b`` 974             4,493
+0     ``scan_in[0]``  ``scan_out[0]``  3,519          ``u_beam_a`` 973             4,492
+1     ``scan_in[1]``  ``scan_out[1]``  3,519          ``u_beam_b`` 973             4,492
 ===== =============== ================ ============== ============ =============== ======
 
 Both chains start with falling-edge registers, so a bit driven on
-``scan_in`` after a rising ``clk`` edge reaches ``scan_out`` 4,492 cycles
-later, one less than the chain length. The scan shift simulation of run 15
-shifted one pattern through both chains at once and compared 4,492 bits of
-each, with none wrong, and run 18's gave the same.
+``scan_in`` after a rising ``clk`` edge reaches ``scan_out`` 4,491 cycles
+later, one less than the chain length. Release 1.0's chains were one
+register longer (974 in each block). The scan shift simulation of run 22
+shifted one pattern through both chains at once and compared 4,491 bits of
+each, with none wrong.
 
 The scan inputs may change up to 10 ns after a rising edge of ``clk`` at its
 pin, and ``scan_out`` is valid from 10 ns before the next rising edge until
 that edge. The board thus has 25% of the 40 ns period on each side
-(specification, section 14.5). Run 14's sign-off met ``shift`` with
-+0.928 ns of setup (slow) and +0.060 ns of hold (fast).
+(specification, section 14.5). Run 22's sign-off met ``shift`` with
++0.467 ns of setup (slow) and +0.015 ns of hold (fast).
 
 Only ``shift`` is constrained. A capture cycle (``test_mode`` high,
 ``scan_en`` low) is not timed, no test patterns or fault coverage exist for
@@ -311,23 +317,24 @@ inputs tied inactive.
 8 Known limits of this release
 ==============================
 
-Release 1.0 is run 18. Both ``pep_beam`` and ``pep_chip`` pass sign-off as a
-release, with every port pin on Metal5 and the bond pads moved out for the
-kit's exit-metal rule. One item stays open, listed below.
+Release 1.1 is run 22. Both ``pep_beam`` and ``pep_chip`` pass sign-off as
+a release. One item stays open, listed below.
 
 =============================== ======================================== ============= ======
 Check                           Result                                   Target        Run
 =============================== ======================================== ============= ======
-current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    18
+current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    22
                                 own estimate from the output loads is
                                 at most 9.7% of the IO rails' limit
 =============================== ======================================== ============= ======
 
 Flat timing of the whole chip with pads and 10 pF passes at the slow,
 typical and fast corners in both modes, and every pin budget is met (the
-interface description, section 9). The clock report passes against the
-specification's budgets (section 13.6). The current density of VDD (at
-most 85.9% of the limit, Metal1) and VSS (62.8%) passes.
+interface description, section 9); the TDC inputs' rising-edge setup time
+is 5.44 ns (port A) against the 5.50 ns budget, where release 1.0 needed
+4.17 ns. The clock report passes against the specification's budgets
+(section 13.6). The current density of VDD (at most 40.9% of the limit,
+Metal1) and VSS (45.3%) passes.
 
 The SRAMs' test inputs are tied inactive, so the memories cannot be tested
 through scan or BIST, and no scan capture patterns exist. Figures rest on

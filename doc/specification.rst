@@ -112,11 +112,12 @@ of a synchronizer. The chains of the frozen netlist are listed below.
 ===== ================ ============== ================ ======= ========
 Chain Chip registers   Block          Block registers  Falling Lockups
 ===== ================ ============== ================ ======= ========
-0     3,519            ``u_beam_a``   974              12      5
-1     3,519            ``u_beam_b``   974              17      5
+0     3,519            ``u_beam_a``   973              12      5
+1     3,519            ``u_beam_b``   973              17      5
 ===== ================ ============== ================ ======= ========
 
-Each chain is 4,493 registers long. The scan shift simulation
+Each chain is 4,492 registers long in release 1.1 (release 1.0: 4,493,
+with 974 registers in each block). The scan shift simulation
 (``make scan-shift``) shifts one pattern through both chains at once and
 checks it at the ``scan_out`` pads after exactly the chain length.
 

@@ -33,6 +33,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 18   pep_chip  c6a2a5c  signed off  +0.361    0         +0.053     0         0    52.1% at floorplan
 19   pep_chip  c7edbf6  signoff     +0.094    0         +0.059     0         0    52%, die over limit
 20   pep_chip  d05694a  signoff     -0.457    -0.632    +0.038     0         \-   52.35% at floorplan
+21   pep_chip  2278df7  signoff     +0.106    0         +0.030     0         0    52.35% at floorplan
+22   pep_chip  ada67df  signed off  +0.059    0         +0.015     0         0    52.35% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -59,6 +61,7 @@ The records of the runs that changed the design are:
 * run 17: r17_release.rst
 * run 18: r18_release.rst
 * runs 19 and 20: r19_release_1_1.rst
+* runs 21 and 22: r21_release_1_1.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -101,6 +104,14 @@ pins landed on their registers' mean, a second look at SRAM inputs and
 wider fillers: ``pep_beam`` passes ``--release``, and ``pep_chip`` fails on
 ``slack``, ``electrical`` and ``clocks``. Their slack and hold are func
 mode's at sign-off; run 20's DRC with the extra rules was not run.
+Run 21 ungates the TDC clock domains, turns the tree step's gate landing
+off, splits clock buffers over the fanout limit and lets the repair round
+move logic cells beside the cells that it resizes; its ``--release`` run
+failed only on shift-mode port skew (1.305 ns of 1.2). Run 22 repeats run
+21's repair round with the TDC clock muxes' test inputs moved up the tree
+and is release 1.1: SIGNOFF PASS under ``--release`` for both levels. The
+slack and hold of runs 21 and 22 are the worst of both modes at sign-off
+(func slow setup, fast hold).
 
 Run 8 is the block routed with the project's own clock-tree step (the SDC
 read again after the tree, then repair, and the banks' clock pins set
@@ -137,7 +148,8 @@ Release 1.1
 ===========
 
 Release 1.1 (power recovery by clock gating, goal ``power_mw`` at most
-70 mW) is not made. The gated design meets the power goal (run 20:
-58.61 mW) and ``pep_beam`` passes ``--release``, but ``pep_chip`` fails
-``--release`` on run 20 (r19_release_1_1.rst). Release 1.0 stays the
-signed-off release.
+70 mW) is commit df3e35e, built as run 22 (r21_release_1_1.rst).
+``signoff run --release`` gave SIGNOFF PASS for ``pep_beam`` (30 checks,
+6.2457 mW, on run 21's block, which run 22 keeps)
+and for ``pep_chip`` (33 checks, 57.26 mW, 15:48 to 16:12) on
+2026-12-25. Release 1.0 (c6a2a5c) drew 99.72 mW in the same workload.

@@ -11,97 +11,101 @@ The specification is [doc/specification.rst](doc/specification.rst).
 
 ![pep_chip after routing](doc/pep_chip_routed.png)
 
-The picture shows the routed `pep_chip` of run 18 (release 1.0): the pad
+The picture shows the routed `pep_chip` of run 22 (release 1.1): the pad
 ring, the eight FIFOs in three rows (orange, turned MX so that their pins
 face north), the two `pep_beam` blocks (green) and the standard cells
 (blue). It is made by `make picture` from the routed database.
 
 ## Status
 
-Release 1.0 is commit c6a2a5c, built as run 18, and is the signed-off
-release. In a fresh clone of that commit with an empty build folder,
-`signoff run --release` gave SIGNOFF PASS for `pep_beam` (30 checks) and for
-`pep_chip` (32 checks, record compared with run 16's figures, goals met).
+Release 1.1 (power recovery by clock gating) is commit df3e35e, built as
+run 22, and is the signed-off release: `signoff run --release` gave
+SIGNOFF PASS for `pep_beam` (30 checks, 6.2457 mW) and for `pep_chip` (33
+checks, record compared with run 22's row, goals met with `power_mw`
+57.26 mW of 70). Release 1.0 drew 99.72 mW in the same workload at the
+same corner, counted the same way (specification, section 12.1). The
+design holds 124 clock gates in `pep_chip` and 9 in each `pep_beam` (one from release 1.0)
+(specification, section 12.2); the TDC clock domains stay ungated. The
+locked benches of release 1.0 pass unchanged, and the comparison with
+release 1.0's netlist leaves exactly the 1,636 bits of the narrowed
+registers unproved (runs/r21_release_1_1.rst).
 
-`make signoff` at release 1.0 passed both levels in run 18 in a folder
-whose layout stages were already built. Run once more from a clean checkout
-of d70d604 with an empty build folder, on another machine of the same kind,
-as `make signoff RUN_LABEL="release check"` (343 min, every layout stage
-rebuilt, every figure equal to run 18's), it gave SIGNOFF PASS for
-`pep_beam` and SIGNOFF FAIL for `pep_chip` on `drc` (group 0 of the kit's
-extra rules had not finished after 180 min) and on `rebuilt`
-(doc/io_timing.rst differed only in the run's name). Both causes are fixed
-on main since: the table names no run, the final fillers are placed widest
-first, and sign-off's patience is 6 (run 19/20 record, section 4). A
-`make signoff` from a clean checkout has not been run since.
+Run 22 was built in a clone whose build folder held run 20's stages, each
+redone when its inputs' content changed: the block from its clock tree on
+(its database equal to run 20's), the chip from synthesis (run 21), then
+the chip's repair round, final stage and GDS again at ada67df (run 22).
+Docs and runs/ changed after ada67df, no build input. A second clone of
+ada67df with an empty build folder repeated the build (below).
 
-Release 1.1 (power recovery by clock gating, `power_mw` of `pep_chip` at
-most 70 mW) is not made, and main is not signed off. Main holds the gated
-design: 132 clock gates in `pep_chip` and 8 more in each `pep_beam`
-(specification, section 12.2). Its latest build, run 20 (d05694a, fresh
-clone, empty build folder), meets the power goal with 58.61 mW (99.72 mW in
-release 1.0), and `pep_beam` gives SIGNOFF PASS under `--release` at
-6.246 mW. `pep_chip` gives SIGNOFF FAIL under `--release` (30 checks pass, the power
-goal, DRC and LVS among them) on `slack` (func
-setup -0.457 ns at the slow corner), `electrical` (slew on one FIFO read
-address and one leaf register, capacitance on one FIFO output, fanout 16
-on two gated branch roots) and `clocks` (port registers 1.40 ns from their
-mean in shift, against 1.2 ns). The earlier build, run 19, failed only on
-the die area, one SRAM input's slew and the items that need the committed
-views; its power was 55.55 mW. The locked benches of release 1.0 pass
-unchanged, and the comparison with release 1.0's netlist leaves exactly
-the 1,636 bits of the narrowed registers unproved. The pending list is
-locked to one row (`*`) while this work goes on.
+The project's own checks on run 22 all pass (table below): flat timing
+(func slow setup +0.059 ns; TDC port A input setup 5.44 ns of its 5.50 ns
+budget), the clock report, scan shift, the four-state reset check,
+utilization, the pad list and I/O timing table against doc/, the block
+GDS check, the IO supplies' current and the hand-off views. `make
+current-density` stays open as before ('tool:', below).
 
-The project's own checks on run 20: scan shift and utilization pass; flat
-timing fails func slow setup (-0.457 ns) and the TDC port A input setup
-budget (5.63 ns against 5.50 ns); the clock report fails `tdc_b_clk` in
-func (0.459 ns of 0.40) and `clk` in shift (1.763 ns of 1.50). `make
-current-density` stays open as before ('tool:', below). The figures of
-this section come from run 20 unless named otherwise
-(runs/r19_release_1_1.rst).
+`make signoff` ran from a second clone of ada67df whose build folder
+started empty: the clone built both levels (the repeat above, its chip
+database byte for byte run 22's), was checked out at df3e35e (docs and
+runs/ only, so no stage was redone), and `make signoff` then gave SIGNOFF
+PASS for `pep_beam` and `pep_chip`, the chip's DRC with the kit's extra
+rules included, and every project check but `make current-density`, which fails only on the IOVDD and IOVSS files that sign-off does not write ('tool:', below); the script ends with exit status 2 for that one failure (16:46 to 18:19). `signoff run --release` in the
+same clone gave SIGNOFF PASS for both levels with run 22's figures.
 
-The RTL is frozen at commit 268fe42 (runs/runs.rst, RTL freeze). From then
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 268fe42. From then on an RTL change needs a
+reason from a report, a review or a failing test; release 1.1's changes
+are its clock gates, whose reason is the power report of release 1.0
+(specification, section 12.1).
 
 ## Targets and results
 
-The table gives the targets against the measured results of release 1.0
-(run 18, commit c6a2a5c, `signoff run --release` of both levels in a fresh
-clone with an empty build folder, and the project's own checks on the same
-databases). Its block is identical to run 10's signed-off block, and the
-bench figures come from the same release runs.
+The table gives the targets against the measured results of release 1.1
+(run 22, commit df3e35e, `signoff run --release` of both levels, and the
+project's own checks on the same databases), with release 1.0's (run 18,
+commit c6a2a5c) beside them. The bench figures come from the same release
+runs.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, record compared | run 18 |
-| pep_chip sign-off | SIGNOFF PASS | PASS under `--release`, 32 checks, record compared, goals met | run 18 |
-| pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +1.127 ns | run 18 |
-| pep_beam static IR drop | <= 1.0% | 0.072% | run 18 |
-| pep_chip setup slack, func, every corner | >= 0 | +0.361 ns (slow) | run 18 |
-| pep_chip hold slack, func, every corner | >= 0 | +0.067 ns (fast) | run 18 |
-| pep_chip setup slack, shift | >= 0 | +0.983 ns (slow) | run 18 |
-| pep_chip hold slack, shift | >= 0 | +0.053 ns (fast) | run 18 |
-| pep_chip static IR drop | <= 2.0% | 1.03% (VDD) | run 18, fed at the supply pads |
-| pep_chip DRC | clean | clean under `--release` (which leaves out the extra rules) and under `make signoff` with the extra rules | run 18 |
-| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | run 18 |
-| pep_chip routing, signals on Metal1 to Metal5 | clean | clean, every port pin on Metal5, no wire on TopMetal1 or TopMetal2 | run 18 |
-| Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | run 18 |
-| Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | chip bench, `test=workload` |
-| Frame close to record and new window | <= 272 cycles | 163 | beam bench, `test=workload` |
-| Coverage, lines and branches | >= 90% | pep_chip 99.5%, 99.5%; pep_beam 100%, 100% | run 18 release |
-| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 80%; pep_beam 90%, 95% | run 18 release |
-| Flat timing with pads and 10 pF, both modes, three corners | no negative slack | func setup +0.307 ns (slow), hold +0.053 ns (shift, fast); every interface budget met | run 18, `make flat-timing` |
-| Clock skew and insertion | specification, section 13.6 | core rising 0.351 ns of 0.50 (slow, func); blocks +0.108 and +0.223 ns of 0.30 | run 18, `make clock-report` |
-| DC current density, VDD and VSS | within the LEF limits | VDD 85.9%, VSS 62.8% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | run 18, `make current-density` |
-| IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | run 18, `make io-supply-current` |
-| Scan shift through both chains | every bit after the chain length | 4,492 cycles, 0 wrong | run 18, `make scan-shift` |
-| Power, sustained workload | at most 70 mW from release 1.1 | 99.7 mW (typical corner); the gated design of main: 58.61 mW (run 20), not signed off | run 18; run 20 |
+| Target | Limit | Release 1.1 | Release 1.0 (run 18) | Where (release 1.1) |
+|---|---|---|---|---|
+| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, record compared | PASS, 30 checks | run 22 (block of run 21) |
+| pep_chip sign-off | SIGNOFF PASS | PASS under `--release`, 33 checks, record compared, goals met | PASS, 32 checks | run 22 |
+| pep_beam setup slack, slow corner, 7.1428 ns | >= 0 | +0.995 ns | +1.127 ns | run 22 |
+| pep_beam static IR drop | <= 1.0% | 0.18% | 0.072% | run 22 |
+| pep_chip setup slack, func, every corner | >= 0 | +0.059 ns (slow) | +0.361 ns | run 22 |
+| pep_chip hold slack, func, every corner | >= 0 | +0.015 ns (fast) | +0.067 ns | run 22 |
+| pep_chip setup slack, shift | >= 0 | +0.467 ns (slow) | +0.983 ns | run 22 |
+| pep_chip hold slack, shift | >= 0 | +0.015 ns (fast) | +0.053 ns | run 22 |
+| pep_chip static IR drop | <= 2.0% | 0.60% | 1.03% | run 22, fed at the supply pads |
+| pep_chip DRC | clean | clean under `--release` (which leaves out the kit's extra rules); clean with the extra rules too under `make signoff` (their slowest group 3,650 s of its 21,600 s time-out) | clean, extra rules too | run 22 |
+| pep_chip LVS | clean | clean, 26 items; pep_beam by its own run | clean | run 22 |
+| pep_chip routing, signals on Metal1 to Metal5 | clean | clean, 0 of 55,844 nets open, 0 violations, every port pin on Metal5 | clean | run 22 |
+| Chip die | <= 6,790,781 um2 | 6,790,781 um2, 3,240 x 2,095.92 um | same | run 22 |
+| Throughput, both ports at 50 M words/s | >= 100 Mevent/s | 100 | 100 | chip bench, `test=workload` |
+| Frame close to record and new window | <= 272 cycles | 163 | 163 | beam bench, `test=workload` |
+| Coverage, lines and branches | >= 90% | pep_chip 99.6%, 99.5%; pep_beam 100%, 99.5% | 99.5%, 99.5%; 100%, 100% | run 22 release runs |
+| Mutants caught, general and control | 85% and 70% | pep_chip 90%, 85%; pep_beam 90%, 90% | 90%, 80%; 90%, 95% | run 22 release runs |
+| Flat timing with pads and 10 pF, both modes, three corners | no negative slack | func setup +0.059 ns (slow), hold +0.004 ns (func and shift, fast); every interface budget met | +0.307 ns, +0.053 ns | run 22, `make flat-timing` |
+| TDC inputs' rising-edge setup time, slow corner | <= 5.50 ns | 5.44 ns (port A), 5.26 ns (port B) | 4.17 ns | run 22, doc/io_timing.rst |
+| Clock skew and insertion | specification, section 13.6 | core rising 0.383 ns of 0.50 (slow, func); TDC 0.270 and 0.182 ns of 0.40; blocks +0.131 and +0.294 ns of 0.30 | 0.351 ns; blocks +0.108 and +0.223 ns | run 22, `make clock-report` |
+| DC current density, VDD and VSS | within the LEF limits | VDD 40.9%, VSS 45.3% of the limit (Metal1); IOVDD and IOVSS without sign-off currents (open, 'tool:') | 85.9%, 62.8% | run 22, `make current-density` |
+| IO supply current | within the LEF limits | at most 9.7% of the IO rails, 5.5% of each supply pad's entry metal, 7.75 mA at 3.6 V | same | run 22, `make io-supply-current` |
+| Scan shift through both chains | every bit after the chain length | 4,491 cycles, 0 wrong (chains of 4,492) | 4,492 cycles (chains of 4,493) | run 22, `make scan-shift` |
+| Power, sustained workload | at most 70 mW from release 1.1 | 57.26 mW (typical corner); 62.65 mW in the TDC traffic window | 99.72 mW; 102.83 mW | run 22, sign-off and `make power-report` |
+
+## Release 1.1
+
+Release 1.1 is commit df3e35e; its build inputs are those of ada67df (the
+later commits change only doc/ and runs/). It builds with:
+
+    git clone <this repository> pep-1.1 && cd pep-1.1 && git checkout df3e35e
+    ln -s /var/cache/<folder of your own> build
+    make beam-final beam-abstract chip-final chip-gds pad-list NUM_CORES=8
+    signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
+    signoff run signoff/pep_chip.toml --release --out build/signoff/pep_chip
 
 ## Release 1.0
 
-Release 1.0 builds from its own commit, without this branch's later
-changes:
+Release 1.0 builds from its own commit, without the later changes:
 
     git clone <this repository> pep-1.0 && cd pep-1.0 && git checkout c6a2a5c
     ln -s /var/cache/<folder of your own> build
@@ -109,52 +113,49 @@ changes:
     signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
     signoff run signoff/pep_chip.toml --release --out build/signoff/pep_chip.release
 
-`make release-1.0-netlist` on main builds release 1.0's synthesized chip
-netlist from that commit for the comparison in
-signoff/pep_chip_vs_1_0.toml.
+`make release-1.0-netlist` builds release 1.0's synthesized chip netlist
+from that commit for the comparison in signoff/pep_chip_vs_1_0.toml.
 
 ## Closed and open
 
 Closed: the specification, interface description, integration notes and
-review table; both Murphi models; the RTL of both levels, frozen; the
-reference model and generated cases; both benches with coverage and mutants
-in CI, the chip bench with pin checks of its two multicycle paths and runs
-from ones and random register starts; scan insertion in two balanced chains;
-the project's clock-tree step and the repair round on the routed chip, which
-now stops on any net without parasitics and centres both blocks' clocks;
-routing and GDS of both levels with seal ring, fill and bond pad exit
-metal; sign-off of both levels under `--release` (release 1.0, run 18);
-rebuilds that repeat byte for byte; the hand-off views (`make views`), the
-pad list and bond plan (doc/pad_list.rst) and the I/O timing table
-(doc/io_timing.rst), each committed with its generator and compared by
-sign-off; every project check with its fault target.
-
-Open, release 1.1: the chip's `--release` on the gated design (`slack`,
-`electrical`, `clocks` in run 20), the TDC input setup budget and two clock
-report budgets, `make signoff` from a clean checkout with the extra DRC
-rules, the hand-off views of the gated design, and runs/signoff.csv's chip
-row, which is still run 16's (the gated chip's figures were not recorded,
-because they fail).
+review table; both Murphi models; the RTL of both levels, frozen, and the
+clock gates of release 1.1; the reference model and generated cases; both
+benches with coverage and mutants in CI, the chip bench with pin checks of
+its two multicycle paths and runs from ones and random register starts;
+scan insertion in two balanced chains; the project's clock-tree step and
+the repair round on the routed chip, which stops on any net without
+parasitics, centres both blocks' clocks and moves late clock gates' and
+the test clock muxes' inputs up the tree; routing and GDS of both levels
+with seal ring, fill and bond pad exit metal; sign-off of both levels
+under `--release` (release 1.0, run 18; release 1.1, run 22); the power
+split of both releases (`make power-report`); the comparison of release
+1.1's chip with release 1.0's netlist (1,636 narrowed register bits left,
+each listed in the specification, section 12.2); the hand-off views (`make
+views`, run 22), the pad list and bond plan (doc/pad_list.rst) and the I/O
+timing table (doc/io_timing.rst), each committed with its generator and
+compared by sign-off; every project check with its fault target.
 
 Open: the IO supplies' current density in sign-off, 'tool:' sign-off
 writes no current file for IOVDD and IOVSS (its ir notes: 'not analysed,
 since they feed no logic cell or macro: IOVDD, IOVSS'), so `make
-current-density` fails on the missing files (sign-off 1.6d, run 18); VDD
-and VSS pass, and `make io-supply-current` stands in (7.75 mA at 3.6 V, at
-most 9.7% of the IO rails and 5.5% of each supply pad's entry metal, run
-18). The row stood in signoff/pending until release 1.1's job locked the
-pending list to tb/pending. `make signoff` fails `pep_chip` from a clean
-checkout (see Status). Known weaknesses,
-each in the run records: sign-off's DRC copy strips the blocks' via cells,
-so its extra rules show 166 uncounted minimum-area markers inside the
-blocks that the chip GDS does not have (run 18); the mutants that sign-off
-leaves alive change nothing that the specification defines at a pin or a
-register (run 15's record gives the reason for each, found by reading the
-RTL and not proved); the repair round's block clock buffers
-(`sg13g2_buf_4`) draw one more clock-slew buffer (`u_beam_b` +0.223 ns of
-its 0.30 ns centring budget in run 18, +0.251 ns in run 20). The
-`frame_close` SPEF join and the supply pad names are fixed on main (run
-20).
+current-density` fails on the missing files (sign-off 1.6d, tried again on
+run 22); VDD and VSS pass, and `make io-supply-current` stands in (7.75 mA
+at 3.6 V, at most 9.7% of the IO rails and 5.5% of each supply pad's entry
+metal, run 22). The row stood in signoff/pending until release 1.1's job
+locked the pending list to tb/pending, so it is carried here.
+
+Known weaknesses, each in the run records: sign-off's DRC copy strips the
+blocks' via cells, so its extra rules show about 166 uncounted minimum-area
+markers inside the blocks that the chip GDS does not have (run 18); the
+mutants that sign-off leaves alive change nothing that the specification
+defines at a pin or a register (run 15's record gives the reason for each,
+found by reading the RTL and not proved); thin margins on run 22: func
+setup +0.059 ns, hold +0.015 ns at sign-off and +0.004 ns in flat timing
+(fast corner), the TDC port A input setup 5.44 ns of its 5.50 ns budget
+(release 1.0: 4.17 ns), and `u_beam_b`'s registers +0.294 ns of their
+0.30 ns centring budget; the GDS of a rebuilt level differs from the
+earlier one in its structures' time stamps only.
 
 ## Tools
 
