@@ -24,8 +24,9 @@ SIGNOFF PASS for `pep_beam` (30 checks, 6.2457 mW) and for `pep_chip` (33
 checks, record compared with run 22's row, goals met with `power_mw`
 57.26 mW of 70). Release 1.0 drew 99.72 mW in the same workload at the
 same corner, counted the same way (specification, section 12.1). The
-design holds 124 clock gates in `pep_chip` and 9 in each `pep_beam` (one from release 1.0)
-(specification, section 12.2); the TDC clock domains stay ungated. The
+design holds 124 clock gates in `pep_chip` and 9 in each `pep_beam` (one
+from release 1.0; specification, section 12.2); the TDC clock domains stay
+ungated. The
 locked benches of release 1.0 pass unchanged, and the comparison with
 release 1.0's netlist leaves exactly the 1,636 bits of the narrowed
 registers unproved (runs/r21_release_1_1.rst).
@@ -34,8 +35,9 @@ Run 22 was built in a clone whose build folder held run 20's stages, each
 redone when its inputs' content changed: the block from its clock tree on
 (its database equal to run 20's), the chip from synthesis (run 21), then
 the chip's repair round, final stage and GDS again at ada67df (run 22).
-Docs and runs/ changed after ada67df, no build input. A second clone of
-ada67df with an empty build folder repeated the build (below).
+Only doc/, runs/ and this README changed after ada67df, none of them a
+build input. A second clone of ada67df with an empty build folder repeated
+the build (below).
 
 The project's own checks on run 22 all pass (table below): flat timing
 (func slow setup +0.059 ns; TDC port A input setup 5.44 ns of its 5.50 ns
@@ -49,8 +51,11 @@ started empty: the clone built both levels (the repeat above, its chip
 database byte for byte run 22's), was checked out at df3e35e (docs and
 runs/ only, so no stage was redone), and `make signoff` then gave SIGNOFF
 PASS for `pep_beam` and `pep_chip`, the chip's DRC with the kit's extra
-rules included, and every project check but `make current-density`, which fails only on the IOVDD and IOVSS files that sign-off does not write ('tool:', below); the script ends with exit status 2 for that one failure (16:46 to 18:19). `signoff run --release` in the
-same clone gave SIGNOFF PASS for both levels with run 22's figures.
+rules included, and every project check but `make current-density`, which
+fails only on the IOVDD and IOVSS files that sign-off does not write
+('tool:', below); the script ends with exit status 2 for that one failure
+(2026-12-25, 16:46 to 18:19). `signoff run --release` in the same clone
+gave SIGNOFF PASS for both levels with run 22's figures.
 
 The RTL is frozen at commit 268fe42. From then on an RTL change needs a
 reason from a report, a review or a failing test; release 1.1's changes
