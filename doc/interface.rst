@@ -10,7 +10,7 @@ one per beam, and sends surface records and a rate-limited stream of
 in-window events on one DDR output port. It is configured and read through an
 SPI slave. The word, packet and frame formats, the register fields, the
 reset values and every rule of operation are those of the Kuantan-PEP
-specification, sections 4 to 10. Its section 13.4 gives the latencies and its
+specification, sections 4 to 10 and 16. Its section 13.4 gives the latencies and its
 section 14 the pad-level budgets.
 
 2 Pins
@@ -179,6 +179,8 @@ STATUS[5:0]                     an overflow, parity error, tag     5.1, 5.3, 5.4
 STATUS[7:6]                     a beam's BEAM_STATUS is nonzero    9
 STATUS[9:8]                     the core copy of ``x_SUBSTITUTED`` 5.1, 9
                                 changes
+STATUS[10], BIST_* (0x30 to     a FIFO self-test starts or ends    16
+0x34, beam offsets 12 to 15)
 SHOT_COUNT                      a rising edge of ``shot``          5.3
 EVENTS_SENT, EVENTS_DROPPED,    a packet starts or an event is     7.3
 RECORDS_SENT                    dropped
@@ -302,6 +304,19 @@ SPI access while ``rst_n`` is low           ignored
 core pipeline reset during a packet         the packet is cut short
 TDC word at the end of a port reset         accepted whole or ignored whole, then discarded by
                                             the leaves until the next shot's marker
+self-test start during TDC traffic          refused (BIST_CONTROL[2]) unless the pipeline and
+                                            both receivers are held, nothing else changes
+self-test start with a TDC clock stopped    accepted once 64 core cycles show no activity of
+                                            that port's clock
+SPI access during a self-test               served; a write to RESET takes effect at the test's
+                                            end, a write to a setting at once
+``shot`` edge or marker set during a chip   the edge counted in ``SHOT_COUNT``, no word taken,
+self-test                                   the leaves resynchronize after the test on the next
+                                            shot's marker
+``rst_n`` during a self-test                the test stops, results cleared, memories undefined
+core pipeline or port receiver reset        no effect on the test, the reset's release waits
+during a self-test                          for the test's end
+self-test start while one runs              ignored
 =========================================== ======================================================
 
 .. include:: io_timing.rst

@@ -707,7 +707,8 @@ Address   Name            Type  Reset     Function
                                           [4] port A stopped, [5] port B stopped,
                                           [6] beam A error, [7] beam B error,
                                           [8] port A marker missing,
-                                          [9] port B marker missing
+                                          [9] port B marker missing,
+                                          [10] FIFO self-test failed
 0x04      LATE            RW    16        latency bound in coarse ticks (11 bits)
 0x05      FLOOR_IDLE      RW    16        port cycles before a floor (8 bits)
 0x06      STOP_TIMEOUT    RW    1024      empty core cycles before a port is stopped
@@ -732,6 +733,7 @@ Address   Name            Type  Reset     Function
 0x1B      B_STALE         RO    0         port B stale hits dropped
 0x20+2i   GAIN_i          RW    64        leaf i calibration gain (9 bits, at most 65)
 0x21+2i   OFFSET_i        RW    0         leaf i calibration offset (two's complement)
+0x30-0x34 BIST_*          \-    \-        FIFO self-test (section 16.4)
 0x40-0x4F beam A          \-    \-        the beam registers below
 0x50-0x5F beam B          \-    \-        the beam registers below
 ========= =============== ===== ========= ===============================================
@@ -747,10 +749,11 @@ STATUS[5:0] and STATUS[9:8] are sticky and are cleared by writing 1. A clear
 written in the same cycle as a set wins, and a level source (a stopped port)
 sets its bit again in the next cycle. STATUS[7:6] are read only and follow
 the beams' ``frame_error`` outputs, which are cleared through BEAM_STATUS.
+STATUS[10] is read only and follows the FIFO self-test's ``failed`` bit.
 STATUS[8] is set when the core's copy of ``A_SUBSTITUTED`` changes, and
 STATUS[9] when that of ``B_SUBSTITUTED`` changes. A port receiver reset that
 clears a nonzero count is such a change, and a count that has saturated sets
-its bit no more. The ``status`` pin is the OR of STATUS[9:0] and rises 3 core
+its bit no more. The ``status`` pin is the OR of STATUS[10:0] and rises 3 core
 clock edges after a source pulse.
 
 ``LATE`` and ``FLOOR_IDLE`` are used in the port clock domains without a
@@ -776,6 +779,7 @@ Offset Name            Type  Reset    Function
 10     THRESHOLD       RO    0        threshold of the last closed frame
 11     EVENTS          RO    0        events of the last closed frame, in or out of
                                       the window
+12-15  BIST_*          \-    \-       bank self-test (section 16.4)
 ====== =============== ===== ======== ===============================================
 
 In BEAM_STATUS a set in the same cycle as a clear wins.
@@ -1854,3 +1858,207 @@ X loses a count with only the younger one) and that the finder may start only
 after the last increment is written. Each of these cases is a run of the
 benches (the X,idle,X and X,X,X patterns of the beam bench, the marker and
 reset runs of the chip bench).
+
+16 Memory self-test
+===================
+
+Each of the twelve SRAMs can be tested at speed from SPI. The chip holds
+one controller (``pep_mbist``, instance ``u_mbist`` of ``pep_core``) for the
+eight FIFOs, and each ``pep_beam`` holds one for its two banks (``u_mbist``
+of ``pep_beam``), reached through the block's register bus. The three
+controllers are started and read separately and may run at the same time. A
+test runs on ``clk`` at 140 MHz in ``func``, with ``test_mode`` low. With
+``test_mode`` high every controller is held idle, its outputs are forced to
+the functional side and a start is refused.
+
+16.1 Algorithm
+--------------
+
+Every memory is tested with March C- under two data backgrounds. The
+elements are listed below, with D the background word of the address and
+~D its complement.
+
+======= ========= ====================== ============ =====================
+Element Order     Operations             Cycles       Expected read
+======= ========= ====================== ============ =====================
+0       ascending write D                256          \-
+1       ascending read, write ~D         512          D
+2       ascending read, write D          512          ~D
+3       descending read, write ~D        512          D
+4       descending read, write D         512          ~D
+5       ascending read                   256          D
+======= ========= ====================== ============ =====================
+
+A read and the write that follows it at the same address take two cycles, so
+a background takes 2,560 cycles. The checkerboard background comes first
+(0x5555... at even addresses and 0xAAAA... at odd ones), then the solid
+background (all zeros). Because element 4 of the solid background writes
+zeros, every memory holds zeros when a test ends.
+
+The ports are tested in each direction that the function uses. A FIFO is
+written on port A and read on port B. A bank is tested in two passes: pass
+0 writes on port A and reads on port B, pass 1 writes on port B and reads on
+port A. The run times follow.
+
+========================= ============ ========== ==================================
+Controller                Passes       Memory     Whole test, start write to done
+                                       cycles
+========================= ============ ========== ==================================
+chip, eight FIFOs at once 1            5,120      5,132 cycles (36.7 us) with both
+                                                  receivers confirmed in reset,
+                                                  5,190 cycles with a stopped port
+                                                  clock
+``pep_beam``, both banks  2            10,240     10,250 cycles (73.2 us)
+========================= ============ ========== ==================================
+
+The figures count core clock edges from the one that takes the start write
+into the controller to the one that sets ``done``. The benches measure
+them (section 16.7).
+
+16.2 Path into the memories
+---------------------------
+
+The controller reaches each memory through the functional pins of its
+wrapper. A two-input mux sits in front of each functional input of the
+wrapper (address, data, write and read enables), so a fault on those pins
+or the wires behind them is found. The macros' BIST pins stay tied off, and
+the wrappers keep every macro pin behind them.
+
+The test side is selected in three steps, each two core cycles apart, and
+released in the reverse order.
+
+====== ======================== =================================================
+Step   Signal                   Effect
+====== ======================== =================================================
+1      ``hold``, ``clear``      pipeline and receivers held, FIFO pointers cleared
+                                on both sides (chip); beam pipeline held (beam)
+2      data select              muxes in front of the wrappers to the test side
+3      clock select (chip)      each FIFO's port A clock from the TDC clock to
+                                ``clk``
+====== ======================== =================================================
+
+The clock select of a FIFO changes only while both memory enables of its
+port A are low. The functional write enable (``store_write``) is cleared
+asynchronously by the pointer clear of step 1, and the controller's enables
+are low at steps 2 and 3 and when they are undone. A glitch on port A's clock
+at the change therefore writes nothing.
+
+The read data of a FIFO is captured beside the macro in a 32-bit register
+that is clocked only in the cycle after a test read. The banks' read data is
+taken from the histogram's own capture registers. The controller compares
+the captured data with the expected word one cycle later.
+
+Every self-test path is launched and captured by ``clk`` and is timed at the
+core period in ``func``: the controller's registers through the muxes to the
+macros' input pins, the macros' outputs to the capture registers, and the
+capture registers to the compare. No multicycle or false path is added
+inside ``clk``. Port A of a FIFO sees both its TDC clock and ``clk`` through
+the clock mux, and the two are asynchronous, so each is timed only against
+itself. The pointer clear enters the TDC clock domains asynchronously. It is
+asserted with the receiver in reset, so its release finds every register of
+the FIFO's write side at its reset value with its next state equal to that
+value, and no edge of the port clock can change it.
+
+16.3 Start and end
+------------------
+
+A start is written as 1 to ``BIST_CONTROL[0]``. The chip's controller accepts
+it only when the core pipeline is held (RESET[0] set, seen at the output of
+the pipeline reset synchronizer) and both receiver reset bits (RESET[1] and
+RESET[2]) are set. It then waits until each port's receiver reset has been
+seen in the core domain through a two-stage synchronizer, or until 64 core
+cycles have passed in which the port's counter copy showed no port clock
+activity. A stopped TDC clock therefore neither blocks nor hangs a start. A
+port whose clock runs but whose receiver has not been seen in reset after
+64 cycles refuses the start. A beam's controller accepts a start only while
+the beam's ``rst_n`` (the core pipeline reset) is low. A start refused sets
+``BIST_CONTROL[2]`` and changes nothing else. A start written while a test
+runs is ignored.
+
+While the chip's test runs, the pipeline reset and both receiver resets are
+held whatever RESET holds, so no port accepts a word and the output port
+sends nothing. While a beam's test runs, the beam's pipeline is held in
+reset inside the block whatever its ``rst_n`` does. SPI is served
+throughout.
+
+A test ends after its last element or when ``BIST_CONTROL[1]`` is written as
+1, which stops it at the next cycle and leaves through the same steps. At
+the end every FIFO is empty with its pointers reset on both sides, each beam
+is in its state after a core pipeline reset, and its open frame is dropped
+with no record and no count. The banks hold zeros after a whole test, and
+the beam clears both banks (128 cycles) when its pipeline reset ends, after
+an aborted test too. The calibration, window and finder settings are those
+before the test. A write to RESET during a test takes effect when the test
+ends.
+
+16.4 Registers
+--------------
+
+The self-test registers of the chip are at 0x30 to 0x34, and those of each
+beam at offsets 12 to 15 of the beam's range. Their layout is the same, with
+the chip's failing bits in two registers.
+
+========= ======= =============== ===== ======= ================================================
+Chip      Beam    Name            Type  Reset   Function
+========= ======= =============== ===== ======= ================================================
+0x30      12      BIST_CONTROL    mixed 0x0000  write: [0] start, [1] abort; read: [0] busy,
+                                                [1] done, [2] refused, [3] aborted, [4] failed
+0x31      13      BIST_FAIL       RO    0x0000  fail per memory: chip [7:0] FIFOs 0 to 7, beam
+                                                [1:0] banks 0 and 1
+0x32      14      BIST_FAULT      RO    0x0000  first fault: [7:0] address, [10:8] memory
+                                                (beam [8]), [13:11] element, [14] background
+                                                (0 checkerboard, 1 solid), [15] pass
+0x33      15      BIST_BITS       RO    0x0000  first fault's failing bits [15:0], read XOR
+                                                expected
+0x34      \-      BIST_BITS_HIGH  RO    0x0000  first fault's failing bits [31:16] (chip)
+========= ======= =============== ===== ======= ================================================
+
+FIFO k is channel k of port A for k = 0 to 3 and channel k - 4 of port B for
+k = 4 to 7. The first fault is the first failing read in time, and among
+memories failing on the same read the lowest index. A start, accepted or
+refused, clears every result bit and field. Results are kept until the next
+start or ``rst_n``. STATUS[10] follows the chip's ``failed`` bit and is read
+only, so a failed FIFO test raises the ``status`` pin; the beams report in
+their own registers only. Release 1.1 left 0x30 to 0x34 and beam offsets 12
+to 15 unmapped, and they read 0 there. 0x35 to 0x3F stay unmapped.
+
+16.5 Resets during a test
+-------------------------
+
+The self-test registers are reset by ``rst_n`` only: the chip's by the core
+clock domain's synchronized ``rst_n``, a beam's by its ``reg_rst_n``. What
+each reset does during a test is listed below.
+
+================ ======================================== ======================= =========================
+Reset            Effect on the test                       Minimum length          First access after it
+================ ======================================== ======================= =========================
+``rst_n``        every controller stops at once, selects  100 ns, as in section   an SPI frame that starts
+                 return to the functional side, results   10; the controllers'    after ``rst_n`` rises,
+                 are cleared, memory contents undefined   registers reset         from its first bit
+                                                          asynchronously
+core pipeline    none; the test holds the pipeline itself one SPI frame           served in the next frame
+(RESET[0])       and its release waits for the test's end
+port receiver    none; the chip's test holds both         one SPI frame           served in the next frame
+(RESET[1], [2])  receivers and their release waits for
+                 the test's end
+SCK shifter      none                                     one SCK period          the next frame
+================ ======================================== ======================= =========================
+
+16.6 Power during a test
+------------------------
+
+All twelve memories may be tested at once. The chip's and the beam's test
+workloads give the power and static IR drop of a test in sign-off (section
+12); the chip's counts each ``pep_beam`` at its own test workload's power.
+
+16.7 Verification
+-----------------
+
+The benches run a whole test at both levels, at RTL and on sign-off's
+netlists, and read the results. A bench of its own plants faults in the kit's
+SRAM model from outside the model, without editing it: stuck-at 0 and 1, a
+transition fault, two addresses on one word, a coupling fault between
+neighbouring bits, a stuck read bit on ``A_DOUT`` and on ``B_DOUT`` of a
+bank, a port B write fault of a bank and an open functional address bit at a
+wrapper's input. Each must be reported with its memory, address, failing
+bits and element.

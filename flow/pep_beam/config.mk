@@ -4,6 +4,9 @@
 
 export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
+# Hook scripts; the stage rules point this at a copy taken when the stage starts
+export PEP_SCRIPTS ?= $(PROJECT_DIR)/flow/scripts
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -57,12 +60,12 @@ export REMOVE_ABC_BUFFERS = 1
 export BEAM_WIDTH       = 1000
 export BEAM_UTILIZATION = 56
 
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/pep_beam_floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pep_beam_macros.tcl
-export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/pep_rows.tcl
-export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/pep_beam_pdn.tcl
-export MAKE_TRACKS         = $(PROJECT_DIR)/flow/scripts/pep_tracks.tcl
-export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl
+export PRE_FLOORPLAN_TCL   = $(PEP_SCRIPTS)/pep_beam_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PEP_SCRIPTS)/pep_beam_macros.tcl
+export TAPCELL_TCL         = $(PEP_SCRIPTS)/pep_rows.tcl
+export PDN_TCL             = $(PEP_SCRIPTS)/pep_beam_pdn.tcl
+export MAKE_TRACKS         = $(PEP_SCRIPTS)/pep_tracks.tcl
+export FASTROUTE_TCL       = $(PEP_SCRIPTS)/pep_fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -71,13 +74,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # -----------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pep_beam_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PEP_SCRIPTS)/pep_beam_pins.tcl
 
 export PLACE_DENSITY     = 0.62
 export TNS_END_PERCENT   = 100
 
 # Setup repair of the placed netlist, so that placed slack is judged repaired
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pep_place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PEP_SCRIPTS)/pep_place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.10
 
 # Sign-off extracts its own wires, which gave slews up to 7% over the flow's
@@ -91,8 +94,8 @@ export CAP_MARGIN  = 20
 
 # Flops become scan flops before the power grid, and are stitched once global
 # placement has given them their places.
-export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/pep_scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pep_scan_stitch.tcl
+export POST_FLOORPLAN_TCL    = $(PEP_SCRIPTS)/pep_scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PEP_SCRIPTS)/pep_scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing
@@ -111,7 +114,7 @@ export CTS_BUF_DISTANCE = 100
 # own step after the tree, with the SDC read again, and the banks' clock pins
 # are moved half a nanosecond ahead of the registers.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/pep_cts.tcl
+export POST_CTS_TCL           = $(PEP_SCRIPTS)/pep_cts.tcl
 export PEP_SDC                = $(SDC_FILE)
 export PEP_SRAM_CLOCK_PINS    = A_CLK B_CLK
 export PEP_SRAM_EARLY         = 0.5
@@ -120,7 +123,7 @@ export PEP_SRAM_EARLY         = 0.5
 # Global route
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pep_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PEP_SCRIPTS)/pep_grt.tcl
 
 # The stock metric reports cost about half a minute a stage and are not read.
 export SKIP_REPORT_METRICS = 1

@@ -3,6 +3,9 @@
 # =============================================================================
 
 export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Hook scripts; the stage rules point this at a copy taken when the stage starts
+export PEP_SCRIPTS ?= $(PROJECT_DIR)/flow/scripts
 BEAM_RESULTS        = $(PROJECT_DIR)/build/pep_beam/results
 
 # -----------------------------------------------------------------------------
@@ -68,13 +71,13 @@ export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA s
 export CHIP_UTILIZATION = 52.35
 export BEAM_SYNTH_STAT  = $(PROJECT_DIR)/build/pep_beam/reports/synth_stat.txt
 
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/pep_chip_floorplan.tcl
-export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/scripts/pep_chip_padring.tcl
-export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pep_chip_macros.tcl
-export TAPCELL_TCL         = $(PROJECT_DIR)/flow/scripts/pep_rows.tcl
-export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/pep_chip_pdn.tcl
-export MAKE_TRACKS         = $(PROJECT_DIR)/flow/scripts/pep_tracks.tcl
-export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl
+export PRE_FLOORPLAN_TCL   = $(PEP_SCRIPTS)/pep_chip_floorplan.tcl
+export FOOTPRINT_TCL       = $(PEP_SCRIPTS)/pep_chip_padring.tcl
+export MACRO_PLACEMENT_TCL = $(PEP_SCRIPTS)/pep_chip_macros.tcl
+export TAPCELL_TCL         = $(PEP_SCRIPTS)/pep_rows.tcl
+export PDN_TCL             = $(PEP_SCRIPTS)/pep_chip_pdn.tcl
+export MAKE_TRACKS         = $(PEP_SCRIPTS)/pep_tracks.tcl
+export FASTROUTE_TCL       = $(PEP_SCRIPTS)/pep_fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -90,7 +93,7 @@ export PLACE_DENSITY     = 0.60
 export TNS_END_PERCENT   = 100
 
 # Setup repair of the placed netlist, so that placed slack is judged repaired
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pep_place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PEP_SCRIPTS)/pep_place_repair.tcl
 
 # Timing-driven global placement stops on an OpenSTA assertion
 # (RequiredCmp::requiredsSave, inside rebuffering) on this design, so the
@@ -116,7 +119,7 @@ export CTS_BUF_DISTANCE = 100
 # own step after the tree, with the SDC read again. The FIFOs' clock pins are
 # moved 0.8 ns ahead of their registers for the read paths and input hold.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/pep_cts.tcl
+export POST_CTS_TCL           = $(PEP_SCRIPTS)/pep_cts.tcl
 export PEP_SDC                = $(SDC_FILE)
 export PEP_SRAM_CLOCK_PINS    = A_CLK B_CLK
 export PEP_SRAM_EARLY         = 0.8
@@ -144,7 +147,7 @@ export SKIP_REPORT_METRICS = 1
 # Global route
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pep_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PEP_SCRIPTS)/pep_grt.tcl
 export PEP_DIODE_BLOCKS     = pep_beam
 
 # -----------------------------------------------------------------------------
@@ -161,8 +164,8 @@ export PEP_SHIFT_SDC = $(PROJECT_DIR)/flow/pep_chip_shift.sdc
 
 # Flops become scan flops before the power grid, and are stitched once global
 # placement has given them their places.
-export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/pep_scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pep_scan_stitch.tcl
+export POST_FLOORPLAN_TCL    = $(PEP_SCRIPTS)/pep_scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PEP_SCRIPTS)/pep_scan_stitch.tcl
 
 # The block's own chain, which each chip chain runs through
 export BEAM_SCAN_CHAINS = $(BEAM_RESULTS)/scan_chains.txt
