@@ -2,7 +2,9 @@
   "top": "pep_beam",
   "files": [
     "rtl/pep_sram_256x16.v",
+    "rtl/pep_sync.v",
     "rtl/pep_clock_gate.v",
+    "rtl/pep_mbist.v",
     "rtl/pep_window.v",
     "rtl/pep_histogram.v",
     "rtl/pep_finder.v",

@@ -6,6 +6,7 @@
     "rtl/pep_clock_gate.v",
     "rtl/pep_clock_mux.v",
     "rtl/pep_clock_buffer.v",
+    "rtl/pep_mbist.v",
     "rtl/pep_sram_256x32.v",
     "rtl/pep_sram_256x16.v",
     "rtl/pep_clocking.v",

@@ -93,12 +93,67 @@ module pep_beam #(
     wire        window_load;
     wire        record_busy;
 
+    wire        bist_write;
+    wire [15:0] bist_value;
+    wire        bist_hold;
+    wire        bist_select;
+    wire        bist_a_en;
+    wire        bist_a_write;
+    wire        bist_b_en;
+    wire        bist_b_write;
+    wire [7:0]  bist_address;
+    wire [15:0] bist_data;
+    wire [31:0] bist_read_a;
+    wire [31:0] bist_read_b;
+    wire        pipe_rst_n;
+
+    // ------------------------------------------------------------------------
+    // Bank self-test
+    // ------------------------------------------------------------------------
+    // A running test keeps the pipeline in reset after rst_n rises, so the
+    // beam leaves the test as after a core pipeline reset.
+    assign pipe_rst_n = rst_n & ~bist_hold;
+
+    pep_mbist #(
+        .MEMORIES    (2),
+        .WIDTH       (16),
+        .INDEX_WIDTH (1),
+        .PASSES      (2),
+        .CONFIRM     (0)
+    ) u_mbist (
+        .clk            (clk),
+        .rst_n          (reg_rst_n),
+        .test_mode      (test_mode),
+        .control_write  (bist_write),
+        .control_data   (reg_wdata[1:0]),
+        .read_select    ({1'b0, reg_addr[1:0]}),
+        .read_value     (bist_value),
+        .pipeline_held  (~rst_n),
+        .receiver_reset (2'b11),
+        .receiver_held  (2'b11),
+        .port_active    (2'b00),
+        .hold           (bist_hold),
+        .clear          (),
+        .select_data    (bist_select),
+        .select_clock   (),
+        .test_a_en      (bist_a_en),
+        .test_a_write   (bist_a_write),
+        .test_b_en      (bist_b_en),
+        .test_b_write   (bist_b_write),
+        .test_address   (bist_address),
+        .test_data      (bist_data),
+        .capture        (),
+        .read_data_a    (bist_read_a),
+        .read_data_b    (bist_read_b),
+        .failed         ()
+    );
+
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
     pep_beam_regs u_regs (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (pipe_rst_n),
         .reg_rst_n        (reg_rst_n),
         .test_mode        (test_mode),
         .reg_valid        (reg_valid),
@@ -124,7 +179,9 @@ module pep_beam #(
         .thr_offset       (thr_offset),
         .step_limit       (step_limit),
         .recenter_enable  (recenter_enable),
-        .beam_error       (frame_error)
+        .beam_error       (frame_error),
+        .bist_write       (bist_write),
+        .bist_value       (bist_value)
     );
 
     // ------------------------------------------------------------------------
@@ -132,7 +189,7 @@ module pep_beam #(
     // ------------------------------------------------------------------------
     pep_window u_window (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (pipe_rst_n),
         .test_mode        (test_mode),
         .ev_valid         (ev_valid),
         .ev_marker        (ev_marker),
@@ -166,7 +223,7 @@ module pep_beam #(
     // ------------------------------------------------------------------------
     pep_histogram u_histogram (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (pipe_rst_n),
         .item_valid      (item_valid),
         .item_bin        (item_bin),
         .item_bank       (item_bank),
@@ -180,7 +237,16 @@ module pep_beam #(
         .finder_high     (finder_high),
         .scan_start      (scan_start),
         .scan_bank       (scan_bank),
-        .count_saturated (count_saturated)
+        .count_saturated (count_saturated),
+        .bist_select     (bist_select),
+        .bist_a_en       (bist_a_en),
+        .bist_a_write    (bist_a_write),
+        .bist_b_en       (bist_b_en),
+        .bist_b_write    (bist_b_write),
+        .bist_address    (bist_address),
+        .bist_data       (bist_data),
+        .bist_read_a     (bist_read_a),
+        .bist_read_b     (bist_read_b)
     );
 
     // ------------------------------------------------------------------------
@@ -190,7 +256,7 @@ module pep_beam #(
         .CANDIDATES (CANDIDATES)
     ) u_finder (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (pipe_rst_n),
         .test_mode        (test_mode),
         .frame_close      (frame_close),
         .scan_start       (scan_start),
@@ -224,7 +290,7 @@ module pep_beam #(
         .CANDIDATES (CANDIDATES)
     ) u_record (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (pipe_rst_n),
         .test_mode        (test_mode),
         .list_done        (list_done),
         .list_valid       (list_valid),

@@ -34,7 +34,10 @@ module pep_beam_regs (
     output reg  [15:0] thr_offset,
     output reg  [15:0] step_limit,
     output reg         recenter_enable,
-    output wire        beam_error
+    output wire        beam_error,
+
+    output wire        bist_write,
+    input  wire [15:0] bist_value
 );
 
     // ------------------------------------------------------------------------
@@ -52,6 +55,7 @@ module pep_beam_regs (
     localparam BEAM_STATUS  = 4'd9;
     localparam THRESHOLD    = 4'd10;
     localparam EVENTS       = 4'd11;
+    localparam BIST_CONTROL = 4'd12;
 
     reg  [8:0]  best;
     reg  [15:0] threshold;
@@ -139,6 +143,9 @@ module pep_beam_regs (
 
     assign beam_error = |status;
 
+    // Self-test registers at offsets 12 to 15
+    assign bist_write = write && reg_addr == BIST_CONTROL;
+
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
@@ -159,7 +166,7 @@ module pep_beam_regs (
                 BEAM_STATUS:  reg_rdata <= {13'd0, status};
                 THRESHOLD:    reg_rdata <= threshold;
                 EVENTS:       reg_rdata <= frame_events;
-                default:      reg_rdata <= 16'd0;
+                default:      reg_rdata <= bist_value;
             endcase
         end
     end

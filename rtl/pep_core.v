@@ -75,6 +75,28 @@ module pep_core (
     wire         tag_error;
     wire [1:0]   port_stopped;
 
+    // Self-test
+    wire         bist_control_write;
+    wire [1:0]   bist_control_data;
+    wire [2:0]   bist_read_select;
+    wire [15:0]  bist_read_value;
+    wire         bist_hold;
+    wire         bist_clear;
+    wire         bist_select_data;
+    wire         bist_select_clock;
+    wire         bist_write_en;
+    wire         bist_read_en;
+    wire [7:0]   bist_address;
+    wire [31:0]  bist_data;
+    wire         bist_capture;
+    wire         bist_failed;
+    wire [127:0] port_a_bist_data;
+    wire [127:0] port_b_bist_data;
+    wire         port_a_receiver_held;
+    wire         port_b_receiver_held;
+    wire         port_a_active;
+    wire         port_b_active;
+
     // Merge to beams
     wire         ev_a_valid;
     wire         ev_a_marker;
@@ -162,7 +184,8 @@ module pep_core (
 
     // Core pipeline reset, chip reset or RESET[0]. The register bit is masked
     // in test mode so that scan shift cannot reset the pipeline.
-    assign pipeline_request_n = core_rst_n && !(reset_request[0] && !test_mode);
+    // A running self-test holds the pipeline whatever RESET[0] does.
+    assign pipeline_request_n = core_rst_n && !(reset_request[0] && !test_mode) && !bist_hold;
 
     pep_reset_sync u_pipeline_reset (
         .clk        (clk),
@@ -184,7 +207,7 @@ module pep_core (
         .clk               (clk),
         .core_rst_n        (core_rst_n),
         .test_mode         (test_mode),
-        .rx_reset          (reset_request[1]),
+        .rx_reset          (reset_request[1] | bist_hold),
         .late              (late),
         .floor_idle        (floor_idle),
         .rd_en             (port_a_rd_en),
@@ -197,7 +220,18 @@ module pep_core (
         .count_substituted (port_a_substituted),
         .count_stale       (port_a_stale),
         .overflow          (port_a_overflow),
-        .marker_missing    (port_a_marker_missing)
+        .marker_missing    (port_a_marker_missing),
+        .bist_clear        (bist_clear),
+        .bist_select_data  (bist_select_data),
+        .bist_select_clock (bist_select_clock),
+        .bist_write        (bist_write_en),
+        .bist_read         (bist_read_en),
+        .bist_address      (bist_address),
+        .bist_data         (bist_data),
+        .bist_capture      (bist_capture),
+        .bist_read_data    (port_a_bist_data),
+        .receiver_held     (port_a_receiver_held),
+        .port_active       (port_a_active)
     );
 
     pep_port u_port_b (
@@ -209,7 +243,7 @@ module pep_core (
         .clk               (clk),
         .core_rst_n        (core_rst_n),
         .test_mode         (test_mode),
-        .rx_reset          (reset_request[2]),
+        .rx_reset          (reset_request[2] | bist_hold),
         .late              (late),
         .floor_idle        (floor_idle),
         .rd_en             (port_b_rd_en),
@@ -222,7 +256,56 @@ module pep_core (
         .count_substituted (port_b_substituted),
         .count_stale       (port_b_stale),
         .overflow          (port_b_overflow),
-        .marker_missing    (port_b_marker_missing)
+        .marker_missing    (port_b_marker_missing),
+        .bist_clear        (bist_clear),
+        .bist_select_data  (bist_select_data),
+        .bist_select_clock (bist_select_clock),
+        .bist_write        (bist_write_en),
+        .bist_read         (bist_read_en),
+        .bist_address      (bist_address),
+        .bist_data         (bist_data),
+        .bist_capture      (bist_capture),
+        .bist_read_data    (port_b_bist_data),
+        .receiver_held     (port_b_receiver_held),
+        .port_active       (port_b_active)
+    );
+
+    // -------------------------------------------------------------------------
+    // FIFO self-test
+    // -------------------------------------------------------------------------
+
+    pep_mbist #(
+        .MEMORIES    (8),
+        .WIDTH       (32),
+        .INDEX_WIDTH (3),
+        .PASSES      (1),
+        .CONFIRM     (1)
+    ) u_mbist (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .control_write  (bist_control_write),
+        .control_data   (bist_control_data),
+        .read_select    (bist_read_select),
+        .read_value     (bist_read_value),
+        .pipeline_held  (!pipeline_rst_n),
+        .receiver_reset (reset_request[2:1]),
+        .receiver_held  ({port_b_receiver_held, port_a_receiver_held}),
+        .port_active    ({port_b_active, port_a_active}),
+        .hold           (bist_hold),
+        .clear          (bist_clear),
+        .select_data    (bist_select_data),
+        .select_clock   (bist_select_clock),
+        .test_a_en      (bist_write_en),
+        .test_a_write   (),
+        .test_b_en      (bist_read_en),
+        .test_b_write   (),
+        .test_address   (bist_address),
+        .test_data      (bist_data),
+        .capture        (bist_capture),
+        .read_data_a    (256'd0),
+        .read_data_b    ({port_b_bist_data, port_a_bist_data}),
+        .failed         (bist_failed)
     );
 
     // -------------------------------------------------------------------------
@@ -413,7 +496,12 @@ module pep_core (
         .tag_error        (tag_error),
         .port_stopped     (port_stopped),
         .beam_error       ({frame_b_error, frame_a_error}),
+        .bist_failed      (bist_failed),
         .status           (status),
+        .bist_write       (bist_control_write),
+        .bist_wdata       (bist_control_data),
+        .bist_select      (bist_read_select),
+        .bist_value       (bist_read_value),
         .merge_reg_valid  (merge_reg_valid),
         .merge_reg_write  (merge_reg_write),
         .merge_reg_addr   (merge_reg_addr),

@@ -13,7 +13,17 @@ module pep_fifo (
     input  wire        rd_rst_n,
     input  wire        rd_en,
     output wire        rd_empty,
-    output wire [31:0] rd_data
+    output wire [31:0] rd_data,
+
+    input  wire        test_mode,
+    input  wire        bist_select_data,
+    input  wire        bist_select_clock,
+    input  wire        bist_write,
+    input  wire        bist_read,
+    input  wire [7:0]  bist_address,
+    input  wire [31:0] bist_data,
+    input  wire        bist_capture,
+    output reg  [31:0] bist_read_data
 );
 
     // -------------------------------------------------------------------------
@@ -146,15 +156,48 @@ module pep_fifo (
     // Store
     // -------------------------------------------------------------------------
 
+    // The self-test reaches the store through its functional pins. Port A's
+    // clock moves to the core clock only while both of its enables are low.
+    wire        store_clk;
+    wire        sram_wr_en   = bist_select_data ? bist_write   : store_write;
+    wire [7:0]  sram_wr_addr = bist_select_data ? bist_address : store_address;
+    wire [31:0] sram_wr_data = bist_select_data ? bist_data    : store_data;
+    wire        sram_rd_en   = bist_select_data ? bist_read    : rd_en;
+    wire [7:0]  sram_rd_addr = bist_select_data ? bist_address : read_count[7:0];
+
+    pep_clock_mux u_store_clock (
+        .func_clk  (wr_clk),
+        .test_clk  (rd_clk),
+        .test_mode (bist_select_clock),
+        .clk_out   (store_clk)
+    );
+
     pep_sram_256x32 u_sram (
-        .wr_clk  (wr_clk),
-        .wr_en   (store_write),
-        .wr_addr (store_address),
-        .wr_data (store_data),
+        .wr_clk  (store_clk),
+        .wr_en   (sram_wr_en),
+        .wr_addr (sram_wr_addr),
+        .wr_data (sram_wr_data),
         .rd_clk  (rd_clk),
-        .rd_en   (rd_en),
-        .rd_addr (read_count[7:0]),
+        .rd_en   (sram_rd_en),
+        .rd_addr (sram_rd_addr),
         .rd_data (rd_data)
     );
+
+    // -------------------------------------------------------------------------
+    // Self-test read capture
+    // -------------------------------------------------------------------------
+
+    wire        capture_clk;
+
+    pep_clock_gate u_capture_gate (
+        .clk         (rd_clk),
+        .enable      (bist_capture),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        bist_read_data <= rd_data;
+    end
 
 endmodule

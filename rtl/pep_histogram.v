@@ -20,7 +20,17 @@ module pep_histogram (
 
     output wire        scan_start,
     output wire        scan_bank,
-    output reg         count_saturated
+    output reg         count_saturated,
+
+    input  wire        bist_select,
+    input  wire        bist_a_en,
+    input  wire        bist_a_write,
+    input  wire        bist_b_en,
+    input  wire        bist_b_write,
+    input  wire [7:0]  bist_address,
+    input  wire [15:0] bist_data,
+    output wire [31:0] bist_read_a,
+    output wire [31:0] bist_read_b
 );
 
     // ------------------------------------------------------------------------
@@ -110,6 +120,9 @@ module pep_histogram (
     assign finder_low  = finder_bank ? bank1_a_data : bank0_a_data;
     assign finder_high = finder_bank ? bank1_b_data : bank0_b_data;
 
+    assign bist_read_a = {bank1_a_data, bank0_a_data};
+    assign bist_read_b = {bank1_b_data, bank0_b_data};
+
     // ------------------------------------------------------------------------
     // Increment
     // ------------------------------------------------------------------------
@@ -147,31 +160,50 @@ module pep_histogram (
     wire        finder_bank0 = (finder_read | finder_clear) & (finder_all | ~finder_bank);
     wire        finder_bank1 = (finder_read | finder_clear) & (finder_all | finder_bank);
 
+    // Self-test muxes in front of both banks' functional pins
+    wire        bank0_a_en    = bist_select ? bist_a_en    : (write_bank0 | finder_bank0);
+    wire        bank0_a_write = bist_select ? bist_a_write : (write_bank0 | finder_clear);
+    wire [7:0]  bank0_a_addr  = bist_select ? bist_address : (write_bank0 ? capture_bin : {finder_address, 1'b0});
+    wire [15:0] bank0_a_wdata = bist_select ? bist_data    : ({16{write_bank0}} & sum);
+    wire        bank0_b_en    = bist_select ? bist_b_en    : (read_bank0 | finder_bank0);
+    wire        bank0_b_write = bist_select ? bist_b_write : (~read_bank0 & finder_clear);
+    wire [7:0]  bank0_b_addr  = bist_select ? bist_address : (read_bank0 ? item_bin : {finder_address, 1'b1});
+    wire [15:0] bank0_b_wdata = bist_select ? bist_data    : 16'd0;
+
+    wire        bank1_a_en    = bist_select ? bist_a_en    : (write_bank1 | finder_bank1);
+    wire        bank1_a_write = bist_select ? bist_a_write : (write_bank1 | finder_clear);
+    wire [7:0]  bank1_a_addr  = bist_select ? bist_address : (write_bank1 ? capture_bin : {finder_address, 1'b0});
+    wire [15:0] bank1_a_wdata = bist_select ? bist_data    : ({16{write_bank1}} & sum);
+    wire        bank1_b_en    = bist_select ? bist_b_en    : (read_bank1 | finder_bank1);
+    wire        bank1_b_write = bist_select ? bist_b_write : (~read_bank1 & finder_clear);
+    wire [7:0]  bank1_b_addr  = bist_select ? bist_address : (read_bank1 ? item_bin : {finder_address, 1'b1});
+    wire [15:0] bank1_b_wdata = bist_select ? bist_data    : 16'd0;
+
     pep_sram_256x16 u_bank0 (
         .clk     (clk),
-        .a_en    (write_bank0 | finder_bank0),
-        .a_write (write_bank0 | finder_clear),
-        .a_addr  (write_bank0 ? capture_bin : {finder_address, 1'b0}),
-        .a_wdata ({16{write_bank0}} & sum),
+        .a_en    (bank0_a_en),
+        .a_write (bank0_a_write),
+        .a_addr  (bank0_a_addr),
+        .a_wdata (bank0_a_wdata),
         .a_rdata (bank0_a_rdata),
-        .b_en    (read_bank0 | finder_bank0),
-        .b_write (~read_bank0 & finder_clear),
-        .b_addr  (read_bank0 ? item_bin : {finder_address, 1'b1}),
-        .b_wdata (16'd0),
+        .b_en    (bank0_b_en),
+        .b_write (bank0_b_write),
+        .b_addr  (bank0_b_addr),
+        .b_wdata (bank0_b_wdata),
         .b_rdata (bank0_b_rdata)
     );
 
     pep_sram_256x16 u_bank1 (
         .clk     (clk),
-        .a_en    (write_bank1 | finder_bank1),
-        .a_write (write_bank1 | finder_clear),
-        .a_addr  (write_bank1 ? capture_bin : {finder_address, 1'b0}),
-        .a_wdata ({16{write_bank1}} & sum),
+        .a_en    (bank1_a_en),
+        .a_write (bank1_a_write),
+        .a_addr  (bank1_a_addr),
+        .a_wdata (bank1_a_wdata),
         .a_rdata (bank1_a_rdata),
-        .b_en    (read_bank1 | finder_bank1),
-        .b_write (~read_bank1 & finder_clear),
-        .b_addr  (read_bank1 ? item_bin : {finder_address, 1'b1}),
-        .b_wdata (16'd0),
+        .b_en    (bank1_b_en),
+        .b_write (bank1_b_write),
+        .b_addr  (bank1_b_addr),
+        .b_wdata (bank1_b_wdata),
         .b_rdata (bank1_b_rdata)
     );
 

@@ -23,7 +23,19 @@ module pep_port (
     output wire [15:0]  count_substituted,
     output wire [15:0]  count_stale,
     output wire         overflow,
-    output wire         marker_missing
+    output wire         marker_missing,
+
+    input  wire         bist_clear,
+    input  wire         bist_select_data,
+    input  wire         bist_select_clock,
+    input  wire         bist_write,
+    input  wire         bist_read,
+    input  wire [7:0]   bist_address,
+    input  wire [31:0]  bist_data,
+    input  wire         bist_capture,
+    output wire [127:0] bist_read_data,
+    output wire         receiver_held,
+    output wire         port_active
 );
 
     // -------------------------------------------------------------------------
@@ -42,6 +54,7 @@ module pep_port (
 
     // Test mode ignores the request because scan drives every reset from rst_n
     assign receiver_rst_n = port_rst_n & (test_mode | ~reset_request);
+    assign receiver_held  = reset_request;
 
     // -------------------------------------------------------------------------
     // Static settings
@@ -106,23 +119,38 @@ module pep_port (
     // Channel FIFOs
     // -------------------------------------------------------------------------
 
+    // The self-test clears both pointer sets while the receiver is held, so
+    // the write side leaves the clear with nothing to change at any edge.
+    wire         fifo_wr_rst_n = port_rst_n & ~bist_clear;
+    wire         fifo_rd_rst_n = core_rst_n & ~bist_clear;
+
     genvar channel;
 
     generate
         for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
             pep_fifo u_fifo (
                 .wr_clk      (port_clk),
-                .wr_rst_n    (port_rst_n),
+                .wr_rst_n    (fifo_wr_rst_n),
                 .wr_en       (fifo_write[channel]),
                 .wr_data     (fifo_data[32 * channel +: 32]),
                 .wr_full     (fifo_full[channel]),
                 .wr_one_free (fifo_one_free[channel]),
                 .wr_empty    (fifo_empty[channel]),
                 .rd_clk      (clk),
-                .rd_rst_n    (core_rst_n),
+                .rd_rst_n    (fifo_rd_rst_n),
                 .rd_en       (rd_en[channel]),
                 .rd_empty    (rd_empty[channel]),
-                .rd_data     (rd_data[32 * channel +: 32])
+                .rd_data     (rd_data[32 * channel +: 32]),
+
+                .test_mode         (test_mode),
+                .bist_select_data  (bist_select_data),
+                .bist_select_clock (bist_select_clock),
+                .bist_write        (bist_write),
+                .bist_read         (bist_read),
+                .bist_address      (bist_address),
+                .bist_data         (bist_data),
+                .bist_capture      (bist_capture),
+                .bist_read_data    (bist_read_data[32 * channel +: 32])
             );
         end
     endgenerate
@@ -210,6 +238,7 @@ module pep_port (
     );
 
     assign copy_new      = (copy_request_seen != copy_acknowledge);
+    assign port_active   = copy_new;
     assign core_in_reset = !core_rst_n;
 
     // The acknowledge toggle stays on clk as a crossing source

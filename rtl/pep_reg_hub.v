@@ -32,7 +32,13 @@ module pep_reg_hub (
     input  wire         tag_error,
     input  wire [1:0]   port_stopped,
     input  wire [1:0]   beam_error,
+    input  wire         bist_failed,
     output reg          status,
+
+    output wire         bist_write,
+    output wire [1:0]   bist_wdata,
+    output wire [2:0]   bist_select,
+    input  wire [15:0]  bist_value,
 
     // Register bus, one copy per client group
     output reg          merge_reg_valid,
@@ -80,6 +86,7 @@ module pep_reg_hub (
     wire        select_beam_a;
     wire        select_beam_b;
     wire        select_out;
+    wire        select_bist;
     wire        global_write;
 
     reg         issue_merge;
@@ -111,7 +118,7 @@ module pep_reg_hub (
     reg  [15:0] beam_b_return;
     reg  [15:0] out_return;
 
-    reg  [9:0]  status_bits;
+    reg  [10:0] status_bits;
     reg  [7:0]  status_set;
     reg  [1:0]  status_phase;
     wire        status_load;
@@ -198,7 +205,13 @@ module pep_reg_hub (
     assign select_merge  = (access_address[6:4] == 3'b010);
     assign select_beam_a = (access_address[6:4] == 3'b100);
     assign select_beam_b = (access_address[6:4] == 3'b101);
+    assign select_bist   = (access_address[6:3] == 4'b0110) && (access_address[2:0] <= 3'd4);
     assign global_write  = access_valid && access_write && select_global;
+
+    // Self-test registers, read and written like the global ones
+    assign bist_write  = access_valid && access_write && select_bist && (access_address[2:0] == 3'd0);
+    assign bist_wdata  = access_wdata[1:0];
+    assign bist_select = access_address[2:0];
 
     // -------------------------------------------------------------------------
     // Client requests
@@ -483,7 +496,7 @@ module pep_reg_hub (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_set  <= 8'd0;
-            status_bits <= 10'd0;
+            status_bits <= 11'd0;
         end else begin
             status_set <= {marker_missing, port_stopped, tag_error, parity_error, port_overflow};
             if (global_write && access_address[3:0] == 4'h3) begin
@@ -494,6 +507,7 @@ module pep_reg_hub (
                 status_bits[9:8] <= status_bits[9:8] | status_set[7:6];
             end
             status_bits[7:6] <= beam_error;
+            status_bits[10]  <= bist_failed;
         end
     end
 
@@ -523,7 +537,7 @@ module pep_reg_hub (
             4'h0:    local_value = CHIP_ID;
             4'h1:    local_value = {12'd0, control};
             4'h2:    local_value = {13'd0, reset_request};
-            4'h3:    local_value = {6'd0, status_bits};
+            4'h3:    local_value = {5'd0, status_bits};
             4'h4:    local_value = {5'd0, late};
             4'h5:    local_value = {8'd0, floor_idle};
             4'h6:    local_value = stop_timeout;
@@ -534,6 +548,8 @@ module pep_reg_hub (
         endcase
         if (select_counts)
             local_value = port_counts[16 * access_address[3:0] +: 16];
+        else if (select_bist)
+            local_value = bist_value;
         else if (!select_global)
             local_value = 16'd0;
     end
