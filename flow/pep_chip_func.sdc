@@ -171,7 +171,10 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tdc_a_clk] -to [get_cl
 set_false_path -hold -from [get_clocks tdc_a_clk] -to [get_clocks clk]
 
 # Port A: Gray read pointers, receiver reset and handshake acknowledge back
-# from the core, bounded for the same reason.
+# from the core, bounded for the same reason. The self-test's pointer clear
+# and its muxes in front of each FIFO's port A join this group; both change
+# only while the receiver is held. Port A of each FIFO also takes clk
+# through its clock select, and those paths are timed at the core period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tdc_a_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tdc_a_clk]
 

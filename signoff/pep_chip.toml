@@ -129,6 +129,34 @@ from   = ["u_core.u_port_a.g_channel[*].u_fifo.write_gray", "u_core.u_port_b.g_c
           "u_core.u_reg_hub.reset_request", "u_core.u_reg_hub.response_toggle", "u_core.u_spi.request_toggle"]
 reason = "FIFO Gray pointers both ways (synthesis shares a pointer's top bit with the binary count, which is equal), the counter-copy and overflow toggles, the receiver reset requests and the SPI request and response toggles"
 
+# The FIFO self-test confirms each receiver's reset in the core before it
+# takes the FIFOs (specification, memory self-test, start and end).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_port_a.u_reset_sync.stage2", "u_core.u_port_b.u_reset_sync.stage2"]
+to     = ["u_core.u_mbist.g_confirm.u_held_sync_a.stage1", "u_core.u_mbist.g_confirm.u_held_sync_b.stage1"]
+reason = "each port's synchronized receiver reset request, seen in the core before the self-test starts"
+
+# A running self-test holds both receivers whatever RESET holds, so its hold
+# register joins the receiver reset request ahead of the port-domain
+# synchronizer. Both inputs of that OR are core registers and the request
+# only asks for a reset, so a change of either gives one clean edge.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core.u_reg_hub.reset_request"]
+gated_by = ["u_core.u_mbist.hold_q"]
+reason   = "the receiver reset request, held by a running self-test"
+
+# The pointer clear resets both sides of every FIFO asynchronously. It is
+# asserted only with the receiver held, so when it is released every
+# register of the write side holds its reset value and has it as its next
+# state, and no port clock edge can change one (specification, memory
+# self-test, path into the memories).
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_mbist.clear_q"]
+reason = "self-test pointer clear into the FIFO write sides, asserted and released only while their receiver is held and the write side is at its reset state"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_spi.request_write", "u_core.u_spi.request_address", "u_core.u_spi.request_wdata"]

@@ -197,10 +197,11 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make release-1.0-netlist` | release 1.0's synthesized chip netlist from its commit, for `signoff run signoff/pep_chip_vs_1_0.toml --only equiv` |
 
 Each project check has a `-fault` target that runs it on a bad input and
-succeeds only if the check fails. `make signoff` was run whole in run 18 (189 min at 8
-threads, layout stages already built), and passed; from a clean checkout
-with an empty build folder it fails `pep_chip` on `drc` (time-out) and
-`rebuilt` (the run's name in doc/io_timing.rst), as Status says.
+succeeds only if the check fails. `make signoff` was last run whole on
+release 1.1 (run 22), from a clone whose build folder started empty: both
+levels gave SIGNOFF PASS, the chip's DRC with the kit's extra rules
+included, and every project check passed but `make current-density`
+('tool:', under Closed and open).
 
 build/ is meant to be a link to a folder under /var/cache; each stage is
 redone only when the content of its inputs changes.
@@ -210,11 +211,11 @@ redone only when the content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog, one module per file |
-| tb/ | the chip bench and the beam bench, and the pending list (both locked for release 1.1) |
+| tb/ | the chip bench and the beam bench, with their self-test runs, and the planted-fault bench of the self-test |
 | model/ | Python reference model and the Murphi models |
 | tests/cases/ | generated bench inputs and their generator, and bad inputs for the project's checks |
 | flow/ | constraints by mode, ORFS settings and Tcl hooks |
 | scripts/ | CI steps, the project's own checks, chip finishing, layout picture |
-| signoff/ | locked limits and configurations |
+| signoff/ | limits (copied unchanged from the specification's lock), configurations and the pending list |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and recorded sign-off figures |
