@@ -45,6 +45,7 @@ bench:
 	$(SIGNOFF) run signoff/pep_chip.toml --only lock,design,bench --out build/signoff/pep_chip.bench
 
 include flow/flow.mk
+include flow/release.mk
 
 # -----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill, from the flow's GDS
@@ -512,28 +513,6 @@ io-timing-check-fault:
 	else \
 	    echo "io timing check rejected the changed figure, as it must" ; \
 	fi
-
-# -----------------------------------------------------------------------------
-# Release 1.0's synthesized chip netlist, from its own commit
-# -----------------------------------------------------------------------------
-.PHONY: release-1.0-netlist
-
-RELEASE_1_0_COMMIT  := c6a2a5cb161fad8a861805594b63a9e054eb73e6
-RELEASE_1_0_DIR     := build/release_1_0
-RELEASE_1_0_NETLIST := $(RELEASE_1_0_DIR)/src/build/pep_chip/results/1_2_yosys.v
-
-release-1.0-netlist: $(RELEASE_1_0_NETLIST)
-
-# The commit's tree builds in its own build folder with its own synthesis
-# target. Chip synthesis reads only the block's pins from its views, so the
-# block is taken through placement, as CI does, rather than routed.
-$(RELEASE_1_0_NETLIST):
-	rm -rf $(RELEASE_1_0_DIR)/src
-	mkdir -p $(RELEASE_1_0_DIR)/src
-	set -o pipefail ; git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)/src
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src chip-synth BEAM_VIEW_STAGE=3_place NUM_CORES=$(NUM_CORES) \
-	    || { rm -f $@ ; exit 1 ; }
-	test -s $@
 
 # -----------------------------------------------------------------------------
 # Power by unit, register group and window

@@ -56,6 +56,7 @@ module pep_mbist #(
 
     localparam LAST_PASS = PASSES - 1;
 
+    (* fsm_encoding = "none" *)
     reg  [3:0]             state;
     reg  [5:0]             step_count;
     reg                    abort_request;
