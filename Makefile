@@ -46,6 +46,7 @@ bench:
 
 include flow/flow.mk
 include flow/release.mk
+include flow/selftest.mk
 
 # -----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill, from the flow's GDS

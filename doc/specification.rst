@@ -1898,17 +1898,17 @@ zeros, every memory holds zeros when a test ends.
 The ports are tested in each direction that the function uses. A FIFO is
 written on port A and read on port B. A bank is tested in two passes: pass
 0 writes on port A and reads on port B, pass 1 writes on port B and reads on
-port A. The run times follow.
+port A. Pass 0 runs both backgrounds before pass 1. The run times follow.
 
 ========================= ============ ========== ==================================
 Controller                Passes       Memory     Whole test, start write to done
                                        cycles
 ========================= ============ ========== ==================================
-chip, eight FIFOs at once 1            5,120      5,132 cycles (36.7 us) with both
+chip, eight FIFOs at once 1            5,120      5,139 cycles (36.7 us) with both
                                                   receivers confirmed in reset,
-                                                  5,190 cycles with a stopped port
+                                                  5,200 cycles with a stopped port
                                                   clock
-``pep_beam``, both banks  2            10,240     10,250 cycles (73.2 us)
+``pep_beam``, both banks  2            10,240     10,256 cycles (73.3 us)
 ========================= ============ ========== ==================================
 
 The figures count core clock edges from the one that takes the start write
@@ -1972,7 +1972,8 @@ activity. A stopped TDC clock therefore neither blocks nor hangs a start. A
 port whose clock runs but whose receiver has not been seen in reset after
 64 cycles refuses the start. A beam's controller accepts a start only while
 the beam's ``rst_n`` (the core pipeline reset) is low. A start refused sets
-``BIST_CONTROL[2]`` and changes nothing else. A start written while a test
+``BIST_CONTROL[2]``, clears the results (section 16.4) and changes nothing
+outside the self-test registers. A start written while a test
 runs is ignored.
 
 While the chip's test runs, the pipeline reset and both receiver resets are
@@ -2015,7 +2016,9 @@ Chip      Beam    Name            Type  Reset   Function
 
 FIFO k is channel k of port A for k = 0 to 3 and channel k - 4 of port B for
 k = 4 to 7. The first fault is the first failing read in time, and among
-memories failing on the same read the lowest index. A start, accepted or
+memories failing on the same read the lowest index. ``failed``, the fail
+bits and the fault registers are set at the first failing read, while the
+test runs. A start, accepted or
 refused, clears every result bit and field. Results are kept until the next
 start or ``rst_n``. STATUS[10] follows the chip's ``failed`` bit and is read
 only, so a failed FIFO test raises the ``status`` pin; the beams report in
