@@ -144,7 +144,7 @@ module pep_selftest_faults_tb;
     localparam real SETTLE_NS      = 0.1;
     localparam real WATCHDOG_NS    = 2.0e6;
     localparam real POLL_LIMIT_NS  = 250_000.0;
-    localparam int  BEAM_TEST_CYCLES = 10_250;
+    localparam int  BEAM_TEST_CYCLES = 10_256;
 
 `ifdef BEAM_TOP
     localparam int  SITES          = 2;
