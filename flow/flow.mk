@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan and placement of both levels
+# flow.mk : ORFS stages of both levels, redone by content hash
 # =============================================================================
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -9,10 +9,27 @@ NUM_CORES   := 8
 BEAM_DIR := $(BUILD_DIR)/pep_beam
 CHIP_DIR := $(BUILD_DIR)/pep_chip
 
-# ORFS for one level, with its results, logs and reports under build/LEVEL
+# -----------------------------------------------------------------------------
+# Script snapshots
+# -----------------------------------------------------------------------------
+
+# OpenROAD reads a script line by line as it runs it, so an edit saved while
+# a stage runs would reach that stage halfway. Each stage rule therefore
+# first copies the hook scripts into build/LEVEL/scripts/STAGE, and its
+# sessions read only that copy (PEP_SCRIPTS, RUN_SCRIPT). The content hashes
+# below stay over the committed files.
+HOOK_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl)
+snapshot_dir = $(BUILD_DIR)/$(1)/scripts/$(2)
+snapshot     = @echo "Scripts of this stage: $(call snapshot_dir,$(1),$(2))" && \
+               rm -rf $(call snapshot_dir,$(1),$(2)) && mkdir -p $(call snapshot_dir,$(1),$(2)) && \
+               cp $(HOOK_SCRIPTS) $(3) $(call snapshot_dir,$(1),$(2))/
+
+# ORFS for one level and stage, with its results, logs and reports under
+# build/LEVEL
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   PROJECT_DIR=$(PROJECT_DIR) \
+  PEP_SCRIPTS=$(call snapshot_dir,$(1),$(2)) \
   NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   RESULTS_DIR=$(BUILD_DIR)/$(1)/results \
@@ -42,17 +59,21 @@ BEAM_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/scripts/pep_beam_*.tcl) \
                $(PROJECT_DIR)/flow/scripts/pep_place_repair.tcl \
                $(PROJECT_DIR)/flow/scripts/pep_rows.tcl \
                $(PROJECT_DIR)/flow/scripts/pep_tracks.tcl \
-               $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl
+               $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl \
+               $(wildcard $(PROJECT_DIR)/flow/scripts/pep_spares.tcl)
 CHIP_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/scripts/pep_chip_*.tcl) \
                $(wildcard $(PROJECT_DIR)/flow/scripts/pep_scan_*.tcl) \
                $(PROJECT_DIR)/flow/scripts/pep_place_repair.tcl \
                $(PROJECT_DIR)/flow/scripts/pep_rows.tcl \
                $(PROJECT_DIR)/flow/scripts/pep_tracks.tcl \
-               $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl
+               $(PROJECT_DIR)/flow/scripts/pep_fastroute.tcl \
+               $(wildcard $(PROJECT_DIR)/flow/scripts/pep_spares.tcl)
 ECO_SCRIPT    = $(PROJECT_DIR)/flow/scripts/pep_eco.tcl
 REPAIR_LIB    = $(PROJECT_DIR)/flow/scripts/pep_repair_lib.tcl
+CLOCK_LIB     = $(PROJECT_DIR)/flow/scripts/pep_clock_lib.tcl
 ROUTE_SCRIPTS = $(PROJECT_DIR)/flow/scripts/pep_cts.tcl \
-                $(PROJECT_DIR)/flow/scripts/pep_grt.tcl
+                $(PROJECT_DIR)/flow/scripts/pep_grt.tcl \
+                $(CLOCK_LIB)
 BEAM_VIEWS   = $(BEAM_DIR)/results/pep_beam.lef \
                $(BEAM_DIR)/results/pep_beam_slow.lib \
                $(BEAM_DIR)/results/pep_beam_fast.lib \
@@ -74,7 +95,7 @@ BEAM_VIEW_DONE   = $(if $(filter 3_place,$(BEAM_VIEW_STAGE)),$(BEAM_DIR)/place.d
 
 $(BEAM_DIR)/abstract.sha: $(BEAM_VIEW_DONE) always
 	@echo $(BEAM_VIEW_STAGE) > $(BEAM_DIR)/abstract.stage
-	$(call content_hash,$(BEAM_DIR)/place.sha $(BEAM_DIR)/abstract.stage $(wildcard $(BEAM_DIR)/final.sha) $(PROJECT_DIR)/flow/scripts/pep_abstract.tcl)
+	$(call content_hash,$(BEAM_DIR)/place.sha $(BEAM_DIR)/abstract.stage $(wildcard $(BEAM_DIR)/final.sha) $(PROJECT_DIR)/flow/scripts/pep_abstract.tcl $(CLOCK_LIB))
 
 $(CHIP_DIR)/synth.sha: $(BEAM_DIR)/abstract.done always
 	$(call content_hash,$(RTL_FILES) $(BEAM_VIEWS) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc) $(PROJECT_DIR)/flow/pep_chip/config.mk)
@@ -87,20 +108,25 @@ $(CHIP_DIR)/place.sha: $(CHIP_DIR)/synth.done always
 # -----------------------------------------------------------------------------
 
 $(BEAM_DIR)/synth.done: $(BEAM_DIR)/synth.sha
-	$(call orfs,pep_beam) clean_synth
-	$(call orfs,pep_beam) synth
+	$(call snapshot,pep_beam,synth)
+	$(call orfs,pep_beam,synth) clean_synth
+	$(call orfs,pep_beam,synth) synth
 	touch $@
 
 $(BEAM_DIR)/place.done: $(BEAM_DIR)/place.sha
-	$(call orfs,pep_beam) do-floorplan do-place
+	$(call snapshot,pep_beam,place)
+	$(call orfs,pep_beam,place) do-floorplan do-place
 	cp $(BEAM_DIR)/results/3_place.odb $(BEAM_DIR)/placed.odb
 	touch $@
 
 # One session per corner, so that each view carries its own corner's delays.
+ABSTRACT_SCRIPT = $(call snapshot_dir,pep_beam,abstract)/pep_abstract.tcl
+
 $(BEAM_DIR)/abstract.done: $(BEAM_DIR)/abstract.sha
-	$(call orfs,pep_beam) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/pep_abstract.tcl ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,pep_beam) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/pep_abstract.tcl ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(call orfs,pep_beam) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/pep_abstract.tcl ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=typ RUN_LOG_NAME_STEM=abstract_typ
+	$(call snapshot,pep_beam,abstract)
+	$(call orfs,pep_beam,abstract) run RUN_SCRIPT=$(ABSTRACT_SCRIPT) ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,pep_beam,abstract) run RUN_SCRIPT=$(ABSTRACT_SCRIPT) ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(call orfs,pep_beam,abstract) run RUN_SCRIPT=$(ABSTRACT_SCRIPT) ABSTRACT_STAGE=$(BEAM_VIEW_STAGE) ABSTRACT_CORNER=typ RUN_LOG_NAME_STEM=abstract_typ
 	touch $@
 
 # Clock tree, routing, fill and GDS of the block, from its placement
@@ -108,7 +134,8 @@ $(BEAM_DIR)/final.sha: $(BEAM_DIR)/place.done always
 	$(call content_hash,$(BEAM_DIR)/place.sha $(ROUTE_SCRIPTS))
 
 $(BEAM_DIR)/final.done: $(BEAM_DIR)/final.sha
-	$(call orfs,pep_beam) do-cts do-grt do-route do-finish do-gds
+	$(call snapshot,pep_beam,final)
+	$(call orfs,pep_beam,final) do-cts do-grt do-route do-finish do-gds
 	touch $@
 
 BEAM_CHECK_DB ?= $(BEAM_DIR)/placed.odb
@@ -120,19 +147,22 @@ beam-place:    $(BEAM_DIR)/place.done
 beam-abstract: $(BEAM_DIR)/abstract.done
 
 beam-check: beam-place
-	$(call orfs,pep_beam) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl CHECK_DB=$(BEAM_CHECK_DB) RUN_LOG_NAME_STEM=check_floorplan
+	$(call snapshot,pep_beam,check,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+	$(call orfs,pep_beam,check) run RUN_SCRIPT=$(call snapshot_dir,pep_beam,check)/check_floorplan.tcl CHECK_DB=$(BEAM_CHECK_DB) RUN_LOG_NAME_STEM=check_floorplan
 
 # -----------------------------------------------------------------------------
 # pep_chip
 # -----------------------------------------------------------------------------
 
 $(CHIP_DIR)/synth.done: $(CHIP_DIR)/synth.sha
-	$(call orfs,pep_chip) clean_synth
-	$(call orfs,pep_chip) synth
+	$(call snapshot,pep_chip,synth)
+	$(call orfs,pep_chip,synth) clean_synth
+	$(call orfs,pep_chip,synth) synth
 	touch $@
 
 $(CHIP_DIR)/place.done: $(CHIP_DIR)/place.sha
-	$(call orfs,pep_chip) do-floorplan do-place
+	$(call snapshot,pep_chip,place)
+	$(call orfs,pep_chip,place) do-floorplan do-place
 	cp $(CHIP_DIR)/results/3_place.odb $(CHIP_DIR)/placed.odb
 	touch $@
 
@@ -144,12 +174,13 @@ $(CHIP_DIR)/place.done: $(CHIP_DIR)/place.sha
 SHIFT_HOLD_SCRIPTS = $(PROJECT_DIR)/flow/scripts/pep_shift_hold.tcl $(REPAIR_LIB)
 
 $(CHIP_DIR)/cts.sha: $(CHIP_DIR)/place.done always
-	$(call content_hash,$(CHIP_DIR)/place.sha $(PROJECT_DIR)/flow/scripts/pep_cts.tcl $(SHIFT_HOLD_SCRIPTS) $(PROJECT_DIR)/flow/pep_chip_shift.sdc)
+	$(call content_hash,$(CHIP_DIR)/place.sha $(PROJECT_DIR)/flow/scripts/pep_cts.tcl $(CLOCK_LIB) $(SHIFT_HOLD_SCRIPTS) $(PROJECT_DIR)/flow/pep_chip_shift.sdc)
 
 $(CHIP_DIR)/cts.done: $(CHIP_DIR)/cts.sha
-	$(call orfs,pep_chip) do-cts
+	$(call snapshot,pep_chip,cts)
+	$(call orfs,pep_chip,cts) do-cts
 	rm -f $(CHIP_DIR)/results/4_cts.odb
-	$(call orfs,pep_chip) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/pep_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	$(call orfs,pep_chip,cts) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,cts)/pep_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  ECO_INPUT=$(CHIP_DIR)/results/4_1_cts.odb ECO_OUTPUT=$(CHIP_DIR)/results/4_cts.odb
 	test -s $(CHIP_DIR)/results/4_cts.odb
 	touch $@
@@ -159,14 +190,16 @@ $(CHIP_DIR)/grt.sha: $(CHIP_DIR)/cts.done always
 
 # The chip repairs on global-route wires in its own hook (pep_grt.tcl).
 $(CHIP_DIR)/grt.done: $(CHIP_DIR)/grt.sha
-	$(call orfs,pep_chip) do-grt SKIP_INCREMENTAL_REPAIR=1
+	$(call snapshot,pep_chip,grt)
+	$(call orfs,pep_chip,grt) do-grt SKIP_INCREMENTAL_REPAIR=1
 	touch $@
 
 $(CHIP_DIR)/route.sha: $(CHIP_DIR)/grt.done always
 	$(call content_hash,$(CHIP_DIR)/grt.sha)
 
 $(CHIP_DIR)/route.done: $(CHIP_DIR)/route.sha
-	$(call orfs,pep_chip) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call snapshot,pep_chip,route)
+	$(call orfs,pep_chip,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Repair round on the routed database (flow/scripts/pep_eco.tcl): parasitics
@@ -174,13 +207,14 @@ $(CHIP_DIR)/route.done: $(CHIP_DIR)/route.sha
 # targets, hold in shift, then slew, fanout and
 # timing in func with the changed nets routed again. It writes 6_1_fill.odb,
 # from which the flow's final report and GDS follow.
-eco_step = $(call orfs,pep_chip) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(1) \
+eco_step = $(call orfs,pep_chip,eco) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,eco)/pep_eco.tcl RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(1) \
   ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(CHIP_DIR)/objects/eco_route.spef
 
 $(CHIP_DIR)/eco.sha: $(CHIP_DIR)/route.done always
-	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc))
+	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(CLOCK_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc))
 
 $(CHIP_DIR)/eco.done: $(CHIP_DIR)/eco.sha
+	$(call snapshot,pep_chip,eco)
 	rm -f $(CHIP_DIR)/objects/eco_route.spef* $(CHIP_DIR)/objects/eco_clock.odb $(CHIP_DIR)/objects/eco_shift.odb $(CHIP_DIR)/results/6_1_fill.odb
 	$(call eco_step,extract,$(CHIP_DIR)/results/5_route.odb,)
 	test -s $(CHIP_DIR)/objects/eco_route.spef.slow
@@ -198,7 +232,8 @@ $(CHIP_DIR)/final.sha: $(CHIP_DIR)/eco.done always
 	$(call content_hash,$(CHIP_DIR)/eco.sha)
 
 $(CHIP_DIR)/final.done: $(CHIP_DIR)/final.sha
-	$(call orfs,pep_chip) do-6_final.sdc do-6_report do-gds
+	$(call snapshot,pep_chip,final)
+	$(call orfs,pep_chip,final) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 .PHONY: chip-cts chip-grt chip-route chip-eco chip-final
@@ -215,7 +250,8 @@ chip-synth: $(CHIP_DIR)/synth.done
 chip-place: $(CHIP_DIR)/place.done
 
 chip-check: chip-place
-	$(call orfs,pep_chip) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl CHECK_DB=$(CHIP_CHECK_DB) RUN_LOG_NAME_STEM=check_floorplan
+	$(call snapshot,pep_chip,check,$(PROJECT_DIR)/scripts/check_floorplan.tcl)
+	$(call orfs,pep_chip,check) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,check)/check_floorplan.tcl CHECK_DB=$(CHIP_CHECK_DB) RUN_LOG_NAME_STEM=check_floorplan
 
 # -----------------------------------------------------------------------------
 # Placed netlists

@@ -7,6 +7,7 @@ set view_corner $::env(ABSTRACT_CORNER)
 set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] pep_clock_lib.tcl]
 
 # The top is built against the routed block; before routing exists, the
 # placed block stands in with estimated wires.
@@ -36,20 +37,12 @@ if { $view_stage eq "6_final" } {
 set_clock_latency -source 0 [all_clocks]
 
 # Mean clock arrival at the block's registers, which the top's tree allows for
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if { $arrival ne "" } {
-    set total [expr { $total + $arrival }]
-    incr count
-  }
-}
-if { $count == 0 } {
+set arrivals [pep_pin_arrivals [all_registers -edge_triggered -clock_pins]]
+if { [llength $arrivals] == 0 } {
   error "no register clock arrivals in the block"
 }
 set latency [open $::env(RESULTS_DIR)/pep_beam_latency_$view_corner.txt w]
-puts $latency [format "%.3f" [expr { $total / $count }]]
+puts $latency [format "%.3f" [pep_mean $arrivals]]
 close $latency
 
 write_timing_model -scene $view_corner -library_name pep_beam_$view_corner $::env(RESULTS_DIR)/pep_beam_$view_corner.lib

@@ -2,6 +2,8 @@
 # pep_cts.tcl : early SRAM clocks, post-tree constraints and repair
 # =============================================================================
 
+source [file join [file dirname [info script]] pep_clock_lib.tcl]
+
 # -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
@@ -13,11 +15,6 @@
 # read paths and input hold both gain from an early clock, and the block's own
 # insertion delay ahead for a hardened block (PEP_BLOCK_LATENCY, master and
 # ns), so that the block's registers line up with the top's.
-
-proc ::pep_arrival { iterm } {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    return [get_property [get_pins $name] arrival_max_rise]
-}
 
 # Latency of the clock's falling edge at a pin: its fall arrival less the
 # time of the falling edge, half the period (the chip's clocks are created
@@ -32,33 +29,6 @@ proc ::pep_fall_latency { iterm clock } {
     return [expr { $arrival - $edge }]
 }
 
-proc ::pep_is_clock_buffer { inst } {
-    set master [$inst getMaster]
-    if { [$master getType] ne "CORE" } {
-        return 0
-    }
-    return [string match "sg13g2_buf_*" [$master getName]]
-}
-
-proc ::pep_net_driver { net } {
-    foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc ::pep_load_count { net } {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-            incr count
-        }
-    }
-    return $count
-}
-
 proc ::pep_pin_clock { iterm } {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set clocks [get_property [get_pins $name] clocks]
@@ -68,60 +38,10 @@ proc ::pep_pin_clock { iterm } {
     return [get_property $clocks full_name]
 }
 
-# Mean arrival at the rising-edge registers of each clock, computed once per
-# clock
-proc ::pep_mean_arrival { clock } {
-    if { [info exists ::pep_mean($clock)] } {
-        return $::pep_mean($clock)
-    }
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks $clock] -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if { $arrival ne "" } {
-            set total [expr { $total + $arrival }]
-            incr count
-        }
-    }
-    if { $count == 0 } {
-        error "pep_cts: no register clock arrivals for $clock"
-    }
-    set ::pep_mean($clock) [expr { $total / $count }]
-    puts [format "pep_cts: %s registers' mean clock arrival %.3f ns over %d pins" $clock $::pep_mean($clock) $count]
-    return $::pep_mean($clock)
-}
-
-# A buffer left without loads is removed, and so on up the tree
-proc ::pep_prune { net } {
-    while { [pep_load_count $net] == 0 } {
-        set driver [pep_net_driver $net]
-        if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
-            return
-        }
-        set inst [$driver getInst]
-        set upper ""
-        foreach iterm [$inst getITerms] {
-            if { [$iterm isInputSignal] } {
-                set upper [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        if { $upper eq "" || $upper eq "NULL" } {
-            return
-        }
-        set net $upper
-    }
-}
-
 set early_ns   [expr { [info exists ::env(PEP_SRAM_EARLY)] ? $::env(PEP_SRAM_EARLY) : 0.0 }]
 set sram_pins  [expr { [info exists ::env(PEP_SRAM_CLOCK_PINS)] ? $::env(PEP_SRAM_CLOCK_PINS) : "" }]
 array set block_latency [expr { [info exists ::env(PEP_BLOCK_LATENCY)] ? $::env(PEP_BLOCK_LATENCY) : "" }]
 set block      [ord::get_db_block]
-
-# Wire beyond the buffer is counted at 0.4 ns a millimetre.
-set buffer_delay  0.15
-set wire_delay_um 0.0004
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
@@ -135,7 +55,7 @@ foreach inst [$block getInsts] {
     }
     if { [info exists block_latency($master_name)] } {
         set iterm [$inst findITerm clk]
-        lappend macro_pins [list $iterm [expr { [pep_mean_arrival [pep_pin_clock $iterm]] - $block_latency($master_name) }]]
+        lappend macro_pins [list $iterm [expr { [pep_clock_mean [pep_pin_clock $iterm]] - $block_latency($master_name) }]]
         continue
     }
     foreach pin_name $sram_pins {
@@ -143,7 +63,7 @@ foreach inst [$block getInsts] {
         if { $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" } {
             continue
         }
-        lappend macro_pins [list $iterm [expr { [pep_mean_arrival [pep_pin_clock $iterm]] - $early_ns }]]
+        lappend macro_pins [list $iterm [expr { [pep_clock_mean [pep_pin_clock $iterm]] - $early_ns }]]
     }
 }
 
@@ -229,7 +149,7 @@ if { $port_names ne "" } {
             foreach input [$inverter getITerms] {
                 if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
                     set clock [pep_pin_clock $input]
-                    lappend port_pins [list $input [pep_mean_arrival $clock] fall]
+                    lappend port_pins [list $input [pep_clock_mean $clock] fall]
                 }
             }
         }
@@ -242,94 +162,22 @@ puts "pep_cts: [llength $port_pins] falling-edge port register clocks"
 # 0.5 ns off their clock's mean. Each gate's clock pin is moved like a macro
 # pin, onto a net that lands its registers on the mean: the mean less the
 # branch's own delay from the gate's pin to its registers.
-proc ::pep_gate_sinks { net } {
-    set sinks {}
-    set nets [list $net]
-    while { [llength $nets] > 0 } {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if { ![$iterm isInputSignal] } {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if { [pep_is_clock_buffer $inst] || [string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
-                    foreach output [$inst getITerms] {
-                        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-                            lappend next [$output getNet]
-                        }
-                    }
-                } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-                    lappend sinks $iterm
-                }
-            }
-        }
-        set nets $next
-    }
-    return $sinks
-}
-
 set gate_pins {}
 if { [info exists ::env(PEP_GATE_LANDING)] && $::env(PEP_GATE_LANDING) } {
-    foreach inst [$block getInsts] {
-        if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set gated_net [[$inst findITerm GCLK] getNet]
-        if { [$clock_pin getNet] eq "NULL" || $gated_net eq "NULL" } {
-            continue
-        }
-        set total 0.0
-        set count 0
-        foreach sink [pep_gate_sinks $gated_net] {
-            set arrival [pep_arrival $sink]
-            if { $arrival ne "" } {
-                set total [expr { $total + $arrival }]
-                incr count
-            }
-        }
-        if { $count == 0 } {
+    foreach gate [pep_clock_gates] {
+        lassign $gate inst clock_pin gated_net
+        set arrivals [pep_sink_arrivals $gated_net]
+        if { [llength $arrivals] == 0 } {
             error "pep_cts: no register clock arrivals behind [$inst getName]"
         }
-        set branch [expr { $total / $count - [pep_arrival $clock_pin] }]
-        lappend gate_pins [list $clock_pin [expr { [pep_mean_arrival [pep_pin_clock $clock_pin]] - $branch }] rise]
+        set branch [expr { [pep_mean $arrivals] - [pep_arrival $clock_pin] }]
+        lappend gate_pins [list $clock_pin [expr { [pep_clock_mean [pep_pin_clock $clock_pin]] - $branch }] rise]
     }
 }
 puts "pep_cts: [llength $gate_pins] clock gate pins"
 
-# A net behind a clock gate, found by walking up the buffers above it. Macro
-# pins and port registers must stay on free-running nets.
-proc ::pep_is_gated { net } {
-    for { set depth 0 } { $depth < 64 } { incr depth } {
-        set driver [pep_net_driver $net]
-        if { $driver eq "" } {
-            return 0
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if { [string match "sg13g2_*lgcp_*" $master_name] } {
-            return 1
-        }
-        if { ![pep_is_clock_buffer $inst] && ![string match "sg13g2_inv_*" $master_name] } {
-            return 0
-        }
-        set upper ""
-        foreach iterm [$inst getITerms] {
-            if { [$iterm isInputSignal] } {
-                set upper [$iterm getNet]
-            }
-        }
-        if { $upper eq "" || $upper eq "NULL" } {
-            return 0
-        }
-        set net $upper
-    }
-    error "pep_cts: no clock root above [$net getName]"
-}
-
 # Candidate nets: outputs of the tree's buffers ahead of every clock gate, by
-# clock
+# clock. Macro pins and port registers must stay on free-running nets.
 set candidates {}
 set gated_nets 0
 foreach net [$block getNets] {
@@ -383,8 +231,7 @@ foreach entry [concat $macro_pins $port_pins $gate_pins] {
             set arrival $fall
         }
         set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
-        set landing  [expr { $arrival + $buffer_delay + $wire_delay_um * $distance }]
-        set cost     [expr { abs($landing - $target) + 0.0002 * $distance }]
+        set cost     [pep_landing_cost $arrival $distance $target]
         if { $cost < $best_cost } {
             set best_cost $cost
             set best $net
@@ -394,27 +241,12 @@ foreach entry [concat $macro_pins $port_pins $gate_pins] {
         error "pep_cts: no tree net for $pin_name"
     }
 
-    # Own buffer beside the pin, fed from the chosen net
-    set master [[[pep_net_driver $best] getInst] getMaster]
     if { [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
         set name "gate_clock_[incr moved]"
     } else {
         set name [expr { $edge eq "fall" ? "port_clock_" : "macro_clock_" }][incr moved]
     }
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    $iterm connect $net
-    foreach buffer_term [$buffer getITerms] {
-        if { [$buffer_term isOutputSignal] } {
-            $buffer_term connect $net
-        } elseif { [$buffer_term isInputSignal] } {
-            $buffer_term connect $best
-        }
-    }
+    pep_feed_pin $iterm $best $name
     lappend old_nets $old_net
     puts [format "pep_cts: %s target %.3f ns, was %.3f ns, now from %s" $pin_name $target $before [$best getName]]
 }

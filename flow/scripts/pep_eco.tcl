@@ -23,6 +23,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] pep_repair_lib.tcl]
+source [file join [file dirname [info script]] pep_clock_lib.tcl]
 pep_require {ECO_STEP ECO_INPUT ECO_SPEF}
 set step $::env(ECO_STEP)
 
@@ -92,100 +93,8 @@ set hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.10 }]
 
 # -----------------------------------------------------------------------------
-# Block clock pins
+# Clock pin landing
 # -----------------------------------------------------------------------------
-
-# The tree builder aims each pep_beam clock pin at the chip registers' mean
-# arrival less the block's own insertion delay, on placement estimates. On
-# the routed chip of run 14 the pins came 0.2 ns and 0.5 ns early, so the
-# blocks' registers led the chip's. Buffers are therefore added in front of
-# each pin, beside it, one at a time on the extracted wires, until the pin
-# reaches its target. A pin that is late stays as it is and is reported.
-# Clock tree helpers of the clock step
-proc ::pep_eco_arrival { iterm } {
-    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    return [expr { [string is double -strict $arrival] ? $arrival : "" }]
-}
-
-proc ::pep_eco_is_clock_buffer { inst } {
-    return [expr { [[$inst getMaster] getType] eq "CORE" && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] }]
-}
-
-proc ::pep_eco_net_driver { net } {
-    foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc ::pep_eco_load_count { net } {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-            incr count
-        }
-    }
-    return $count
-}
-
-proc ::pep_eco_input_net { inst } {
-    foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-# Register clock pins below a gate's output, through buffers and inverters
-proc ::pep_eco_gate_sinks { net } {
-    set sinks {}
-    set nets [list $net]
-    while { [llength $nets] > 0 } {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if { ![$iterm isInputSignal] } {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if { [pep_eco_is_clock_buffer $inst] || [string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
-                    foreach output [$inst getITerms] {
-                        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-                            lappend next [$output getNet]
-                        }
-                    }
-                } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-                    lappend sinks $iterm
-                }
-            }
-        }
-        set nets $next
-    }
-    return $sinks
-}
-
-# The cell at the root of a clock net: the first driver above it, through
-# buffers and inverters, that is neither
-proc ::pep_eco_root { net } {
-    for { set depth 0 } { $depth < 64 } { incr depth } {
-        set driver [pep_eco_net_driver $net]
-        if { $driver eq "" } {
-            return ""
-        }
-        set inst [$driver getInst]
-        if { ![pep_eco_is_clock_buffer $inst] && ![string match "sg13g2_inv_*" [[$inst getMaster] getName]] } {
-            return $inst
-        }
-        set net [pep_eco_input_net $inst]
-        if { $net eq "" } {
-            return ""
-        }
-    }
-    utl::error FLW 44 "pep_eco: no clock root above [$net getName]"
-}
 
 # Moves a clock pin onto a buffer of its own beside it, fed from the tree net
 # of the given clock that brings the pin closest to its target arrival: a
@@ -195,22 +104,20 @@ proc ::pep_eco_root { net } {
 proc ::pep_eco_land { pin target clock prefix } {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffer_delay  0.15
-    set wire_delay_um 0.0004
     set box   [$pin getBBox]
     set pin_x [$box xMin]
     set pin_y [$box yMin]
     set best ""
     set best_cost 1e9
     foreach net [$block getNets] {
-        if { [$net getSigType] ne "CLOCK" || [pep_eco_load_count $net] >= 8 } {
+        if { [$net getSigType] ne "CLOCK" || [pep_load_count $net] >= 8 } {
             continue
         }
-        set driver [pep_eco_net_driver $net]
-        if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] } {
+        set driver [pep_net_driver $net]
+        if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
             continue
         }
-        set root [pep_eco_root $net]
+        set root [pep_clock_root $net]
         if { $root eq "" || ![string match "sg13g2_IOPad*" [[$root getMaster] getName]] } {
             continue
         }
@@ -218,13 +125,13 @@ proc ::pep_eco_land { pin target clock prefix } {
         if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne $clock } {
             continue
         }
-        set arrival [pep_eco_arrival $driver]
+        set arrival [pep_arrival $driver]
         if { $arrival eq "" } {
             continue
         }
         set driver_box [[$driver getInst] getBBox]
         set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
-        set cost [expr { abs($arrival + $buffer_delay + $wire_delay_um * $distance - $target) + 0.0002 * $distance }]
+        set cost [pep_landing_cost $arrival $distance $target]
         if { $cost < $best_cost } {
             set best_cost $cost
             set best $net
@@ -235,45 +142,22 @@ proc ::pep_eco_land { pin target clock prefix } {
         utl::error FLW 43 "pep_eco: no free-running $clock tree net for $pin_name"
     }
     set old_net [$pin getNet]
-    set name    "${prefix}_[incr ::pep_eco_landed]"
-    set buffer  [odb::dbInst_create $block [[[pep_eco_net_driver $best] getInst] getMaster] $name]
-    set net     [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    $pin disconnect
-    $pin connect $net
-    foreach buffer_term [$buffer getITerms] {
-        if { [$buffer_term isOutputSignal] } {
-            $buffer_term connect $net
-        } elseif { [$buffer_term isInputSignal] } {
-            $buffer_term connect $best
-        }
-    }
-    pep_eco_prune $old_net
+    pep_feed_pin $pin $best "${prefix}_[incr ::pep_eco_landed]"
+    pep_prune $old_net
     return $best
 }
 set ::pep_eco_landed 0
 
-# A tree buffer left without loads is removed, and so on up the tree
-proc ::pep_eco_prune { net } {
-    while { [pep_eco_load_count $net] == 0 } {
-        set driver [pep_eco_net_driver $net]
-        if { $driver eq "" || ![pep_eco_is_clock_buffer [$driver getInst]] } {
-            return
-        }
-        set inst  [$driver getInst]
-        set upper [pep_eco_input_net $inst]
-        puts "pep_eco: [$inst getName] left without loads, removed"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        if { $upper eq "" } {
-            return
-        }
-        set net $upper
-    }
-}
+# -----------------------------------------------------------------------------
+# Block clock pins
+# -----------------------------------------------------------------------------
 
+# The tree builder aims each pep_beam clock pin at the chip registers' mean
+# arrival less the block's own insertion delay, on placement estimates. On
+# the routed chip of run 14 the pins came 0.2 ns and 0.5 ns early, so the
+# blocks' registers led the chip's. Buffers are therefore added in front of
+# each pin, beside it, one at a time on the extracted wires, until the pin
+# reaches its target. A pin that is late stays as it is and is reported.
 if { $step eq "clock" } {
     pep_require {PEP_BLOCK_LATENCY}
 
@@ -310,24 +194,7 @@ if { $step eq "clock" } {
     set max_stages 16
 
     # Chip registers on the rising edge of clk alone
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
-        set clocks [get_property $pin clocks]
-        if { [llength $clocks] != 1 || [get_property $clocks full_name] ne "clk" } {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if { [string is double -strict $arrival] } {
-            set total [expr { $total + $arrival }]
-            incr count
-        }
-    }
-    if { $count == 0 } {
-        utl::error FLW 36 "pep_eco: no chip register arrivals on clk"
-    }
-    set chip_mean [expr { $total / $count }]
-    puts [format "pep_eco: clk registers' mean arrival %.3f ns over %d pins (slow, extracted)" $chip_mean $count]
+    set chip_mean [pep_clock_mean clk -single_clock 1]
 
     set stages 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -372,29 +239,15 @@ if { $step eq "clock" } {
     # lands the gate's registers on the mean (slow corner, extracted wires;
     # the new short nets count as without wire until they are routed).
     set gate_late [expr { [info exists ::env(ECO_GATE_LATE)] ? $::env(ECO_GATE_LATE) : 0.40 }]
-    set block [ord::get_db_block]
     set landed 0
-    foreach inst [$block getInsts] {
-        if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set gated_net [[$inst findITerm GCLK] getNet]
-        if { [$clock_pin getNet] eq "NULL" || $gated_net eq "NULL" } {
-            continue
-        }
+    foreach gate [pep_clock_gates] {
+        lassign $gate inst clock_pin gated_net
         set pin_name "[$inst getName]/CLK"
         set clocks [get_property [get_pins $pin_name] clocks]
         if { [llength $clocks] != 1 || [get_property $clocks full_name] ne "clk" } {
             continue
         }
-        set arrivals {}
-        foreach sink [pep_eco_gate_sinks $gated_net] {
-            set arrival [pep_eco_arrival $sink]
-            if { $arrival ne "" } {
-                lappend arrivals $arrival
-            }
-        }
+        set arrivals [pep_sink_arrivals $gated_net]
         if { [llength $arrivals] == 0 } {
             utl::error FLW 42 "pep_eco: no register clock arrivals behind [$inst getName]"
         }
@@ -402,17 +255,14 @@ if { $step eq "clock" } {
         if { $latest - $chip_mean <= $gate_late } {
             continue
         }
-        set shift  [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $chip_mean }]
-        set target [expr { [pep_eco_arrival $clock_pin] - $shift }]
-        set before [pep_eco_arrival $clock_pin]
+        set shift  [expr { [pep_mean $arrivals] - $chip_mean }]
+        set target [expr { [pep_arrival $clock_pin] - $shift }]
+        set before [pep_arrival $clock_pin]
         set best   [pep_eco_land $clock_pin $target clk gate_landing]
-        set arrivals {}
-        foreach sink [pep_eco_gate_sinks $gated_net] {
-            lappend arrivals [pep_eco_arrival $sink]
-        }
+        set arrivals [pep_sink_arrivals $gated_net]
         incr landed
         puts [format "pep_eco: %s latest register %+.3f ns from the mean; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; latest now %+.3f ns" \
-            $pin_name [expr { $latest - $chip_mean }] $target $before [pep_eco_arrival $clock_pin] [$best getName] \
+            $pin_name [expr { $latest - $chip_mean }] $target $before [pep_arrival $clock_pin] [$best getName] \
             [expr { [tcl::mathfunc::max {*}$arrivals] - $chip_mean }]]
     }
     puts "pep_eco: $landed clock gates moved onto earlier tree nets (latest register over $gate_late ns after the mean)"
@@ -434,23 +284,7 @@ if { $step eq "shift" } {
     # the clk tree net that lands them on the mean (slow corner, extracted
     # wires). The hold repair in shift follows.
     set mux_late [expr { [info exists ::env(ECO_MUX_LATE)] ? $::env(ECO_MUX_LATE) : 0.30 }]
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
-        if { ![string match "sg13g2_*" [get_property [get_cells -of_objects $pin] ref_name]] } {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if { [string is double -strict $arrival] } {
-            set total [expr { $total + $arrival }]
-            incr count
-        }
-    }
-    if { $count == 0 } {
-        utl::error FLW 45 "pep_eco: no clk register arrivals in shift"
-    }
-    set shift_mean [expr { $total / $count }]
-    puts [format "pep_eco: clk registers' mean arrival in shift %.3f ns over %d pins (slow, extracted)" $shift_mean $count]
+    set shift_mean [pep_clock_mean clk -cells "sg13g2_*"]
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if { ![string match "sg13g2_mux2_*" [[$inst getMaster] getName]] } {
@@ -461,35 +295,21 @@ if { $step eq "shift" } {
         if { [$test_pin getNet] eq "NULL" || [[$test_pin getNet] getSigType] ne "CLOCK" || $out_net eq "NULL" } {
             continue
         }
-        set arrivals {}
-        foreach sink [pep_eco_gate_sinks $out_net] {
-            if { ![string match "sg13g2_*" [[[$sink getInst] getMaster] getName]] } {
-                continue
-            }
-            set arrival [pep_eco_arrival $sink]
-            if { $arrival ne "" } {
-                lappend arrivals $arrival
-            }
-        }
+        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
         if { [llength $arrivals] == 0 } {
             continue
         }
-        set late [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $shift_mean }]
+        set late [expr { [pep_mean $arrivals] - $shift_mean }]
         if { $late <= $mux_late } {
             puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift, left" [$inst getName] $late]
             continue
         }
-        set before [pep_eco_arrival $test_pin]
+        set before [pep_arrival $test_pin]
         set best   [pep_eco_land $test_pin [expr { $before - $late }] clk test_clock_landing]
-        set arrivals {}
-        foreach sink [pep_eco_gate_sinks $out_net] {
-            if { [string match "sg13g2_*" [[[$sink getInst] getMaster] getName]] } {
-                lappend arrivals [pep_eco_arrival $sink]
-            }
-        }
+        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
         puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; registers now %+.3f ns" \
-            [$inst getName] $late [expr { $before - $late }] $before [pep_eco_arrival $test_pin] [$best getName] \
-            [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $shift_mean }]]
+            [$inst getName] $late [expr { $before - $late }] $before [pep_arrival $test_pin] [$best getName] \
+            [expr { [pep_mean $arrivals] - $shift_mean }]]
         incr moved
     }
     puts "pep_eco: $moved clock mux test inputs moved onto earlier clk tree nets"

@@ -76,7 +76,7 @@ check_placement -verbose
 # timing repair here, and the flow's repair in this step is skipped
 # (SKIP_INCREMENTAL_REPAIR, set by flow/flow.mk).
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
-    source $::env(PROJECT_DIR)/flow/scripts/pep_supply_pins.tcl
+    source [file join [file dirname [info script]] pep_supply_pins.tcl]
     set_propagated_clock [all_clocks]
     global_route -congestion_iterations 30 -verbose
     estimate_parasitics -global_routing

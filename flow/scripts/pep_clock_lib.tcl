@@ -1,0 +1,238 @@
+# =============================================================================
+# pep_clock_lib.tcl : clock tree procedures of the tree and repair steps
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Tree walks
+# -----------------------------------------------------------------------------
+
+proc ::pep_is_clock_buffer { inst } {
+    set master [$inst getMaster]
+    return [expr { [$master getType] eq "CORE" && [string match "sg13g2_buf_*" [$master getName]] }]
+}
+
+proc ::pep_is_clock_inverter { inst } {
+    return [string match "sg13g2_inv_*" [[$inst getMaster] getName]]
+}
+
+proc ::pep_net_driver { net } {
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc ::pep_load_count { net } {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc ::pep_input_net { inst } {
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Register clock pins below a net, through buffers and inverters
+proc ::pep_gate_sinks { net } {
+    set sinks {}
+    set nets [list $net]
+    while { [llength $nets] > 0 } {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if { ![$iterm isInputSignal] } {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if { [pep_is_clock_buffer $inst] || [pep_is_clock_inverter $inst] } {
+                    foreach output [$inst getITerms] {
+                        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+# The first cell above a clock net, through buffers and inverters, that is
+# neither: a pad, clock gate or clock mux
+proc ::pep_clock_root { net } {
+    for { set depth 0 } { $depth < 64 } { incr depth } {
+        set driver [pep_net_driver $net]
+        if { $driver eq "" } {
+            return ""
+        }
+        set inst [$driver getInst]
+        if { ![pep_is_clock_buffer $inst] && ![pep_is_clock_inverter $inst] } {
+            return $inst
+        }
+        set net [pep_input_net $inst]
+        if { $net eq "" } {
+            return ""
+        }
+    }
+    utl::error FLW 44 "pep_clock: no clock root above [$net getName]"
+}
+
+proc ::pep_is_gated { net } {
+    set root [pep_clock_root $net]
+    return [expr { $root ne "" && [string match "sg13g2_*lgcp_*" [[$root getMaster] getName]] }]
+}
+
+# Clock gates with both clock pins connected, as {gate clock_pin gated_net}
+proc ::pep_clock_gates { } {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if { [$clock_pin getNet] ne "NULL" && $gated_net ne "NULL" } {
+            lappend gates [list $inst $clock_pin $gated_net]
+        }
+    }
+    return $gates
+}
+
+# A tree buffer left without loads is removed, and so on up the tree
+proc ::pep_prune { net } {
+    while { [pep_load_count $net] == 0 } {
+        set driver [pep_net_driver $net]
+        if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
+            return
+        }
+        set inst  [$driver getInst]
+        set upper [pep_input_net $inst]
+        puts "pep_clock: [$inst getName] left without loads, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if { $upper eq "" } {
+            return
+        }
+        set net $upper
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+
+proc ::pep_arrival { iterm } {
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    return [expr { [string is double -strict $arrival] ? $arrival : "" }]
+}
+
+proc ::pep_mean { values } {
+    return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# Arrivals at the timing pins given, leaving out pins without one
+proc ::pep_pin_arrivals { pins } {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if { [string is double -strict $arrival] } {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+# Arrivals at the register clock pins below a net, of cells matching a pattern
+proc ::pep_sink_arrivals { net { cells * } } {
+    set arrivals {}
+    foreach sink [pep_gate_sinks $net] {
+        if { ![string match $cells [[[$sink getInst] getMaster] getName]] } {
+            continue
+        }
+        set arrival [pep_arrival $sink]
+        if { $arrival ne "" } {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+# Mean arrival at a clock's rising-edge registers, once a session for each
+# selection. With -single_clock 1 a pin that sees another clock too is left
+# out, and -cells keeps only cells whose master matches the pattern.
+proc ::pep_clock_mean { clock args } {
+    set key "$clock $args"
+    if { [info exists ::pep_clock_means($key)] } {
+        return $::pep_clock_means($key)
+    }
+    set single [expr { [dict exists $args -single_clock] && [dict get $args -single_clock] }]
+    set cells  [expr { [dict exists $args -cells] ? [dict get $args -cells] : "*" }]
+    set pins {}
+    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks $clock] -clock_pins] {
+        if { $single } {
+            set clocks [get_property $pin clocks]
+            if { [llength $clocks] != 1 || [get_property $clocks full_name] ne $clock } {
+                continue
+            }
+        }
+        if { $cells ne "*" && ![string match $cells [get_property [get_cells -of_objects $pin] ref_name]] } {
+            continue
+        }
+        lappend pins $pin
+    }
+    set arrivals [pep_pin_arrivals $pins]
+    if { [llength $arrivals] == 0 } {
+        utl::error FLW 36 "pep_clock: no register clock arrivals for $clock"
+    }
+    set ::pep_clock_means($key) [pep_mean $arrivals]
+    puts [format "pep_clock: %s registers' mean clock arrival %.3f ns over %d pins" \
+        $clock $::pep_clock_means($key) [llength $arrivals]]
+    return $::pep_clock_means($key)
+}
+
+# -----------------------------------------------------------------------------
+# Landing a clock pin
+# -----------------------------------------------------------------------------
+
+# Arrival at a pin fed from a tree net through a new buffer beside the pin,
+# with wire beyond the buffer at 0.4 ns a millimetre, less the target. The
+# distance adds a little, so that the nearer of two equal nets wins.
+proc ::pep_landing_cost { arrival distance target } {
+    set landing [expr { $arrival + 0.15 + 0.0004 * $distance }]
+    return [expr { abs($landing - $target) + 0.0002 * $distance }]
+}
+
+# The pin is moved onto a new buffer of its own beside it, of the cell that
+# drives the source net, and fed from that net.
+proc ::pep_feed_pin { pin source name } {
+    set block  [ord::get_db_block]
+    set box    [$pin getBBox]
+    set buffer [odb::dbInst_create $block [[[pep_net_driver $source] getInst] getMaster] $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    $pin connect $net
+    foreach term [$buffer getITerms] {
+        if { [$term isOutputSignal] } {
+            $term connect $net
+        } elseif { [$term isInputSignal] } {
+            $term connect $source
+        }
+    }
+}
