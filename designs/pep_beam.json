@@ -51,7 +51,9 @@
       "+test=reset",
       "+test=saturate",
       "+test=spi_wins",
-      "+test=markers"
+      "+test=markers",
+      "+test=selftest",
+      "+test=selftest_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,13 +76,13 @@
       "+test=spi,spi_release,read_sample +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_chip +verilator+rand+reset+1",
       "+test=reset_core,core_settings",
-      "+test=reset_ports",
+      "+test=reset_ports,selftest_traffic",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+4",
       "+test=silent,held",
       "+test=errors,split_sets",
       "+test=lost_markers,stale_hits",
-      "+test=rate",
-      "+test=cases +case=normal,peak,plateau,late_start,clamp,silent,marker_drop,marker_extra,idle_gaps"
+      "+test=rate,selftest",
+      "+test=cases +case=normal,peak,plateau,late_start,clamp,silent,marker_drop,marker_extra,idle_gaps,equal_floors"
     ]
   },
   "spec": "doc/specification.rst",

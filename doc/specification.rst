@@ -1904,7 +1904,7 @@ port A. Pass 0 runs both backgrounds before pass 1. The run times follow.
 Controller                Passes       Memory     Whole test, start write to done
                                        cycles
 ========================= ============ ========== ==================================
-chip, eight FIFOs at once 1            5,120      5,139 cycles (36.7 us) with both
+chip, eight FIFOs at once 1            5,120      5,140 cycles (36.7 us) with both
                                                   receivers confirmed in reset,
                                                   5,200 cycles with a stopped port
                                                   clock
@@ -1983,7 +1983,9 @@ reset inside the block whatever its ``rst_n`` does. SPI is served
 throughout.
 
 A test ends after its last element or when ``BIST_CONTROL[1]`` is written as
-1, which stops it at the next cycle and leaves through the same steps. At
+1, which stops it at the next cycle and leaves through the same steps within
+16 cycles, and sets ``done`` and ``aborted``. A write with both bits set
+starts a test when none runs and aborts the running one otherwise. At
 the end every FIFO is empty with its pointers reset on both sides, each beam
 is in its state after a core pipeline reset, and its open frame is dropped
 with no record and no count. The banks hold zeros after a whole test, and

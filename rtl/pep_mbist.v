@@ -128,7 +128,9 @@ module pep_mbist #(
                     confirmed   <= 2'b00;
                     active_seen <= 2'b00;
                 end else if (state == CHECK) begin
-                    confirmed   <= confirmed | held_seen;
+                    // The synchronizers run only while the controller is
+                    // busy, so their first two outputs of a check are stale.
+                    confirmed   <= confirmed | (held_seen & {2{step_count >= 6'd2}});
                     active_seen <= active_seen | port_active;
                 end else begin
                     confirmed   <= 2'b00;

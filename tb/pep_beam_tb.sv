@@ -754,11 +754,13 @@ module pep_beam_tb;
             fail($sformatf("first read after reset gives %h", reg_rdata));
         check_model_registers();
 
-        // masks, read-only registers and the unmapped offsets 12 to 15
+        // masks, read-only registers and offsets 12 to 15, unmapped in release 1.1
         for (int offset = 0; offset <= 15; offset++)
             write_register(offset, 16'hFFF9 ^ (offset << 8));
         check_model_registers();
-        for (int offset = EVENTS + 1; offset <= 15; offset++)
+        // Offset 12 took a self-test start, which the running beam refuses
+        check_register(EVENTS + 1, 16'h0004);
+        for (int offset = EVENTS + 2; offset <= 15; offset++)
             check_register(offset, 0);
         write_register(WIN_SHIFT, 12);
         write_register(THR_SCALE, 16'h00A5);
@@ -1117,6 +1119,23 @@ module pep_beam_tb;
             end
         end
         close_and_check(1'b0);
+
+        // THR_OFFSET rewritten after the closing frame's threshold is formed,
+        // 20 cycles after the last marker. The odd background keeps the
+        // multiplier's operand nonzero for most of its shifts.
+        write_register(THR_SCALE, 8'h40);
+        write_register(THR_OFFSET, 2);
+        send_background(41, 0);
+        send_shape(90, 3, {8'd4, 8'd14, 8'd4});
+        send_shape(180, 3, {8'd2, 8'd13, 8'd3});
+        settle();
+        send_markers(1'b0);
+        while (cycle < marker_cycle + 20)
+            @(negedge clk);
+        write_register(THR_OFFSET, 16'h7FFF);
+        settle();
+        check_model_registers();
+        close_and_check(1'b0);
     endtask
 
     // Marker sets that restart, repeat and arrive in any channel order
@@ -1135,8 +1154,11 @@ module pep_beam_tb;
         settle();
         check_model_registers();
 
-        // a repeated marker of the open frame is ignored and flagged
+        // a repeated marker of the open frame is ignored and flagged, and a
+        // window written before it waits for the close
         send_surface(100, 2, 60, 1);
+        write_register(WIN_SHIFT, 6);
+        write_register(WIN_START, 16'h3FF8);
         send_marker(2);
         send_surface(100, 2, 30, 1);
         read_register(BEAM_STATUS, status);
@@ -1145,8 +1167,11 @@ module pep_beam_tb;
         close_and_check(1'b0);
         write_register(BEAM_STATUS, 16'h0001);
 
-        // a partial set restarted by the next tag, then completed out of order
+        // a partial set restarted by the next tag, then completed out of order,
+        // with the window rewritten before the first of its markers
         send_surface(60, 1, 50, 1);
+        write_register(WIN_SHIFT, 3);
+        write_register(WIN_START, 16'h4010);
         shot_tag = (shot_tag + 1) & 3;
         send_marker(0);
         send_marker(1);
@@ -1245,6 +1270,8 @@ module pep_beam_tb;
         end
     endtask
 
+    `include "pep_beam_tb_selftest.svh"
+
     // -------------------------------------------------------------------------
     // Main sequence
     // -------------------------------------------------------------------------
@@ -1276,6 +1303,8 @@ module pep_beam_tb;
             "saturate":  run_saturate();
             "spi_wins":  run_spi_wins();
             "markers":   run_markers();
+            "selftest":        run_selftest();
+            "selftest_resets": run_selftest_resets();
             default:     fail({"unknown test ", test_name});
         endcase
 
