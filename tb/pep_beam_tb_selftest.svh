@@ -126,6 +126,7 @@
     // frame dropped as by a pipeline reset
     task automatic run_selftest();
         integer cycles;
+        real    selftest_from_ns;
 
         // reset values, and a start refused in mid-frame that changes nothing
         start_frames();
@@ -144,6 +145,7 @@
         idle(4);
         hold_pipeline();
         start_test();
+        selftest_from_ns = $realtime;
 
         // accesses during the test, and a second start that is ignored
         check_model_registers();
@@ -153,6 +155,8 @@
         check_register(BIST_CONTROL, BIST_BUSY);
         poll_done(test_start + TEST_CYCLES - 100, test_start + 3 * TEST_CYCLES, cycles);
         $display("FIGURE selftest_cycles_beam %0d", cycles);
+        $display("FIGURE selftest_power_from_ns %0.1f", selftest_from_ns + 100.0 * period_ns);
+        $display("FIGURE selftest_power_to_ns %0.1f", selftest_from_ns + (TEST_CYCLES - 200) * period_ns);
         $display("beam self-test: %0d cycles from the start write to done, specified %0d", cycles, TEST_CYCLES);
         if (cycles != TEST_CYCLES)
             fail($sformatf("beam self-test takes %0d cycles, specified %0d", cycles, TEST_CYCLES));

@@ -3282,6 +3282,7 @@ module pep_chip_tb;
                 "rate":           run_rate();
                 "selftest":       run_selftest();
                 "selftest_traffic": run_selftest_traffic();
+                "selftest_power": run_selftest_power();
                 "cases":          run_cases();
                 default:          fail($sformatf("unknown test %s", test_names[index]));
             endcase

@@ -537,3 +537,27 @@
                 fail($sformatf("register 0x%02h reads 0x%04h after the tests and 0x%04h after the reset alone",
                                phase_addresses[index], phase_values[1][index], phase_values[0][index]));
     endtask
+
+    // All twelve memories under test at once, for the self-test power
+    // configuration. The window printed lies inside the FIFO test, which
+    // starts after both beam tests and ends before them.
+    task automatic run_selftest_power();
+        int  start_edge;
+        real start_ns;
+
+        hold_pipeline(16'h0007);
+        clear_bounds();
+        start_beam_tests();
+        start_chip_test(start_edge);
+        start_ns = $realtime;
+        wait_chip_done(start_edge, CHIP_TEST_CYCLES, 2 * CHIP_TEST_CYCLES);
+        $display("FIGURE selftest_power_from_ns %0.1f", start_ns + 100.0 * period_ns);
+        $display("FIGURE selftest_power_to_ns %0.1f", start_ns + (CHIP_TEST_CYCLES - 200) * period_ns);
+        check_chip_results(BIST_DONE, "power window");
+        for (int beam = 0; beam < 2; beam++) begin
+            wait_done(beam_address(beam, BEAM_BIST), $realtime + 100000.0);
+            check_beam_results(beam, BIST_DONE, "power window");
+        end
+        reg_write(RESET, 16'h0000);
+        check_output_resumed("power window");
+    endtask

@@ -1,0 +1,12 @@
+# =============================================================================
+# pep_chip_selftest.toml : chip power and IR drop with all twelve SRAMs under test
+# =============================================================================
+include = "signoff/pep_chip.toml"
+
+# The window lies inside the FIFO test, while both beams test their banks
+# too. Each pep_beam counts at the power of its own self-test run
+# (signoff/pep_beam_selftest.toml), written here from that run's report.
+[power]
+workload = "test=reset_chip,selftest_power,verilator+rand+reset+1"
+from_ns  = "selftest_power_from_ns"
+to_ns    = "selftest_power_to_ns"
