@@ -13,12 +13,22 @@ proc verdict {ok item detail} {
   puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
 
 set level $::env(DESIGN_NAME)
-set inputs [list $::env(CHECK_DB) $::env(REPORTS_DIR)/synth_stat.txt]
+set inputs [list $::env(CHECK_DB) $::env(REPORTS_DIR)/synth_stat.txt $::env(RESULTS_DIR)/1_synth.odb \
+  $::env(REPORTS_DIR)/spares.rpt]
 if {$level eq "pep_chip"} {
   lappend inputs $::env(BEAM_SYNTH_STAT) $::env(BEAM_SCAN_CHAINS)
 }
@@ -72,6 +82,35 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]) / ($micron * $micron))}]
 verdict [expr {$utilization >= $target - 5 && $utilization <= $target + 10}] utilization \
   [format "%.1f%% against a start of %s%%, %d cells" $utilization $target [llength $cells]]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The core holds the synthesized netlist's area, before scan, at the
+# starting utilization, in whole rows of 3.78 um from a south edge on the
+# row grid.
+set synthesized [odb::dbDatabase_create]
+odb::read_db $synthesized $::env(RESULTS_DIR)/1_synth.odb
+set start_area 0.0
+set synthesized_names {}
+foreach inst [[[$synthesized getChip] getBlock] getInsts] {
+  dict set synthesized_names [$inst getName] 1
+  set master [$inst getMaster]
+  if {[$master getName] eq "pep_beam"} {
+    set start_area [expr {$start_area + $beam_area}]
+  } elseif {[$master isBlock] || [$master isCoreAutoPlaceable]} {
+    set start_area [expr {$start_area + [$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+  }
+}
+set row_height  [expr {round(3.78 * $micron)}]
+set core_width  [expr {[$core dx] / $micron}]
+set wanted_rows [expr {int(ceil($start_area / ($target / 100.0) / $core_width / 3.78))}]
+set rows        [expr {double([$core dy]) / $row_height}]
+verdict [expr {$rows == $wanted_rows && [$core yMin] % $row_height == 0}] \
+  outline [format "%.2f rows for %.0f um2 at %s%% (%d wanted), core %.2f x %.2f um, die %.2f x %.2f um" \
+  $rows $start_area $target $wanted_rows $core_width [expr {[$core dy] / $micron}] \
+  [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}]]
 
 # -----------------------------------------------------------------------------
 # Macro orientation and placement
@@ -205,6 +244,175 @@ verdict [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5" && $::env(MIN_ROUTING_LAYER
   routing_layers "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Every cluster that the spare cell step planned is in place with its whole
+# kit. Gates and ties are dont_touch, supply pins are on their nets, every
+# input is on a tie cell's net and every output is open. A flop's clock pin
+# is tied with its other inputs, which keeps it off the clock tree.
+set plan [open $::env(REPORTS_DIR)/spares.rpt]
+set kit {}
+set planned {}
+set regions {}
+foreach line [split [read $plan] "\n"] {
+  switch -- [lindex $line 0] {
+    kit     { set kit [lsort [lrange $line 1 end]] }
+    cluster {
+      lappend planned [lindex $line 1]
+      dict set regions [lindex $line 1] [lindex $line 4]
+    }
+  }
+}
+close $plan
+
+set spare_cells {}
+set faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> label kind]} {
+    continue
+  }
+  if {$kind ne "tie"} {
+    dict lappend spare_cells $label $inst
+  }
+  if {![$inst isPlaced]} {
+    lappend faults "$name unplaced"
+  }
+  if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    lappend faults "$name not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        lappend faults "$name/[[$iterm getMTerm] getName] off its supply"
+      }
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend faults "$name/[[$iterm getMTerm] getName] not tied"
+      }
+    } elseif {$kind ne "tie" && $net ne "NULL"} {
+      lappend faults "$name/[[$iterm getMTerm] getName] connected"
+    }
+  }
+}
+
+set missing {}
+foreach label $planned {
+  if {![dict exists $spare_cells $label] ||
+      [lsort [lmap inst [dict get $spare_cells $label] {[$inst getMaster] getName}]] ne $kit} {
+    lappend missing $label
+  }
+}
+set extra {}
+foreach label [dict keys $spare_cells] {
+  if {$label ni $planned} {
+    lappend extra $label
+  }
+}
+verdict [expr {[llength $planned] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] spare_clusters \
+  "[dict size $spare_cells] of [llength $planned] planned clusters complete, incomplete: [lrange $missing 0 4], unplanned: [lrange $extra 0 4]"
+verdict [expr {[llength $faults] == 0}] spare_cells "[llength $faults] faults [lrange $faults 0 2]"
+
+set spare_count 0
+dict for {label insts} $spare_cells {
+  incr spare_count [llength $insts]
+}
+set logic_count 0
+foreach cell $cells {
+  if {![string match spare_* [$cell getName]]} {
+    incr logic_count
+  }
+}
+set share [expr {100.0 * $spare_count / max(1, $logic_count)}]
+verdict [expr {$share >= $::env(PEP_SPARE_SHARE) / 2 && $share <= 2 * $::env(PEP_SPARE_SHARE)}] spare_share \
+  [format "%d spare cells for %d cells, %.2f%% against a plan of %s%%" $spare_count $logic_count $share $::env(PEP_SPARE_SHARE)]
+
+# Each cluster stands at the centre of its placed cells. Every synthesized
+# cell of a listed unit must lie within the reach of one. Buffers that repair
+# adds take their net's module name, but they sit wherever the net runs, and
+# a change is not made on them.
+set centres {}
+foreach label [lsort [dict keys $spare_cells]] {
+  set insts [dict get $spare_cells $label]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  puts [format "INFO %-28s %s at %8.1f %8.1f um, %s" spare_cluster $label \
+    [expr {[lindex $centres end 0] / $micron}] [expr {[lindex $centres end 1] / $micron}] \
+    [expr {[dict exists $regions $label] ? [dict get $regions $label] : "unplanned"}]]
+}
+
+set worst_of {}
+set matched  {}
+foreach pattern $::env(PEP_SPARE_UNITS) {
+  dict set matched $pattern 0
+}
+foreach cell $cells {
+  set unit ""
+  set path ""
+  foreach part [lrange [split [$cell getName] /] 0 end-1] {
+    set path [expr {$path eq "" ? $part : "$path/$part"}]
+    foreach pattern $::env(PEP_SPARE_UNITS) {
+      if {[string match $pattern $path]} {
+        set unit $path
+        dict incr matched $pattern
+        break
+      }
+    }
+    if {$unit ne ""} {
+      break
+    }
+  }
+  if {$unit eq "" || ![dict exists $synthesized_names [$cell getName]]} {
+    continue
+  }
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e30
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {![dict exists $worst_of $unit] || $nearest > [dict get $worst_of $unit]} {
+    dict set worst_of $unit $nearest
+  }
+}
+
+set far {}
+set worst_unit ""
+set worst_distance 0.0
+foreach unit [lsort -dictionary [dict keys $worst_of]] {
+  set distance [expr {[dict get $worst_of $unit] / $micron}]
+  puts [format "INFO %-28s %-36s %6.1f um" spare_distance $unit $distance]
+  if {$distance > $::env(PEP_SPARE_REACH)} {
+    lappend far $unit
+  }
+  if {$distance >= $worst_distance} {
+    set worst_distance $distance
+    set worst_unit $unit
+  }
+}
+set unmatched {}
+dict for {pattern count} $matched {
+  if {$count == 0} {
+    lappend unmatched $pattern
+  }
+}
+verdict [expr {[llength $far] == 0 && [llength $unmatched] == 0 && [dict size $worst_of] > 0}] spare_reach \
+  [format "%d units, worst %s at %.1f um against %s um, beyond: %s, unmatched: %s" \
+  [dict size $worst_of] $worst_unit $worst_distance $::env(PEP_SPARE_REACH) [lrange $far 0 4] $unmatched]
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 
@@ -213,15 +421,6 @@ verdict [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5" && $::env(MIN_ROUTING_LAYER
 # to a scan_out port. The shift simulation checks the data itself. At the
 # chip a chain runs on through a pep_beam, whose own chain length comes from
 # the block's chain file.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc core_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
@@ -321,10 +520,14 @@ proc scan_loads {net test_nets} {
   return $loads
 }
 
+# Spare flops stay off the chains until a change uses them.
 set scan_flops {}
 set plain_flops 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
+  if {[string match spare_* [$cell getName]]} {
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $cell
   } elseif {[string match sg13g2_df* $master]} {

@@ -4,7 +4,7 @@
 
 # Targets in percent, with their tolerance in points. The chip counts the
 # standard cells of both levels and all twelve SRAMs over its own core.
-set chip_target    52.35
+set chip_target    52
 set beam_target    56.0
 set tolerance       2.0
 set srams_expected 12

@@ -83,6 +83,13 @@ export TNS_END_PERCENT   = 100
 export POST_DETAIL_PLACE_TCL = $(PEP_SCRIPTS)/pep_place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.10
 
+# Spare cells go in once global placement has spread the logic, fixed on
+# their sites, so that detailed placement moves the logic around them.
+export PRE_RESIZE_TCL   = $(PEP_SCRIPTS)/pep_spares.tcl
+export PEP_SPARE_SHARE  = 1.0
+export PEP_SPARE_REACH  = 150
+export PEP_SPARE_UNITS  = u_window u_histogram u_finder u_record
+
 # Sign-off extracts its own wires, which gave slews up to 7% over the flow's
 # estimate on SRAM address pins, so repair aims a fifth below each limit.
 export SLEW_MARGIN = 20

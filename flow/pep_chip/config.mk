@@ -68,7 +68,7 @@ export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA s
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export CHIP_UTILIZATION = 52.35
+export CHIP_UTILIZATION = 52
 export BEAM_SYNTH_STAT  = $(PROJECT_DIR)/build/pep_beam/reports/synth_stat.txt
 
 export PRE_FLOORPLAN_TCL   = $(PEP_SCRIPTS)/pep_chip_floorplan.tcl
@@ -94,6 +94,14 @@ export TNS_END_PERCENT   = 100
 
 # Setup repair of the placed netlist, so that placed slack is judged repaired
 export POST_DETAIL_PLACE_TCL = $(PEP_SCRIPTS)/pep_place_repair.tcl
+
+# Spare cells go in once global placement has spread the logic, fixed on
+# their sites, so that detailed placement moves the logic around them.
+export PRE_RESIZE_TCL   = $(PEP_SCRIPTS)/pep_spares.tcl
+export PEP_SPARE_SHARE  = 1.0
+export PEP_SPARE_REACH  = 150
+export PEP_SPARE_UNITS  = u_core/u_merge/u_leaf_* u_core/u_merge/u_node_* u_core/u_merge/u_dispatch \
+                          u_core/u_out u_core/u_reg_hub u_core/u_port_*/u_rx
 
 # Timing-driven global placement stops on an OpenSTA assertion
 # (RequiredCmp::requiredsSave, inside rebuffering) on this design, so the

@@ -37,7 +37,7 @@ if { $view_stage eq "6_final" } {
 set_clock_latency -source 0 [all_clocks]
 
 # Mean clock arrival at the block's registers, which the top's tree allows for
-set arrivals [pep_pin_arrivals [all_registers -edge_triggered -clock_pins]]
+set arrivals [pep_pin_arrivals [all_registers -edge_triggered -clock_pins -clock [all_clocks]]]
 if { [llength $arrivals] == 0 } {
   error "no register clock arrivals in the block"
 }

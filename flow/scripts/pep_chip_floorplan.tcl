@@ -7,8 +7,8 @@
 # -----------------------------------------------------------------------------
 
 # The ring is 320 um deep (66 um seal-ring offset, 70 um bond pad, 4 um of
-# exit metal, 180 um pad). The south row holds 32 pads of 80 um at an 81.25 um pitch, which
-# leaves a filler between every pair of pads.
+# exit metal, 180 um pad). The south row holds 32 pads of 80 um at an
+# 81.25 um pitch, which leaves a filler between every pair of pads.
 set ring_depth  320.0
 set ring_margin  40.0
 set south_pads   32
@@ -46,17 +46,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The core's south edge moves up to the row grid, which makes the ring
+# margin 42.88 um there, so every row counted here is a row of the chip.
 set row_height  3.78
+set core_bottom [expr {ceil($core_left / $row_height) * $row_height}]
 set total_area  [expr {$cell_area + $sram_area + $beam_count * $beam_area}]
 set core_area   [expr {$total_area / ($::env(CHIP_UTILIZATION) / 100.0)}]
 set core_rows   [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_left}]
+set die_height  [expr {$core_bottom + $core_height + $ring_depth + $ring_margin}]
 
-set ::env(DIE_AREA)  "0 0 $die_width $die_height"
-set ::env(CORE_AREA) "$core_left $core_left [expr {$core_left + $core_width}] [expr {$core_left + $core_height}]"
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_left $core_bottom \
+  [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 
 utl::report [format "pep_chip: cells %.0f, FIFOs %.0f, %d x pep_beam %.0f, total %.0f um2" \
   $cell_area $sram_area $beam_count $beam_area $total_area]
-utl::report [format "pep_chip: core %.2f x %.2f um at %s%%, die %.2f x %.2f um" \
-  $core_width $core_height $::env(CHIP_UTILIZATION) $die_width $die_height]
+utl::report [format "pep_chip: %d rows, core %.2f x %.2f um at %s%%, die %.2f x %.2f um" \
+  $core_rows $core_width $core_height $::env(CHIP_UTILIZATION) $die_width $die_height]

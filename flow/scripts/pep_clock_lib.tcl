@@ -135,9 +135,15 @@ proc ::pep_prune { net } {
 # Arrivals
 # -----------------------------------------------------------------------------
 
+# A pin that no clock reaches (a spare flop's tied clock) reads -inf, which
+# Tcl takes as a double, so only finite arrivals count.
+proc ::pep_finite { value } {
+    return [expr { [string is double -strict $value] && abs($value) < 1e30 }]
+}
+
 proc ::pep_arrival { iterm } {
     set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    return [expr { [string is double -strict $arrival] ? $arrival : "" }]
+    return [expr { [pep_finite $arrival] ? $arrival : "" }]
 }
 
 proc ::pep_mean { values } {
@@ -149,7 +155,7 @@ proc ::pep_pin_arrivals { pins } {
     set arrivals {}
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
-        if { [string is double -strict $arrival] } {
+        if { [pep_finite $arrival] } {
             lappend arrivals $arrival
         }
     }
