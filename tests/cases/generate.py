@@ -43,7 +43,10 @@ class Case:
         self.config  = list(config)
         self.gain    = [64] * 8
         self.offset  = [0] * 8
+        self.late    = LATE
         for address, value in self.config:
+            if address == 0x04:
+                self.late = value
             if 0x20 <= address < 0x30:
                 leaf = (address - 0x20) >> 1
                 if address % 2 == 0:
@@ -76,7 +79,7 @@ class Case:
     def add_hit(self, port, shot, channel, coarse, fine):
         """One hit, kept only if the port contract allows it and its time is new."""
         marker = self.marker_tick(port, shot, channel)
-        if marker is None or coarse < max(0, marker - LATE + 2) or coarse > min(self.span(shot), 2047):
+        if marker is None or coarse < max(0, marker - self.late + 2) or coarse > min(self.span(shot), 2047):
             return False
         leaf = port * 4 + channel
         time = pep_model.calibrate(coarse, fine, self.gain[leaf], self.offset[leaf])
@@ -149,7 +152,7 @@ class Case:
                 occurred = start + coarse
                 earliest = max(occurred + 1, marker + 1)
                 word     = channel << 17 | coarse << 6 | fine
-                pending.append((earliest, 1, coarse * 64 + fine, channel, occurred + LATE - 2, word))
+                pending.append((earliest, 1, coarse * 64 + fine, channel, occurred + self.late - 2, word))
         pending.sort()
 
         sent = []
@@ -220,8 +223,10 @@ class Case:
 # -----------------------------------------------------------------------------
 # Registers read back
 # -----------------------------------------------------------------------------
-CHIP_REGS = [0x00, 0x01, 0x03, 0x04, 0x09, 0x0C, 0x10, 0x11, 0x12, 0x14, 0x15, 0x16, 0x18, 0x19, 0x1A, 0x1B]
-BEAM_REGS = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11]
+# Registers that the chip changes, and the window start that recentring moves.
+# The other settings read back as written, which the SPI runs check.
+CHIP_REGS = [0x03, 0x04, 0x09, 0x0C, 0x10, 0x11, 0x12, 0x14, 0x15, 0x16, 0x18, 0x19, 0x1A, 0x1B]
+BEAM_REGS = [0, 6, 7, 8, 9, 10, 11]
 ALL_REGS  = CHIP_REGS + [0x40 + offset for offset in BEAM_REGS] + [0x50 + offset for offset in BEAM_REGS]
 
 
@@ -441,6 +446,38 @@ def case_idle_gaps():
     case.write(ALL_REGS + [0x05, 0x06])
 
 
+def case_equal_floors():
+    """Hits whose key equals every floor, held behind a frame close."""
+
+    # With LATE at 2047 every floor carries time 0 for the whole shot, so a
+    # hit at coarse 0 and fine 0 has the key of the floors of all quiet
+    # channels and passes each node only because an event goes ahead of a
+    # floor at an equal key. The burst on channel B3 follows the markers
+    # that close beam B's frame, so the dispatch holds it and the tree backs
+    # up while the quiet channels' floors renew beside it. It comes in the
+    # last shot, which no later marker set releases. One channel alone sends
+    # it: a node passes no floor equal to the last event it passed, so a
+    # second burst in another subtree would wait for the next shot at the
+    # node where the two meet.
+    config = [
+        (0x01, 0x000C),
+        (0x04, 0x07FF),
+        (0x01, 0x000F),
+        (0x41, 6),
+        (0x50, 0),
+        (0x51, 6),
+        (0x55, 0),
+    ]
+    case = Case("equal_floors", 20, shot_times(3, seed=8), config)
+    width = 1 << 6
+    for shot in range(2):
+        case.add_shape(0, shot, window_time(0x4000, 120 + 9 * shot, 6), width, [2, 5, 7, 4, 1])
+        case.add_shape(1, shot, window_time(0, 40 - 7 * shot, 6), width, [1, 6, 3])
+    for _ in range(16):
+        case.add_hit(1, 2, 3, 0, 0)
+    case.write(ALL_REGS)
+
+
 def marker_case(name, seed, change):
     config = [
         (0x06, 0xFFFF),
@@ -481,3 +518,4 @@ if __name__ == "__main__":
     marker_case("marker_drop", 17, drop_marker)
     marker_case("marker_extra", 18, extra_marker)
     case_idle_gaps()
+    case_equal_floors()
