@@ -283,6 +283,22 @@ beam-check-fault: beam-place
 	    echo "check_floorplan rejected the turned bank, as it must" ; \
 	fi
 
+# The floorplan check must fail on a placed block that lost its western
+# spare clusters and one spare gate's dont_touch.
+BEAM_SPARES_DB = $(BEAM_DIR)/spares_removed.odb
+
+.PHONY: beam-check-spares-fault
+beam-check-spares-fault: beam-place
+	GOOD_DB=$(BEAM_DIR)/placed.odb BAD_DB=$(BEAM_SPARES_DB) \
+	    openroad -no_init -exit $(PROJECT_DIR)/tests/cases/spares_removed.tcl
+	if $(MAKE) --no-print-directory beam-check BEAM_CHECK_DB=$(BEAM_SPARES_DB) > $(BEAM_DIR)/check_spares.log 2>&1 ; then \
+	    cat $(BEAM_DIR)/check_spares.log ; echo "check_floorplan passed a block without its spares" ; exit 1 ; \
+	fi
+	for item in spare_clusters spare_cells spare_reach ; do \
+	    grep -q "^FAIL $$item " $(BEAM_DIR)/check_spares.log || { echo "$$item did not fail" ; exit 1 ; } ; \
+	done
+	echo "check_floorplan rejected the missing spares, as it must"
+
 # The floorplan check must fail on a placed chip with chain 1 cut at its head
 # and a falling-edge flop moved to the tail of chain 0.
 CHIP_BAD_DB      = $(CHIP_DIR)/scan_broken.odb

@@ -48,6 +48,8 @@ step "pep_beam floorplan and scan targets" \
     make beam-check
 step "floorplan check rejects a turned bank" \
     make beam-check-fault
+step "floorplan check rejects missing spare cells" \
+    make beam-check-spares-fault
 
 # Top level from its synthesized netlist
 step "pep_chip synthesis" \
