@@ -920,52 +920,71 @@ so 8 um of filler remain at the row's east end::
 
 The other three rows are closed with the kit's I/O fillers
 (``sg13g2_Filler200`` to ``sg13g2_Filler10000``, 1 um to 50 um wide) and
-have room to spare. The west edge holds 8 pads and the east edge 7 pads in
-the height of the core ring, and the north edge holds 11 pads.
+have room to spare. The west edge holds 8 pads and the east edge 7 pads,
+spread evenly between the corner cells in the order of section 2.2, and the
+north edge holds 11 pads.
 
-The die height is the core height of section 11.3 plus twice the 40 um core
-ring margin and twice the pad ring depth::
+The die height is the core height of section 11.3 plus the core ring margin
+and the pad ring depth at each end. The margin is 40 um at the north end.
+At the south end the core's edge is raised to the row grid, 96 rows of
+3.78 um from the die's edge, which makes the margin 42.88 um::
 
-    1,375.92 + 2 x 40 + 2 x 320 = 2,095.92 um
+    320 + 42.88 + 1,451.52 + 40 + 320 = 2,174.40 um
 
-with the core's height as the floorplan script computes it (section 11.3).
-
-The die is 3,240 x 2,095.92 um, 6,790,781 um2 (``die_area_um2``).
+The die is 3,240 x 2,174.40 um, 7,045,056 um2 (``die_area_um2``).
 
 11.3 Core
 ---------
 
-The core sits inside the pad ring with a 40 um margin on every side for the
-core ring on TopMetal1 and TopMetal2::
+The core sits inside the pad ring with a 40 um margin at its west, east and
+north edges for the core ring on TopMetal1 and TopMetal2::
 
     3,240 - 2 x 320 - 2 x 40 = 2,520 um wide
 
-The core height follows from the starting utilization, counted
-as the standard cells of both levels and all twelve SRAMs over the core area.
-The floorplan script takes the areas from the synthesized netlist of the
-frozen RTL, before scan flops replace the plain ones, and rounds the height
-up to whole rows of 3.78 um. Release 1.0 started at 52%. Release 1.1's clock
-gates add cells to both levels, so it starts at 52.35%, which keeps the same
-364 rows. The figures of release 1.0 are listed below.
+The core height follows from the starting utilization of 52%, counted as
+the standard cells of both levels and all twelve SRAMs over the core area.
+The floorplan script takes the areas from the synthesized netlists, before
+scan flops replace the plain ones and before the spare cells of section
+11.8 are added. Each ``pep_beam`` counts by its own synthesized area, banks
+included, not by its outline. The script rounds the height up to whole
+rows of 3.78 um and starts the core on the row grid, so every row that it
+counts is a row of the chip. The figures of run 24 are listed below.
 
 =============================== ================================== ==============
 Item                            Source                             Area (um2)
 =============================== ================================== ==============
-``pep_chip`` standard cells     synthesized netlist                615,976
+``pep_chip`` standard cells     synthesized netlist                677,746
 8 FIFOs (256x32)                8 x 702.83 x 136.97 um             770,133
-2 x ``pep_beam``                2 x 208,175, its cells and banks   416,350
-total                                                              1,802,459
-core at 52%                     1,802,459 / 0.52                   3,466,267
+2 x ``pep_beam``                2 x 225,137, its cells and banks   450,274
+total                                                              1,898,152
+core at 52%                     1,898,152 / 0.52                   3,650,292
 =============================== ================================== ==============
 
-The core height is 3,466,267 / 2,520 = 1,375.5 um, which the script rounds
-up to 364 rows (1,375.92 um). Release 1.1's synthesis gives 621,017 um2 of
-chip cells and 2 x 210,793 um2 for the blocks, 1,812,735 um2 in all, and at
-52.35% a core of 3,462,722 um2, which again rounds up to 364 rows. The flow then aligns the core's edges to the
-row grid, which leaves 363 rows from y = 362.88 um to 1,735.02 um in the die.
-The core is 2,520 x 1,372.14 um, 3,457,793 um2 (``core_area_um2``), and the
-starting utilization is 52.1% (``make utilization``). Scan, the clock trees
-and repair then add about 15% to the standard-cell area.
+The core height is 3,650,292 / 2,520 = 1,448.53 um, which the script
+rounds up to 384 rows (1,451.52 um), from y = 362.88 um to 1,814.40 um in
+the die. The core is 2,520 x 1,451.52 um, 3,657,830 um2
+(``core_area_um2``), and the starting utilization is 51.89%. One row holds
+2,520 x 3.78 x 0.52 = 4,953 um2 of synthesized area.
+
+The self-test adds 56,858 um2 to the synthesized cells of ``pep_chip`` and
+14,344 um2 to each ``pep_beam``, 85,546 um2 in all, which takes 18 rows of
+core. These are the differences between the same flow's synthesis of
+release 1.1's RTL and of the self-test's RTL, which differ by the
+self-test alone.
+
+Releases 1.0 and 1.1 started the core at 360 um, off the row grid, and the
+flow's alignment of the core to the rows lost one of the 364 rows counted.
+Release 1.1 started at 52.35% to stay within release 1.0's die. Release 1.2
+returns to 52% and compares with release 1.1 as follows.
+
+==================== ====================================== ======================================
+Figure               Release 1.1                            Release 1.2, run 24
+==================== ====================================== ======================================
+rows counted, placed 364, 363                               384, 384
+core                 2,520 x 1,372.14 um, 3,457,793 um2     2,520 x 1,451.52 um, 3,657,830 um2
+die                  3,240 x 2,095.92 um, 6,790,781 um2     3,240 x 2,174.40 um, 7,045,056 um2
+start utilization    52.4%                                  51.9%
+==================== ====================================== ======================================
 
 11.4 FIFO field
 ---------------
@@ -1002,37 +1021,62 @@ the east column 1,690.9 to 2,393.8 um.
 11.5 Beam partition
 -------------------
 
-``pep_beam`` is 1,000 x 400 um (0.40 mm2). Its two banks sit side by side
-along its north edge in orientation R0 with their pins facing south, and
-take 2 x 419.95 = 839.9 um of its width. Its pins are on its south edge,
-facing the dispatch and ``pep_out``. The utilization inside the block is
-derived below, with the average cell area of the estimate
-(0.52 mm2 / 30,000 = 17.3 um2)::
+``pep_beam`` is 1,000 um wide, and its height follows from its synthesized
+cells and banks at a starting utilization of 56%, in whole rows of 3.78 um.
+The core's west edge and width lie on the site grid as in release 1.1
+(x = 5.28 um to 994.56 um, 989.28 um wide), which keeps the block's supply
+pins where they were. The core's south edge is raised to the row grid at
+7.56 um, and the die ends 5.04 um above the core. The height is derived
+below::
 
-    banks   2 x 419.95 x 136.97 um                   = 0.115 mm2
-    cells   5,600 to 6,000 x 17.3 um2               = 0.097 to 0.104 mm2
-    use     (0.115 + 0.097 to 0.104) / 0.400        = 53% to 55%
+    cells   synthesized netlist                            = 110,101 um2
+    banks   2 x 419.95 x 136.97 um                         = 115,041 um2
+    core    225,142 / 0.56 = 402,039 um2, / 989.28         =  406.40 um
+    rows    rounded up to 108 rows                         =  408.24 um
+    die     7.56 + 408.24 + 5.04                           =  420.84 um
 
-The block's floorplan starts at 55% until release 1.0 and at 56% from
-release 1.1, whose clock gates and their enables add about 5% to its cells.
-The block's height then stays within the 395.64 um of its outline in the
-chip floorplan.
+The block is 1,000 x 420.84 um, 420,840 um2, and starts at 55.7%. Release
+1.1 counted 102 rows and lost one to the row grid, which gave 101 rows in a
+die of 395.64 um. One row holds 2,094 um2 of synthesized area, so the
+self-test's 14,344 um2 takes 7 rows.
+
+The two banks sit side by side along the block's north edge in orientation
+R0 with their pins facing south, and take 2 x 419.95 = 839.9 um of its
+width. The pins are on the south edge, facing the dispatch and
+``pep_out``. Each interface keeps its pins together, in the order of their
+names, on every second Metal2 track (0.96 um), and starts where release 1.1
+placed it, as listed below. The block's pins are therefore those of release
+1.1, whatever the block holds inside.
+
+================================================ =================
+Interface                                        First pin x (um)
+================================================ =================
+``scan_en``, ``scan_in``, ``scan_out``           58.08
+``ev_``                                          85.92
+``clk``                                          113.76
+``hit_``                                         141.60
+``reg_``, ``reg_rst_n`` included                 344.16
+``frame_``                                       477.60
+``rec_``                                         532.32
+``rst_n``                                        578.40
+``test_mode``                                    579.36
+================================================ =================
 
 ``u_beam_a`` takes the north-west corner of the core and ``u_beam_b`` the
-north-east corner. The core regions at the frozen netlist's floorplan are
-listed below, in core coordinates.
+north-east corner. The core regions of run 24
+are listed below, in core coordinates.
 
 ==================== =================== ===================
 Region               x (um)              y (um)
 ==================== =================== ===================
 port band            0 to 2,520          0 to 50
 FIFO field           125.3 to 2,393.8    52.9 to 605.7
-``u_beam_a``         0 to 1,000          975.2 to 1,370.9
-``u_beam_b``         1,520 to 2,520      975.2 to 1,370.9
+``u_beam_a``         0 to 1,000          1,028.2 to 1,449.0
+``u_beam_b``         1,520 to 2,520      1,028.2 to 1,449.0
 ==================== =================== ===================
 
 The FIFO rows are 207.9 um apart, which leaves channels of 70.9 um above
-each row. Between the field and the blocks 369.5 um remain, which hold the
+each row. Between the field and the blocks 422.5 um remain, which hold the
 dispatch, ``pep_out`` and the link stages. The 520 um between the two blocks
 holds the SPI shifter, the register hub and the clocking logic under the
 seven north signal pads.
@@ -1143,6 +1187,96 @@ setup and hold in func on the extracted parasitics, and routes again only
 the nets whose pins were added, moved or resized. New and resized cells
 are legalized with the logic cells near them free to move; every other
 cell stays where it was.
+
+11.8 Spare cells
+----------------
+
+Both levels carry clusters of spare cells for later metal-only changes.
+Each cluster holds what one likely change needs: a register bit with its
+load select and a gate of its next state, a gate in a compare or an enable
+term, or an inverted polarity. The cells of a cluster are listed below.
+
+========================= ===== ===================================================
+Cell                      Count Use
+========================= ===== ===================================================
+``sg13g2_sdfrbpq_1``      1     register bit, the design's own scan flop, with reset
+``sg13g2_mux2_1``         1     the bit's load select, or a select in a data path
+``sg13g2_nand2_1``        1     enable or compare term
+``sg13g2_nor2_1``         1     enable or compare term
+``sg13g2_a21oi_1``        1     next-state term (AND into OR)
+``sg13g2_o21ai_1``        1     next-state term (OR into AND)
+``sg13g2_xnor2_1``        1     bit of an equality compare, or a switched polarity
+``sg13g2_inv_1``          2     inverted polarity
+``sg13g2_buf_2``          1     a patched net that runs to the edge of the reach
+``sg13g2_tielo``          3     ties every input low, at most 8 inputs each
+========================= ===== ===================================================
+
+Drive 1 matches the synthesized logic around the clusters, in which
+``nand2_1``, ``inv_1``, ``nor2_1``, ``o21ai_1`` and ``a21oi_1`` are the most
+common gates and ``xnor2_1`` is more common than ``xor2_1``. A cluster takes
+39.36 um of one row (149 um2) and its ties 5.76 um (22 um2).
+
+The clusters are placed after global placement, ahead of repair, by
+``flow/scripts/pep_spares.tcl``. The number of clusters is planned at 1% of
+the level's placed cells. A grid over the core, with its pitch set by the
+planned number and the area that the macros leave free, gets a cluster in
+each tile that holds at least half the cells that one cluster serves, at
+the logic cell nearest the centroid of the tile's cells. A cluster then
+goes to every place where a cell of a listed unit would otherwise lie
+farther than 140 um from all clusters. The remaining 10 um of the 150 um
+reach is left for legalization. Each cluster lies in one row segment,
+fixed on its sites, so that legalization moves the logic around it and the
+cluster stays in one piece.
+
+Every input of a spare cell is tied low by a tie cell of its own cluster,
+and every output is left open. The flop's clock pin is tied with its other
+inputs, which keeps it off the clock trees, and the flop is held in reset.
+The gates and the tie cells are ``dont_touch``, so that repair leaves them
+alone. The flops are not, because the tree builder stops on a
+``dont_touch`` flop (ODB-0370). Supply pins are joined before ``dont_touch``
+is set, because a global connection skips a ``dont_touch`` cell. The spare
+cells count in power and leakage like every other cell.
+
+A cell is named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_07_nand2_0``), its tie cells ``spare_<cluster>_tie_<n>`` and their
+nets ``spare_<cluster>_low_<n>``. Clusters are numbered by rows of the grid
+from the south-west. The step writes each cluster's place and the unit or
+module it serves to ``reports/spares.rpt`` of its level. A change that uses
+a spare flop connects its clock pin to a leaf net of the clock tree near
+the cluster.
+
+Each listed unit must have a cluster within 150 um of every one of its
+synthesized cells, measured from the centre of the cluster's cells. Buffers
+that repair adds carry the name of their net's module but lie wherever the
+net runs, and are not counted. The listed units are every leaf, merge node,
+the dispatch, ``pep_out``, the register hub and each receiver in
+``pep_chip``, and the window, histogram, finder and record logic in
+``pep_beam``. The figures of run 24 at the spare cell step are listed below.
+
+============================= ================== ==================
+Figure                        ``pep_beam``       ``pep_chip``
+============================= ================== ==================
+grid                          6 x 2 tiles of     13 x 8 tiles of
+                              165 x 204 um       194 x 181 um
+clusters (grid, coverage)     11 (6, 5)          64 (44, 20)
+spare cells, tie cells        110, 33            640, 192
+share of the placed cells     1.21%              1.39%
+area                          1,876 um2          10,915 um2
+largest distance to a cluster 128.5 um           134.3 um
+unit with the largest         record             register hub
+============================= ================== ==================
+
+The share is above the plan of 1% because the coverage rule adds clusters
+where the logic lies in narrow channels. It falls to about 1.1% once repair
+has added its buffers. The floorplan check prints the largest distance of
+each unit again on the placed database.
+
+The floorplan check (``make beam-check``, ``make chip-check``) holds the
+placed level to this plan. Every planned cluster must be complete, with
+its supply pins on their nets, every input on a tie cell's net, every
+output open and every gate and tie ``dont_touch``. The share must lie
+between half and twice the plan, and every synthesized cell of a listed
+unit within 150 um of a cluster.
 
 12 Power
 ========
