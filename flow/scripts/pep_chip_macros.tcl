@@ -88,11 +88,16 @@ for {set row_index 0} {$row_index < 3} {incr row_index} {
 # Beam blocks
 # -----------------------------------------------------------------------------
 
-# u_beam_a north-west and u_beam_b north-east, flush with the core corners,
-# in R0 with their pins facing south towards the dispatch and pep_out.
+# u_beam_a north-west and u_beam_b north-east, flush with the core's west
+# and east edges, in R0 with their pins facing south towards the dispatch
+# and pep_out. Eight rows stay free above each block: the north pads over
+# the blocks drive their nets down past them, and repair buffers those nets
+# at the pads, where a block flush with the core's top left no site within
+# the legalizer's reach (DPL-0036 on the shot pad's buffer, run 24).
 set beam_width  [[[lindex $beams 0] getMaster] getWidth]
 set beam_height [[[lindex $beams 0] getMaster] getHeight]
-set beam_y      [expr {[$core yMin] + ([$core dy] - $beam_height) / $row * $row}]
+set strip_rows  8
+set beam_y      [expr {[$core yMin] + (([$core dy] - $beam_height) / $row - $strip_rows) * $row}]
 
 if {$beam_y < $field_top} {
   utl::error FLW 5 [format "core too short: beams start at %.1f um, FIFO field ends at %.1f um" \
