@@ -63,6 +63,13 @@ foreach inst [$block getInsts] {
         if { $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" } {
             continue
         }
+        # A FIFO's port A clock comes through the self-test's clock select,
+        # which passes the TDC clock or clk, so the select's functional
+        # input takes the pin's place.
+        set driver [[$iterm getNet] getFirstOutput]
+        if { $driver ne "NULL" && [string match "sg13g2_mux2_*" [[[$driver getInst] getMaster] getName]] } {
+            set iterm [[$driver getInst] findITerm A0]
+        }
         lappend macro_pins [list $iterm [expr { [pep_clock_mean [pep_pin_clock $iterm]] - $early_ns }]]
     }
 }
