@@ -516,6 +516,25 @@ io-timing-check-fault:
 	fi
 
 # -----------------------------------------------------------------------------
+# Proofs for mutants that change nothing at a pin or register
+# -----------------------------------------------------------------------------
+.PHONY: proofs proofs-fault
+
+# Each proof compares a mutated module with release 1.1's own (and runs on
+# the current RTL with --rtl rtl); proofs-fault gives each proof a change
+# that shows at its outputs, which every proof must reject.
+proofs:
+	rm -rf build/proofs/rtl-1.1 && mkdir -p build/proofs/rtl-1.1
+	set -o pipefail ; git archive df3e35e rtl | tar -x -C build/proofs/rtl-1.1
+	bash tests/proofs/run.sh --rtl build/proofs/rtl-1.1/rtl build/proofs/release-1.1
+	bash tests/proofs/run.sh --rtl rtl build/proofs/current
+
+proofs-fault:
+	rm -rf build/proofs/rtl-1.1 && mkdir -p build/proofs/rtl-1.1
+	set -o pipefail ; git archive df3e35e rtl | tar -x -C build/proofs/rtl-1.1
+	bash tests/proofs/run.sh --bad --rtl build/proofs/rtl-1.1/rtl build/proofs/bad
+
+# -----------------------------------------------------------------------------
 # Spare cell clusters of both levels, by region
 # -----------------------------------------------------------------------------
 .PHONY: spare-list

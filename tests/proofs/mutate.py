@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# =============================================================================
+# mutate.py : mutated copies of RTL modules for the mutant proofs
+# =============================================================================
+"""Writes NAME_mutant.v for each mutant below into the folder given.
+
+Each mutant is the one that sign-off drew for release 1.1, written back into
+the RTL text: the module is renamed with the suffix _mutant and each edit
+must match exactly once, so a change in the RTL stops the script.
+"""
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.join(HERE, "..", "..")
+
+NODE_COMPARE_MUTANT = """
+    // Mutant: at level 16, index 1 (bits 3 and 2) the greater term is 0
+    function [1:0] compare_mutant;
+        input [20:0] x;
+        input [20:0] y;
+        reg   [31:0] greater;
+        reg   [31:0] equal;
+        integer      level;
+        integer      index;
+        begin
+            greater = {11'd0, y & ~x};
+            equal   = {11'h7FF, ~(x ^ y)};
+            for (level = 16; level >= 1; level = level / 2) begin
+                for (index = 0; index < level; index = index + 1) begin
+                    greater[index] = (level == 16 && index == 1) ? 1'b0
+                                   : greater[2 * index + 1] | (equal[2 * index + 1] & greater[2 * index]);
+                    equal[index]   = equal[2 * index + 1] & equal[2 * index];
+                end
+            end
+            compare_mutant = {greater[0], equal[0]};
+        end
+    endfunction
+
+    function later_mutant;
+        input [22:0] key;
+        input [22:0] reference;
+        reg   [1:0]  distance;
+        reg   [1:0]  rest;
+        begin
+            distance     = key[22:21] - reference[22:21];
+            rest         = compare_mutant(reference[20:0], key[20:0]);
+            later_mutant = (distance == 2'd1) | (distance == 2'd2) | ((distance == 2'd0) & rest[1]);
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Input queues
+"""
+
+MUTANTS = {
+    # pep_chip 9: the root's compare for b_later_now, greater at bits 3:2 stuck at 0
+    "node_compare": ("rtl/pep_node.v", "pep_node", [
+        ("""
+    // -------------------------------------------------------------------------
+    // Input queues
+""", NODE_COMPARE_MUTANT),
+        ("    assign b_later_now = ~passed_valid | later(b_head[22:0], out_item[22:0]);\n",
+         "    assign b_later_now = ~passed_valid | later_mutant(b_head[22:0], out_item[22:0]);\n"),
+    ]),
+    # pep_chip 98: leaf 1's word_marker, ~word_floor stuck at 1
+    "leaf_marker": ("rtl/pep_leaf.v", "pep_leaf", [
+        ("    assign word_marker   = capture_word[19] & ~word_floor;\n",
+         "    assign word_marker   = capture_word[19] & 1'b1;\n"),
+    ]),
+    # pep_chip 31: access_address[2] stuck at 0 in the upper bound of select_out
+    "hub_select": ("rtl/pep_reg_hub.v", "pep_reg_hub", [
+        ("(access_address[3:0] >= 4'hA) && (access_address[3:0] <= 4'hC);\n",
+         "(access_address[3:0] >= 4'hA) && ({access_address[3], 1'b0, access_address[1:0]} <= 4'hC);\n"),
+    ]),
+    # pep_beam 93: u_finder.list_done is never reset
+    "finder_done": ("rtl/pep_finder.v", "pep_finder", [
+        ("            list_done     <= 1'b0;\n", ""),
+        ("            list_done     <= flush_delayed;\n", ""),
+        ("    always @(posedge sequence_clk) begin\n        address_delayed",
+         "    always @(posedge clk)\n        list_done <= flush_delayed;\n\n"
+         "    always @(posedge sequence_clk) begin\n        address_delayed"),
+    ]),
+    # pep_chip 111: beam A's u_window.sub_bank inverted on its way to item_bank
+    "window_bank": ("rtl/pep_window.v", "pep_window", [
+        ("        item_bank <= sub_bank;\n", "        item_bank <= ~sub_bank;\n"),
+    ]),
+    # pep_chip 95: the root's b_later after a move, select_b stuck at 0 in ~select_b
+    "node_later": ("rtl/pep_node.v", "pep_node", [
+        ("            b_later <= move ? (~select_b & ~heads_tied) : (~b_change & b_later_now);\n",
+         "            b_later <= move ? (~1'b0 & ~heads_tied) : (~b_change & b_later_now);\n"),
+    ]),
+    # pep_beam 1: u_window.frame_age[2] inverted at the register output
+    "window_age": ("rtl/pep_window.v", "pep_window", [
+        ("    reg  [12:0] frame_age;\n",
+         "    reg  [12:0] frame_age_q;\n    wire [12:0] frame_age = frame_age_q ^ 13'd4;\n"),
+        ("            frame_age <= 13'd0;\n        else if (complete)\n            frame_age <= 13'd0;\n",
+         "            frame_age_q <= 13'd0;\n        else if (complete)\n            frame_age_q <= 13'd0;\n"),
+        ("            frame_age <= frame_age + 13'd1;\n",
+         "            frame_age_q <= frame_age + 13'd1;\n"),
+    ]),
+}
+
+
+# Edits that change what the module shows, one per proof, to see each proof
+# fail: run.sh --bad writes these in place of the mutants
+BAD = {
+    "window_age":   [(old, new.replace("13'd4", "13'd1")) for old, new in MUTANTS["window_age"][2]],
+    "node_compare": [("            b_credit  <= b_pop;\n", "            b_credit  <= 1'b0;\n")],
+    "node_later":   [("            b_credit  <= b_pop;\n", "            b_credit  <= 1'b0;\n")],
+    "leaf_marker":  [("    assign word_marker   = capture_word[19] & ~word_floor;\n",
+                      "    assign word_marker   = capture_word[19] | word_floor;\n")],
+    "hub_select":   [("(access_address[3:0] >= 4'hA) && (access_address[3:0] <= 4'hC);\n",
+                      "(access_address[3:0] >= 4'h9) && (access_address[3:0] <= 4'hC);\n")],
+    "finder_done":  [("            list_done     <= flush_delayed;\n", "            list_done     <= flush;\n")],
+    "window_bank":  [("        item_bank <= sub_bank;\n", "        item_bank <= 1'b0;\n")],
+}
+
+
+def write(name, out, bad=False, rtl=os.path.join(ROOT, "rtl")):
+    path, module, edits = MUTANTS[name]
+    if bad:
+        edits = BAD[name]
+    with open(os.path.join(rtl, os.path.basename(path))) as handle:
+        text = handle.read()
+    edits = [("module %s " % module, "module %s_mutant " % module)] + edits
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit("%s: edit does not match exactly once in %s:\n%s" % (name, path, old))
+        text = text.replace(old, new)
+    with open(os.path.join(out, name + "_mutant.v"), "w") as handle:
+        handle.write("// mutant %s of %s, written by tests/proofs/mutate.py\n" % (name, path))
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--bad", action="store_true")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for each in args.names or sorted(MUTANTS):
+        write(each, args.out, args.bad, args.rtl)
