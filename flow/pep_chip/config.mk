@@ -158,12 +158,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PEP_SCRIPTS)/pep_grt.tcl
 export PEP_DIODE_BLOCKS     = pep_beam
 
-# Release 1.2's first pass: the self-test's compare and capture logic sits in
-# the FIFO field's channels and global routing did not clear its overflow in
-# 90 rounds (run 24). The pass goes on with the overflow, as a first pass may,
-# and the congestion report shows where; closure moves that logic.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-
 # -----------------------------------------------------------------------------
 # Repair round on the routed chip
 # -----------------------------------------------------------------------------
