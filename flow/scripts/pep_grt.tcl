@@ -17,6 +17,15 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 $upper_adjustment
 set_global_routing_layer_adjustment Metal5 $upper_adjustment
 
+# Release 1.2's first pass: the self-test's compare and capture logic sits in
+# the chip's FIFO field channels, and global routing did not clear its
+# overflow in 90 rounds (run 24). The pass goes on with the overflow, as a
+# first pass may, and the congestion report shows where; closure moves that
+# logic.
+if { $::env(DESIGN_NAME) eq "pep_chip" } {
+    set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+}
+
 # -----------------------------------------------------------------------------
 # Antenna diodes at hardened blocks
 # -----------------------------------------------------------------------------
