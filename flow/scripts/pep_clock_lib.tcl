@@ -215,11 +215,15 @@ proc ::pep_clock_mean { clock args } {
 # -----------------------------------------------------------------------------
 
 # Arrival at a pin fed from a tree net through a new buffer beside the pin,
-# with wire beyond the buffer at 0.4 ns a millimetre, less the target. The
-# distance adds a little, so that the nearer of two equal nets wins.
+# with wire beyond the buffer at 0.4 ns a millimetre
+proc ::pep_landing { arrival distance } {
+    return [expr { $arrival + 0.15 + 0.0004 * $distance }]
+}
+
+# Distance of the landing from the target. The distance adds a little, so
+# that the nearer of two equal nets wins.
 proc ::pep_landing_cost { arrival distance target } {
-    set landing [expr { $arrival + 0.15 + 0.0004 * $distance }]
-    return [expr { abs($landing - $target) + 0.0002 * $distance }]
+    return [expr { abs([pep_landing $arrival $distance] - $target) + 0.0002 * $distance }]
 }
 
 # The pin is moved onto a new buffer of its own beside it, of the cell that
@@ -241,4 +245,132 @@ proc ::pep_feed_pin { pin source name } {
             $term connect $source
         }
     }
+}
+
+# The tree net of the given clock that brings a pin closest to its target
+# arrival: a net of the free-running tree from the clock's pad (not behind a
+# gate or a clock mux) with fewer than 8 loads, other than the pin's own.
+# Returns the net and the pin's estimated arrival from it, or nothing.
+proc ::pep_best_landing { pin target clock } {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box   [$pin getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+    set own   [[$pin getNet] getName]
+    set best {}
+    set best_cost 1e9
+    foreach net [$block getNets] {
+        if { [$net getSigType] ne "CLOCK" || [pep_load_count $net] >= 8 || [$net getName] eq $own } {
+            continue
+        }
+        set driver [pep_net_driver $net]
+        if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
+            continue
+        }
+        set root [pep_clock_root $net]
+        if { $root eq "" || ![string match "sg13g2_IOPad*" [[$root getMaster] getName]] } {
+            continue
+        }
+        set driver_clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
+        if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne $clock } {
+            continue
+        }
+        set arrival [pep_arrival $driver]
+        if { $arrival eq "" } {
+            continue
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
+        set cost [pep_landing_cost $arrival $distance $target]
+        if { $cost < $best_cost } {
+            set best_cost $cost
+            set best [list $net [pep_landing $arrival $distance]]
+        }
+    }
+    return $best
+}
+
+# Moves a pin onto a new buffer of its own beside it, fed from the net, and
+# prunes the pin's old branch if it is left without loads. A name that an
+# earlier session gave is skipped.
+proc ::pep_move_pin { pin net prefix } {
+    set block [ord::get_db_block]
+    set name "${prefix}_[incr ::pep_landed]"
+    while { [$block findInst $name] ne "NULL" } {
+        set name "${prefix}_[incr ::pep_landed]"
+    }
+    set old_net [$pin getNet]
+    pep_feed_pin $pin $net $name
+    pep_prune $old_net
+}
+set ::pep_landed 0
+
+# Moves a clock pin onto the net that brings it closest to its target, and
+# returns that net
+proc ::pep_land_pin { pin target clock prefix } {
+    set found [pep_best_landing $pin $target $clock]
+    if { [llength $found] == 0 } {
+        utl::error FLW 43 "pep_clock: no free-running $clock tree net for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    pep_move_pin $pin [lindex $found 0] $prefix
+    return [lindex $found 0]
+}
+
+# -----------------------------------------------------------------------------
+# Clock mux test inputs
+# -----------------------------------------------------------------------------
+
+# In shift each TDC port's tree takes clk through its clock mux, and the
+# tree builder hangs the mux's test input on any net of clk, a leaf net
+# included. Every register of the TDC tree then comes a whole TDC tree after
+# the clk registers' mean: on run 21 the capture registers came 1.30 ns
+# after it, over sign-off's port skew of 1.2 ns. On run 22 port A's input
+# hung on a leaf net, 1.0 ns later than on release 1.0's chip, and the shift
+# session after the tree gave every TDC data input two more delay cells
+# (1.2 ns at the slow corner), which their func setup then paid. A mux whose
+# registers come more than late_limit ns after the mean, on average, gets
+# its test input moved onto a buffer of its own, fed from the clk tree net
+# that lands them on the mean (slow corner). The session must hold the
+# shift constraints. An input that no net brings earlier than it is, its own
+# among them, stays where it is. Returns the number of inputs moved.
+proc ::pep_land_test_clocks { late_limit } {
+    set shift_mean [pep_clock_mean clk -cells "sg13g2_*"]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if { ![string match "sg13g2_mux2_*" [[$inst getMaster] getName]] } {
+            continue
+        }
+        set test_pin [$inst findITerm A1]
+        set out_net  [[$inst findITerm X] getNet]
+        if { [$test_pin getNet] eq "NULL" || [[$test_pin getNet] getSigType] ne "CLOCK" || $out_net eq "NULL" } {
+            continue
+        }
+        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
+        if { [llength $arrivals] == 0 } {
+            continue
+        }
+        set late [expr { [pep_mean $arrivals] - $shift_mean }]
+        if { $late <= $late_limit } {
+            puts [format "pep_clock: %s/A1 registers %+.3f ns from the mean in shift, left" [$inst getName] $late]
+            continue
+        }
+        set before [pep_arrival $test_pin]
+        set target [expr { $before - $late }]
+        set found  [pep_best_landing $test_pin $target clk]
+        if { [llength $found] == 0 || [lindex $found 1] >= $before } {
+            puts [format "pep_clock: %s/A1 registers %+.3f ns from the mean in shift; no tree net lands it earlier than %.3f ns, left" \
+                [$inst getName] $late $before]
+            continue
+        }
+        set best [lindex $found 0]
+        pep_move_pin $test_pin $best test_clock_landing
+        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
+        puts [format "pep_clock: %s/A1 registers %+.3f ns from the mean in shift; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; registers now %+.3f ns" \
+            [$inst getName] $late [expr { $before - $late }] $before [pep_arrival $test_pin] [$best getName] \
+            [expr { [pep_mean $arrivals] - $shift_mean }]]
+        incr moved
+    }
+    puts "pep_clock: $moved clock mux test inputs moved onto earlier clk tree nets"
+    return $moved
 }

@@ -93,62 +93,6 @@ set hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.10 }]
 
 # -----------------------------------------------------------------------------
-# Clock pin landing
-# -----------------------------------------------------------------------------
-
-# Moves a clock pin onto a buffer of its own beside it, fed from the tree net
-# of the given clock that brings the pin closest to its target arrival: a
-# net of the free-running tree from the clock's pad (not behind a gate or a
-# clock mux) with fewer than 8 loads. The pin's old branch is pruned if it is
-# left without loads. Returns the chosen net.
-proc ::pep_eco_land { pin target clock prefix } {
-    set block [ord::get_db_block]
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set box   [$pin getBBox]
-    set pin_x [$box xMin]
-    set pin_y [$box yMin]
-    set best ""
-    set best_cost 1e9
-    foreach net [$block getNets] {
-        if { [$net getSigType] ne "CLOCK" || [pep_load_count $net] >= 8 } {
-            continue
-        }
-        set driver [pep_net_driver $net]
-        if { $driver eq "" || ![pep_is_clock_buffer [$driver getInst]] } {
-            continue
-        }
-        set root [pep_clock_root $net]
-        if { $root eq "" || ![string match "sg13g2_IOPad*" [[$root getMaster] getName]] } {
-            continue
-        }
-        set driver_clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
-        if { [llength $driver_clocks] != 1 || [get_property $driver_clocks full_name] ne $clock } {
-            continue
-        }
-        set arrival [pep_arrival $driver]
-        if { $arrival eq "" } {
-            continue
-        }
-        set driver_box [[$driver getInst] getBBox]
-        set distance [expr { (abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($units) }]
-        set cost [pep_landing_cost $arrival $distance $target]
-        if { $cost < $best_cost } {
-            set best_cost $cost
-            set best $net
-        }
-    }
-    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    if { $best eq "" } {
-        utl::error FLW 43 "pep_eco: no free-running $clock tree net for $pin_name"
-    }
-    set old_net [$pin getNet]
-    pep_feed_pin $pin $best "${prefix}_[incr ::pep_eco_landed]"
-    pep_prune $old_net
-    return $best
-}
-set ::pep_eco_landed 0
-
-# -----------------------------------------------------------------------------
 # Block clock pins
 # -----------------------------------------------------------------------------
 
@@ -258,7 +202,7 @@ if { $step eq "clock" } {
         set shift  [expr { [pep_mean $arrivals] - $chip_mean }]
         set target [expr { [pep_arrival $clock_pin] - $shift }]
         set before [pep_arrival $clock_pin]
-        set best   [pep_eco_land $clock_pin $target clk gate_landing]
+        set best   [pep_land_pin $clock_pin $target clk gate_landing]
         set arrivals [pep_sink_arrivals $gated_net]
         incr landed
         puts [format "pep_eco: %s latest register %+.3f ns from the mean; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; latest now %+.3f ns" \
@@ -273,46 +217,10 @@ if { $step eq "clock" } {
 }
 
 if { $step eq "shift" } {
-    # Test clock inputs of the clock muxes. In shift the TDC ports' trees
-    # take clk through their clock mux, whose test input the tree builder
-    # hangs on a leaf net of clk, so that every register of a TDC tree comes
-    # one whole TDC tree after the clk registers' mean. On run 21 the
-    # receivers' capture registers, port registers for sign-off's port skew,
-    # came 1.30 ns after it in shift (1.2 ns allowed; run 19 1.13 ns). A mux
-    # whose registers come more than ECO_MUX_LATE ns after the mean, on
-    # average, gets its test input moved onto a buffer of its own, fed from
-    # the clk tree net that lands them on the mean (slow corner, extracted
-    # wires). The hold repair in shift follows.
+    # Test clock inputs that the shift session after the tree left late
+    # (pep_shift_hold.tcl) are landed again on the extracted wires.
     set mux_late [expr { [info exists ::env(ECO_MUX_LATE)] ? $::env(ECO_MUX_LATE) : 0.30 }]
-    set shift_mean [pep_clock_mean clk -cells "sg13g2_*"]
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if { ![string match "sg13g2_mux2_*" [[$inst getMaster] getName]] } {
-            continue
-        }
-        set test_pin [$inst findITerm A1]
-        set out_net  [[$inst findITerm X] getNet]
-        if { [$test_pin getNet] eq "NULL" || [[$test_pin getNet] getSigType] ne "CLOCK" || $out_net eq "NULL" } {
-            continue
-        }
-        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
-        if { [llength $arrivals] == 0 } {
-            continue
-        }
-        set late [expr { [pep_mean $arrivals] - $shift_mean }]
-        if { $late <= $mux_late } {
-            puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift, left" [$inst getName] $late]
-            continue
-        }
-        set before [pep_arrival $test_pin]
-        set best   [pep_eco_land $test_pin [expr { $before - $late }] clk test_clock_landing]
-        set arrivals [pep_sink_arrivals $out_net "sg13g2_*"]
-        puts [format "pep_eco: %s/A1 registers %+.3f ns from the mean in shift; pin target %.3f ns, was %.3f ns, now %.3f ns from %s; registers now %+.3f ns" \
-            [$inst getName] $late [expr { $before - $late }] $before [pep_arrival $test_pin] [$best getName] \
-            [expr { [pep_mean $arrivals] - $shift_mean }]]
-        incr moved
-    }
-    puts "pep_eco: $moved clock mux test inputs moved onto earlier clk tree nets"
+    pep_land_test_clocks $mux_late
     pep_repair_shift_hold $hold_margin
     pep_repair_finish
     global_route -end_incremental

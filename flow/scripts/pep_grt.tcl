@@ -22,7 +22,9 @@ set_global_routing_layer_adjustment Metal5 $upper_adjustment
 # overflow in 90 rounds (run 24). The pass goes on with the overflow, as a
 # first pass may, and the congestion report shows where; closure moves that
 # logic.
+set route_args {-congestion_iterations 30 -verbose}
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
+    set route_args {-congestion_iterations 10 -verbose -allow_congestion}
     set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
 }
 
@@ -87,7 +89,7 @@ check_placement -verbose
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
     source [file join [file dirname [info script]] pep_supply_pins.tcl]
     set_propagated_clock [all_clocks]
-    global_route -congestion_iterations 30 -verbose
+    global_route {*}$route_args
     estimate_parasitics -global_routing
     repair_timing_helper
     detailed_placement -max_displacement {2000 500}

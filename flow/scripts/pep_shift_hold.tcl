@@ -13,11 +13,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] pep_repair_lib.tcl]
+source [file join [file dirname [info script]] pep_clock_lib.tcl]
 pep_require {ECO_INPUT ECO_OUTPUT PEP_SDC PEP_SHIFT_SDC}
 
 pep_repair_load $::env(ECO_INPUT) shift ""
 pep_repair_report "shift, after the tree"
 pep_repair_begin
+
+# The clock muxes' test inputs are landed before the hold repair, so that
+# the delay put on each TDC data input is sized against the shift clock that
+# the repair round would otherwise set only after routing. Cells added there
+# stay, and func setup pays them.
+if { [pep_land_test_clocks [expr { [info exists ::env(ECO_MUX_LATE)] ? $::env(ECO_MUX_LATE) : 0.30 }]] > 0 } {
+    estimate_parasitics -placement
+    pep_repair_report "shift, test clock inputs landed"
+}
+
 pep_repair_shift_hold [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05 }]
 pep_repair_finish
 estimate_parasitics -placement
