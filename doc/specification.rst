@@ -1124,7 +1124,9 @@ macro clock pins a short tree of their own and leaves it unbalanced, so after
 the tree each macro clock pin is moved onto a buffer of its own beside the
 pin. That buffer is fed from the net of the register tree whose arrival puts
 the pin at its target, listed below against the registers' mean arrival of
-the same clock at the slow corner.
+the same clock at the slow corner. A FIFO's write port clock comes through
+the self-test's clock select (section 16.2), so the select's functional
+input is moved in its place.
 
 =========================== ============================== ===================================
 Clock pin                   Target                         Reason
@@ -1181,7 +1183,11 @@ lands its registers on the mean. In shift, each TDC clock mux passes
 ``clk`` into the whole TDC tree from its test input, which the tree builder
 hangs on a leaf net of ``clk``, so that the TDC registers would come one
 whole TDC tree after the mean. A mux whose registers come more than 0.30 ns
-after the mean in shift has its test input moved in the same way. The
+after the mean in shift has its test input moved in the same way, first in
+the shift session right after the tree, ahead of its hold repair, and again
+in the round. Moved only after routing, as in release 1.1, the test input
+left the delay cells that the earlier hold repair had put on the TDC data
+inputs, and the TDC input setup time grew from 4.17 ns to 5.44 ns. The
 round then repairs shift-mode hold again, then slew, capacitance, fanout,
 setup and hold in func on the extracted parasitics, and routes again only
 the nets whose pins were added, moved or resized. New and resized cells
