@@ -47,6 +47,7 @@ bench:
 include flow/flow.mk
 include flow/release.mk
 include flow/selftest.mk
+include flow/mutants.mk
 
 # -----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill, from the flow's GDS

@@ -4,17 +4,19 @@
 # =============================================================================
 set -uo pipefail
 
-usage="usage: scripts/selftest_faults.sh --level chip|beam --view rtl|synth|final [--unplanted] [case ...]"
+usage="usage: scripts/selftest_faults.sh --level chip|beam --view rtl|synth|final [--unplanted] [--rtl DIR] [case ...]"
 
 level=""
 view=""
 unplanted=0
+rtl_dir=""
 cases=()
 while [ $# -gt 0 ] ; do
     case "$1" in
         --level)     level="${2:-}" ; shift 2 ;;
         --view)      view="${2:-}" ; shift 2 ;;
         --unplanted) unplanted=1 ; shift ;;
+        --rtl)       rtl_dir="${2:-}" ; shift 2 ;;
         -*)          echo "$usage" >&2 ; exit 2 ;;
         *)           cases+=("$1") ; shift ;;
     esac
@@ -54,6 +56,8 @@ case "$view" in
     rtl)
         design_files="$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")" \
             || fail "cannot read the file list of $design"
+        # --rtl reads the same modules from another folder
+        [ -z "$rtl_dir" ] || design_files="$(echo "$design_files" | sed "s|^rtl/|$rtl_dir/|")"
         view_define=() ;;
     synth|final)
         [ -n "$beam_netlist" ] || fail "SELFTEST_BEAM_NETLIST is not set"

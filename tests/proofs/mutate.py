@@ -4,9 +4,11 @@
 # =============================================================================
 """Writes NAME_mutant.v for each mutant below into the folder given.
 
-Each mutant is the one that sign-off drew for release 1.1, written back into
-the RTL text: the module is renamed with the suffix _mutant and each edit
-must match exactly once, so a change in the RTL stops the script.
+Each mutant is one that sign-off drew, written back into the RTL text: the
+module is renamed with the suffix _mutant and each edit must match exactly
+once, so a change in the RTL stops the script. With --apply the mutants of
+BENCH_MUTANTS are written in place into a copy of rtl/ instead, for the
+planted-fault bench (scripts/mutant_faults.sh).
 """
 import argparse
 import os
@@ -100,6 +102,11 @@ MUTANTS = {
         ("            frame_age <= frame_age + 13'd1;\n",
          "            frame_age_q <= frame_age + 13'd1;\n"),
     ]),
+    # pep_chip 92: beam B's multiply gate enable with 'multiplier != 8'd0' inverted
+    "finder_multiply": ("rtl/pep_finder.v", "pep_finder", [
+        ("                      | (multiplier != 8'd0) | (multiplicand != 24'd0)),\n",
+         "                      | (multiplier == 8'd0) | (multiplicand != 24'd0)),\n"),
+    ]),
 }
 
 
@@ -115,7 +122,43 @@ BAD = {
                       "(access_address[3:0] >= 4'h9) && (access_address[3:0] <= 4'hC);\n")],
     "finder_done":  [("            list_done     <= flush_delayed;\n", "            list_done     <= flush;\n")],
     "window_bank":  [("        item_bank <= sub_bank;\n", "        item_bank <= 1'b0;\n")],
+    "finder_multiply": [("            if (multiply_step == 4'd1)\n", "            if (multiply_step == 4'd2)\n")],
 }
+
+
+# Release 1.2's self-test mutants that only a planted memory fault shows.
+# Each is run through the planted-fault bench at the level given.
+BENCH_MUTANTS = {
+    # pep_beam 20: fault_pass stuck at 0 where the first fault is recorded
+    "mbist_fault_pass": ("beam", "rtl/pep_mbist.v", [
+        ("                fault_pass       <= check_code[4];\n",
+         "                fault_pass       <= 1'b0;\n"),
+    ]),
+    # pep_beam 31: bit 15 of first_bits stuck at 1 in the pass-1 branch
+    "mbist_first_bits": ("beam", "rtl/pep_mbist.v", [
+        ("                    first_bits  = read_data_a[memory*WIDTH +: WIDTH] ^ check_expected;\n",
+         "                    first_bits  = (read_data_a[memory*WIDTH +: WIDTH] ^ check_expected) | (1 << 15);\n"),
+    ]),
+    # pep_beam 105: pass inverted where an element other than 5 ends, so
+    # the pass bit toggles after every element
+    "mbist_pass": ("beam", "rtl/pep_mbist.v", [
+        ("                        element <= element + 3'd1;\n",
+         "                        element <= element + 3'd1;\n                        pass    <= ~pass;\n"),
+    ]),
+}
+
+
+def apply(name, rtl):
+    _, path, edits = BENCH_MUTANTS[name]
+    target = os.path.join(rtl, os.path.basename(path))
+    with open(target) as handle:
+        text = handle.read()
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit("%s: edit does not match exactly once in %s:\n%s" % (name, path, old))
+        text = text.replace(old, new)
+    with open(target, "w") as handle:
+        handle.write(text)
 
 
 def write(name, out, bad=False, rtl=os.path.join(ROOT, "rtl")):
@@ -136,11 +179,24 @@ def write(name, out, bad=False, rtl=os.path.join(ROOT, "rtl")):
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
-    parser.add_argument("out")
+    parser.add_argument("out", nargs="?")
     parser.add_argument("names", nargs="*")
     parser.add_argument("--bad", action="store_true")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--apply", metavar="NAME", choices=sorted(BENCH_MUTANTS))
+    parser.add_argument("--bench-list", action="store_true")
     args = parser.parse_args()
+
+    if args.bench_list:
+        for each in sorted(BENCH_MUTANTS):
+            print(each, BENCH_MUTANTS[each][0])
+        sys.exit(0)
+    if args.apply:
+        apply(args.apply, args.rtl)
+        sys.exit(0)
+
+    if not args.out:
+        parser.error("an output folder is needed")
     os.makedirs(args.out, exist_ok=True)
     for each in args.names or sorted(MUTANTS):
         write(each, args.out, args.bad, args.rtl)
