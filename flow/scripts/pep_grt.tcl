@@ -26,6 +26,18 @@ set route_args {-congestion_iterations 30 -verbose}
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
     set route_args {-congestion_iterations 10 -verbose -allow_congestion}
     set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+
+    # The flow's incremental rounds after power recovery take no arguments
+    # from GLOBAL_ROUTE_ARGS and stop on the same overflow (GRT-0116).
+    if { [info commands ::pep_global_route] eq "" } {
+        rename ::global_route ::pep_global_route
+        proc ::global_route { args } {
+            if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+                lappend args -allow_congestion
+            }
+            return [uplevel 1 [list ::pep_global_route {*}$args]]
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------
