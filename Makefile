@@ -540,15 +540,17 @@ proofs-fault:
 # -----------------------------------------------------------------------------
 .PHONY: spare-list
 
-SPARE_LIST := build/spare_cells.rst
+SPARE_LIST     := build/spare_cells.rst
+SPARE_CHIP_DB  ?= $(CHIP_DIR)/results/6_final.odb
+SPARE_BEAM_DB  ?= $(BEAM_DIR)/results/6_final.odb
 
 # Written from both final databases; its committed copy is
 # doc/spare_cells.rst, which the integration notes include.
 spare-list:
 	mkdir -p build/spare_list
-	SPARE_DB=$(CHIP_DIR)/results/6_final.odb SPARE_LIST=build/spare_list/pep_chip.rst \
+	SPARE_DB=$(SPARE_CHIP_DB) SPARE_LIST=build/spare_list/pep_chip.rst \
 	    openroad -no_splash -no_init -exit scripts/spare_list.tcl
-	SPARE_DB=$(BEAM_DIR)/results/6_final.odb SPARE_LIST=build/spare_list/pep_beam.rst \
+	SPARE_DB=$(SPARE_BEAM_DB) SPARE_LIST=build/spare_list/pep_beam.rst \
 	    openroad -no_splash -no_init -exit scripts/spare_list.tcl
 	cat build/spare_list/pep_chip.rst > $(SPARE_LIST)
 	echo "" >> $(SPARE_LIST)

@@ -11,7 +11,9 @@ recomputed its budgets. Rows R1 to R15 are its findings. Rows R16 and R17
 are faults found later, R16 by the chip bench and R17 by reading the RTL
 against the specification. Rows R18 to R23 come from a second review of the
 plan by the same method. Rows P1 to P5 come from a review of the release
-1.1 job (power recovery by clock gating) by reading, before its work began.
+1.1 job (power recovery by clock gating) by reading, before its work began,
+and rows B1 to B9 from a review of the release 1.2 job (memory self-test and
+spare cells) in the same way.
 Each is fixed in the Kuantan-PEP specification, or
 held as designed where its row says so, and is covered by the bench run (by
 its plusargs) or flow run named in its row, or the row says that its
@@ -313,3 +315,101 @@ The findings, their fixes and their coverage are listed below.
      - Sign-off's crossings check, flat timing and the clock report of runs
        19 and 22. From run 21 the TDC clock domains take no gate at all
        (their gates moved the TDC input setup time towards its budget).
+   * - B1
+     - In each bank, port A writes the increment and reads the even bins for
+       the finder, and port B reads the increment and clears the odd bins. A
+       test that writes only on A and reads only on B passes with
+       ``A_DOUT[4]`` stuck at 1, and a broken port B write leaves the odd
+       bins uncleared.
+     - serious
+     - Every port is tested in each direction that the function uses: the
+       FIFOs write on A and read on B, the banks are tested in two passes,
+       pass 1 writing on B and reading on A (specification, section 16.1).
+     - Planted-fault bench (``make selftest-faults``) cases
+       ``bank_read_a`` (``A_DOUT[4]`` stuck at 1, found in pass 1) and
+       ``bank_write_b`` (port B write enable held low), at RTL and on the
+       synthesized netlists of run 24; the final netlists are still open.
+   * - B2
+     - With ``A_BIST_EN`` high the macro takes its inputs from the BIST pins,
+       so the 632 functional inputs of the twelve SRAMs are never exercised.
+       An open on a FIFO's ``A_ADDR[7]`` folds entries 128 to 255 onto 0 to
+       127 and the test passes.
+     - serious
+     - The controllers reach the macros through muxes in front of the
+       wrappers' functional inputs, the FIFO's port A clock is switched to
+       ``clk`` only while both enables of the port are low, and the BIST pins
+       stay tied off (section 16.2).
+     - Planted-fault bench cases ``fifo_open_address`` (FIFO 3's
+       ``wr_addr[7]`` held at 0) and ``bank_open_address``. The comparison
+       with release 1.1 leaves exactly the muxed macro inputs unproved when
+       the controllers are not held (run 24 record).
+   * - B3
+     - After a test the first complete marker set closes the open frame on
+       zeroed banks, which gives a record with no surface.
+     - serious
+     - A test drops the open frame with no record and no count: the beam's
+       pipeline is held in reset for the whole test and leaves it as after a
+       core pipeline reset (section 16.3).
+     - Chip bench ``test=reset_ports,selftest_traffic`` (records, events and
+       counters of the same traffic after a hold alone and after a hold with
+       all three tests), beam bench ``test=selftest`` and
+       ``test=selftest_resets``.
+   * - B4
+     - The frozen outlines leave 2,406 um2 in the chip and about 700 um2 in
+       the beam before another row, against several thousand um2 of
+       self-test logic.
+     - serious
+     - The chip returns to the requirements' 52% starting utilization and
+       its height follows in whole rows, the beam keeps its 56% and its
+       height follows. The die goals follow at RTL freeze.
+     - Floorplan of run 24: 384 chip rows and 108 beam rows, self-test area
+       56,858 um2 at the chip and 14,344 um2 a beam (specification,
+       sections 11.3 and 11.5). Both die goals stay in signoff/pending until
+       RTL freeze.
+   * - B5
+     - ``pep_beam`` is a macro in the chip's configurations, so the chip's
+       comparison proves only the block's inputs.
+     - serious
+     - ``signoff/pep_beam_vs_1_1.toml`` compares the block with release
+       1.1's synthesized beam, with its own controller held at reset, beside
+       ``signoff/pep_chip_vs_1_1.toml`` for the chip.
+     - ``signoff/pep_beam_vs_1_1.toml`` on run 24's routed block (no
+       unproved point with the controller idle, and the points without
+       that hold listed in run 24's record, section 5);
+       ``signoff/pep_chip_vs_1_1.toml`` on 1e467d8 placed. The chip's run on
+       a routed chip is still open.
+   * - B6
+     - With the ports only disabled, each receiver still writes floors into
+       empty FIFOs on a clock asynchronous to the select change.
+     - minor
+     - A start needs the pipeline held and both receivers in reset, each
+       confirmed through a synchronizer, or a port clock that shows no
+       activity for 64 core cycles; the test holds both receivers until it
+       ends (section 16.3).
+     - Chip bench ``test=rate,selftest`` (refused starts, a start with port
+       B's clock stopped, one-frame resets in mid-test) and
+       ``selftest_traffic`` (a start refused in traffic); planted-fault case
+       ``fifo_stopped_clock``.
+   * - B7
+     - Complement backgrounds add time only, because March C- writes each
+       background and its complement.
+     - minor
+     - Solid and checkerboard backgrounds (section 16.1).
+     - Run time measured by the benches: 5,140 cycles at the chip and 10,256
+       in each beam (figures ``bench_selftest_cycles_chip`` and
+       ``bench_selftest_cycles_beam``), as specified.
+   * - B8
+     - The chip's IR check counts each ``pep_beam`` at its functional power,
+       while two banks under test draw more.
+     - minor
+     - A beam self-test configuration of its own, whose power the chip's
+       self-test configuration takes for each beam.
+     - ``signoff/pep_beam_selftest.toml`` on run 24's block: 17.03 mW, IR
+       drop 0.073%. ``signoff/pep_chip_selftest.toml`` is written but not
+       yet run, since run 24's chip is not routed.
+   * - B9
+     - The beam's register bus has four free offsets, 64 bits.
+     - minor
+     - The beam's results use offsets 12 to 15 (section 16.4).
+     - Beam bench ``test=selftest`` and the planted-fault bench, which read
+       every result field at offsets 12 to 15.

@@ -312,7 +312,8 @@ that edge. The board thus has 25% of the 40 ns period on each side
 Only ``shift`` is constrained. A capture cycle (``test_mode`` high,
 ``scan_en`` low) is not timed, no test patterns or fault coverage exist for
 this release, and the twelve SRAMs lie outside the chains with their BIST
-inputs tied inactive.
+inputs tied inactive. From release 1.2 the memories are tested by the
+self-test of section 9 instead.
 
 8 Known limits of this release
 ==============================
@@ -336,6 +337,57 @@ is 5.44 ns (port A) against the 5.50 ns budget, where release 1.0 needed
 (section 13.6). The current density of VDD (at most 40.9% of the limit,
 Metal1) and VSS (45.3%) passes.
 
-The SRAMs' test inputs are tied inactive, so the memories cannot be tested
-through scan or BIST, and no scan capture patterns exist. Figures rest on
-sign-off analyses and simulation of the routed design, not on silicon.
+In release 1.1 the SRAMs' test inputs are tied inactive, so the memories
+cannot be tested through scan or BIST, and no scan capture patterns exist.
+Release 1.2 adds the self-test of section 9. Figures rest on sign-off
+analyses and simulation of the routed design, not on silicon.
+
+9 Memory self-test
+==================
+
+From release 1.2 every SRAM can be tested at speed over SPI (specification,
+section 16). A test of the eight FIFOs runs at the chip, and each beam
+tests its two banks; the three may run at once. A test needs the core
+pipeline and both receivers held, and drops whatever the FIFOs and the
+beams' open frames held, so it belongs between acquisitions, at wafer sort
+or at power-up. The sequence is listed below.
+
+====== ====== ================= ============ ===============================================
+Step   Access Register          Address      Value and meaning
+====== ====== ================= ============ ===============================================
+1      write  RESET             0x02         0x0007: pipeline and both receivers held
+2      write  BIST_CONTROL      0x30         0x0001: FIFO test start
+3      write  BIST_CONTROL      0x4C, 0x5C   0x0001: bank test start in beams A and B
+4      read   BIST_CONTROL      0x30         until ``busy`` (bit 0) is 0, after 36.7 us
+5      read   BIST_CONTROL      0x4C, 0x5C   until ``busy`` is 0, after 73.3 us
+6      read   BIST_FAIL and     0x31 to 0x34 on ``failed`` (bit 4): the failing memories
+              fault registers   0x4D to 0x4F and the first fault's memory, address,
+                                0x5D to 0x5F element, background, pass and bits
+7      write  RESET             0x02         0x0000: normal operation, from the next
+                                             shot's marker on
+====== ====== ================= ============ ===============================================
+
+A start that finds the pipeline or a receiver not held is refused
+(``refused``, bit 2), and nothing else changes. A stopped TDC clock does
+not block a start: the controller waits 64 core cycles for the port's
+clock and then takes the port as idle. STATUS[10] and the ``status`` pin
+show a failed FIFO test; the banks report in their own registers only. The
+FIFOs are empty and the banks hold zeros after a test, and the calibration,
+window and finder settings are kept.
+
+A test of all twelve memories draws more than normal operation. Run 24's
+sign-off gives 17.0 mW for each beam under test against 6.5 mW in the
+functional workload, with 0.073% of IR drop in the block. The chip's
+figures are in the run record of run 24.
+
+10 Spare cells
+==============
+
+Both levels carry spare-cell clusters for metal-only changes
+(specification, section 11.8). Each cluster holds a scan flop with reset,
+a mux2, a nand2, a nor2, an a21oi, an o21ai, an xnor2, two inverters and a
+buffer, named ``spare_<cluster>_<kind>_<n>``, with every input on a tie
+cell of its cluster and every output open. The clusters of the final
+databases are listed below by region.
+
+.. include:: spare_cells.rst

@@ -1264,12 +1264,12 @@ Figure                        ``pep_beam``       ``pep_chip``
 ============================= ================== ==================
 grid                          6 x 2 tiles of     13 x 8 tiles of
                               165 x 204 um       194 x 181 um
-clusters (grid, coverage)     11 (6, 5)          64 (44, 20)
-spare cells, tie cells        110, 33            640, 192
-share of the placed cells     1.21%              1.39%
-area                          1,876 um2          10,915 um2
-largest distance to a cluster 128.5 um           134.3 um
-unit with the largest         record             register hub
+clusters (grid, coverage)     11 (6, 5)          66 (40, 26)
+spare cells, tie cells        110, 33            660, 198
+share of the placed cells     1.21%              1.44%
+area                          1,876 um2          11,256 um2
+largest distance to a cluster 128.5 um           136.8 um
+unit with the largest         record             port A receiver
 ============================= ================== ==================
 
 The share is above the plan of 1% because the coverage rule adds clusters
@@ -2018,16 +2018,16 @@ Every memory is tested with March C- under two data backgrounds. The
 elements are listed below, with D the background word of the address and
 ~D its complement.
 
-======= ========= ====================== ============ =====================
-Element Order     Operations             Cycles       Expected read
-======= ========= ====================== ============ =====================
-0       ascending write D                256          \-
-1       ascending read, write ~D         512          D
-2       ascending read, write D          512          ~D
-3       descending read, write ~D        512          D
-4       descending read, write D         512          ~D
-5       ascending read                   256          D
-======= ========= ====================== ============ =====================
+======= ========== ====================== ============ =====================
+Element Order      Operations             Cycles       Expected read
+======= ========== ====================== ============ =====================
+0       ascending  write D                256          \-
+1       ascending  read, write ~D         512          D
+2       ascending  read, write D          512          ~D
+3       descending read, write ~D         512          D
+4       descending read, write D          512          ~D
+5       ascending  read                   256          D
+======= ========== ====================== ============ =====================
 
 A read and the write that follows it at the same address take two cycles, so
 a background takes 2,560 cycles. The checkerboard background comes first

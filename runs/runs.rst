@@ -35,6 +35,9 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 20   pep_chip  d05694a  signoff     -0.457    -0.632    +0.038     0         \-   52.35% at floorplan
 21   pep_chip  2278df7  signoff     +0.106    0         +0.030     0         0    52.35% at floorplan
 22   pep_chip  ada67df  signed off  +0.059    0         +0.015     0         0    52.35% at floorplan
+23   pep_chip  3b84631  signoff     +0.267    0         +0.019     0         \-   52.35% at floorplan
+24   pep_beam  02c984b  signoff     pass      0         pass       0         0    55.75% at floorplan
+24   pep_chip  02c984b  global rt.  0.000     \-        +0.072     850       \-   51.89% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -62,6 +65,7 @@ The records of the runs that changed the design are:
 * run 18: r18_release.rst
 * runs 19 and 20: r19_release_1_1.rst
 * runs 21 and 22: r21_release_1_1.rst
+* runs 23 and 24: r24_release_1_2_first_pass.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -153,3 +157,18 @@ Release 1.1 (power recovery by clock gating, goal ``power_mw`` at most
 6.2457 mW, on run 21's block, which run 22 keeps)
 and for ``pep_chip`` (33 checks, 57.26 mW, 15:48 to 16:12) on
 2026-12-25. Release 1.0 (c6a2a5c) drew 99.72 mW in the same workload.
+
+Release 1.2, part 1
+===================
+
+Run 23 is run 22's clock-tree database taken on through routing, the
+repair round and sign-off's timing with the shift session that lands the
+test clock inputs before its hold repair (r24_release_1_2_first_pass.rst,
+section 7): its TDC port A setup time is 4.41 ns against run 22's 5.44 ns,
+and it failed ``electrical`` on one FIFO read-data net. Run 24
+is release 1.2's first pass with
+the memory self-test and the spare cells. Its block passed 28 of sign-off's
+checks, with ``goals`` open on the new outline and ``record`` not written.
+Its chip ended global routing with 850 tracks of overflow in the FIFO field
+(figures at global routing, with the hook's repair) and was not routed in
+that session.

@@ -95,8 +95,9 @@ set title "Spare cells of $level"
 puts $out $title
 puts $out [string repeat "-" [string length $title]]
 puts $out ""
-puts $out "Written by scripts/spare_list.tcl (make spare-list) from the level's final"
-puts $out "database. $level holds [dict size $clusters] clusters of spare cells, $total cells without their ties,"
+puts $out "Written by scripts/spare_list.tcl (make spare-list) from the level's"
+puts $out "[file tail $::env(SPARE_DB)]. $level holds [dict size $clusters] clusters of spare cells, $total cells without"
+puts $out "their ties,"
 puts $out "listed below with the centre of each cluster in die coordinates and the unit"
 puts $out "that owns most of the logic within 100 um of it."
 puts $out ""

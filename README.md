@@ -18,6 +18,37 @@ face north), the two `pep_beam` blocks (green) and the standard cells
 
 ## Status
 
+Release 1.2, part 1 (memory self-test of the twelve SRAMs and spare cells)
+is in progress and not signed off; release 1.1 stays the signed-off
+release. The figures of this paragraph and the next come from run 24
+(runs/r24_release_1_2_first_pass.rst), built from commits up to 02c984b.
+The specification's section 16 defines the self-test (March C- with
+checkerboard and solid backgrounds, every port in each direction that the
+function uses, through the wrappers' functional pins), and its sections
+11.2 to 11.8 the new outlines and the spare-cell plan. The RTL of release
+1.2 is frozen at commit 9ae42f0: rtl/ has not changed since. Both sign-off
+benches pass with their self-test runs, the planted-fault bench finds every
+planted fault with the right memory, address, bits, element, background
+and pass at RTL and on run 24's synthesized netlists, and the block's
+comparison with release 1.1's netlist proves everything with the
+controller idle.
+
+Run 24's `pep_beam` is routed with its self-test and 11 spare clusters, and
+`signoff run` passed 28 checks; `goals` is open on the new outline
+(420,840 um2, 1,000 x 420.84 um) and `record` still holds run 22's row. The
+beam draws 6.53 mW in the functional workload (release 1.1: 6.25 mW) and
+17.03 mW while both banks are under test, with 0.073% IR drop and the
+worst current density at 18.8% of the LEF limit. The self-test takes
+14,344 um2 a block and 56,858 um2 at the chip, so the chip grows to 384
+rows at the requirements' 52% (die 3,240 x 2,174.40 um, 7,045,056 um2).
+The chip's first pass is not complete: it went through placement with 66
+spare clusters and the clock tree, and its global route ended with 850
+tracks of overflow, all in the FIFO field, where the placer had spread the
+FIFO controller's compare logic and the read capture registers; the route
+had not finished when the session ended. So no routed chip, GDS, chip
+sign-off, chip power (against 70 mW) or flat timing exists for release 1.2
+yet, and those are the next work (run record, sections 8 and 11).
+
 Release 1.1 (power recovery by clock gating) is commit df3e35e, built as
 run 22, and is the signed-off release: `signoff run --release` gave
 SIGNOFF PASS for `pep_beam` (30 checks, 6.2457 mW) and for `pep_chip` (33
@@ -57,12 +88,30 @@ fails only on the IOVDD and IOVSS files that sign-off does not write
 (2026-12-25, 16:46 to 18:19). `signoff run --release` in the same clone
 gave SIGNOFF PASS for both levels with run 22's figures.
 
-The RTL is frozen at commit 268fe42. From then on an RTL change needs a
-reason from a report, a review or a failing test; release 1.1's changes
-are its clock gates, whose reason is the power report of release 1.0
-(specification, section 12.1).
+Release 1.0's RTL was frozen at commit 268fe42; release 1.1's changes are
+its clock gates, whose reason is the power report of release 1.0
+(specification, section 12.1). Release 1.2's RTL is frozen at commit
+9ae42f0, whose changes are the self-test asked for by release 1.2's job.
+From a freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
+
+Release 1.2's first pass (run 24, commits up to 02c984b) has these figures
+so far; the table after it is release 1.1's.
+
+| Target | Limit | Run 24 | Where |
+|---|---|---|---|
+| pep_beam sign-off | SIGNOFF PASS | 28 checks passed; `goals` open on the new outline (signoff/pending); `record` not written for release 1.2 | run 24, `signoff run signoff/pep_beam.toml` |
+| pep_chip sign-off | SIGNOFF PASS | not run: the chip's first pass stopped in global routing (850 tracks of overflow in the FIFO field) | run 24 |
+| Outlines | die goals of the limits (release 1.1's) | chip 3,240 x 2,174.40 um (384 rows at 52%), beam 1,000 x 420.84 um (108 rows at 56%); both in signoff/pending until RTL freeze moves the goals | run 24 floorplans |
+| Self-test area | reported | 56,858 um2 at the chip, 14,344 um2 a beam (synthesized) | run 24 |
+| Self-test run time | specification, section 16.1 | 5,140 core cycles (chip), 5,200 with a port clock stopped, 10,256 (beam) | sign-off benches |
+| Planted faults | each found with its memory, address, bits and element | 14 chip and 13 beam cases at RTL and on run 24's synthesized netlists | `make selftest-faults` |
+| Function unchanged while idle | no unproved point | pep_beam: none on run 24's routed block; pep_chip: none on 1e467d8 placed (routed chip open) | `signoff/pep_*_vs_1_1.toml` |
+| Beam power, functional workload | (chip at most 70 mW) | 6.53 mW (release 1.1: 6.25 mW); the chip's figure is open | run 24 |
+| Beam under self-test | IR drop <= 1.0%, current density within the LEF limits | 17.03 mW, 0.073%, worst Metal1 at 18.8% | run 24, `signoff/pep_beam_selftest.toml`, `make current-density` |
+| Mutants caught, general and control | 85% and 70% | pep_beam 87%, 90%; pep_chip 93%, 85% (485e9b3's RTL) | sign-off's mutants |
 
 The table gives the targets against the measured results of release 1.1
 (run 22, commit df3e35e, `signoff run --release` of both levels, and the
@@ -141,6 +190,29 @@ views`, run 22), the pad list and bond plan (doc/pad_list.rst) and the I/O
 timing table (doc/io_timing.rst), each committed with its generator and
 compared by sign-off; every project check with its fault target.
 
+Closed for release 1.2, part 1: the specification's self-test section and
+the interface rows written before the RTL; the self-test RTL at both
+levels, frozen at 9ae42f0; its runs in both sign-off benches; the
+planted-fault bench (`make selftest-faults`, with its fault target); the
+comparisons with release 1.1 (`make release-1.1-netlist`,
+signoff/pep_*_vs_1_1.toml); the floorplans derived from the synthesized
+netlists at 52% and 56%; the spare-cell clusters at both levels with their
+check and list (`make spare-list`, doc/spare_cells.rst, the chip's from its
+placed database); the self-test power configurations; each flow stage on a
+copy of its scripts; one copy of the clock-tree procedures; the cause of
+release 1.1's TDC input setup time and its fix in the flow (7.2 of run 24's
+record, measured on a trial of run 22, not yet on a routed chip of release
+1.2); the mutant proofs and tests of run 24's record, section 9.
+
+Open for release 1.2, part 1: the chip's first pass from global routing on
+(its overflow in the FIFO field first), with the chip's sign-off in every
+mode, flat timing, clock report, I/O timing table, project checks,
+`power_mw` against 70 mW, the chip's self-test power, IR drop and current
+density, the comparison on the routed chip and the planted-fault bench on
+the final netlists; both die goals in signoff/pending; mutants 1.1 beam 28,
+1.2 beam 15 and 1.2 chip 5 (run 24's record, section 9); the chip bench's
+runs take 41 to 45 s against sign-off's 40 s.
+
 Open: the IO supplies' current density in sign-off, 'tool:' sign-off
 writes no current file for IOVDD and IOVSS (its ir notes: 'not analysed,
 since they feed no logic cell or macro: IOVDD, IOVSS'), so `make
@@ -168,9 +240,9 @@ The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the
 ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
 Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD and OpenSTA,
-KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
-`rumur`, for `make model` only) and ImageMagick's `convert` (for
-`make picture`).
+KLayout with its Python module (`$PYTHON_EXE`), SymbiYosys (`sby`, for
+`make proofs`), Rumur (Debian package `rumur`, for `make model` only) and
+ImageMagick's `convert` (for `make picture`).
 
 ## Use
 
@@ -188,13 +260,18 @@ KLayout with its Python module (`$PYTHON_EXE`), Rumur (Debian package
 | `make flat-timing` | the whole chip in OpenSTA with both `pep_beam` copies, pads and 10 pF, both modes, three corners, from sign-off's netlists and extraction |
 | `make utilization`, `make clock-report`, `make current-density`, `make io-supply-current` | utilization at the floorplan, clock skew and insertion against the specification's budgets, DC current density against the technology LEF, and the IO supplies' current from the output loads |
 | `make block-gds-check` | holds each `pep_beam` copy in the chip GDS to the block's own GDS |
-| `make beam-check`, `make chip-check` | holds a placed level to its floorplan and scan targets |
+| `make beam-check`, `make chip-check` | holds a placed level to its floorplan, spare-cell and scan targets (`beam-check-spares-fault` shows it failing on a block without its spares) |
 | `make model` | runs both Murphi models (outside CI) |
 | `make bench` | both benches through `signoff` |
 | `make picture` | the layout picture above |
 | `make cases` | checks that the generated bench cases are current |
 | `make power-report` | sign-off's power on the whole workload and on the TDC traffic window, split by unit and register group with each group's load rate (build/power_report) |
 | `make release-1.0-netlist` | release 1.0's synthesized chip netlist from its commit, for `signoff run signoff/pep_chip_vs_1_0.toml --only equiv` |
+| `make release-1.1-netlist` | release 1.1's synthesized netlists of both levels from its commit, for `signoff run signoff/pep_chip_vs_1_1.toml --only equiv` and the same for `pep_beam_vs_1_1.toml` (the self-test held idle) |
+| `make selftest-faults` | the memory self-test against faults planted in the SRAM model, at RTL and on the synthesized and sign-off's final netlists |
+| `make mutant-faults`, `make proofs` | the planted-fault bench on mutated copies of the RTL, and the proofs for mutants that change nothing at a pin or register |
+| `make spare-list` | the spare-cell clusters of both levels by region, for doc/spare_cells.rst |
+| `signoff run signoff/pep_beam_selftest.toml --only power,ir` | the block's power and IR drop while both banks are under test; `pep_chip_selftest.toml` for the chip |
 
 Each project check has a `-fault` target that runs it on a bad input and
 succeeds only if the check fails. `make signoff` was last run whole on
@@ -214,6 +291,7 @@ redone only when the content of its inputs changes.
 | tb/ | the chip bench and the beam bench, with their self-test runs, and the planted-fault bench of the self-test |
 | model/ | Python reference model and the Murphi models |
 | tests/cases/ | generated bench inputs and their generator, and bad inputs for the project's checks |
+| tests/proofs/ | proofs for mutants that change nothing at a pin or register, with their runner |
 | flow/ | constraints by mode, ORFS settings and Tcl hooks |
 | scripts/ | CI steps, the project's own checks, chip finishing, layout picture |
 | signoff/ | limits (copied unchanged from the specification's lock), configurations and the pending list |
