@@ -417,10 +417,15 @@ the FIFOs' capture registers after it, away from their macros (x 1,065 to
 fill also carry the 256 read-data wires and the compare. Release 1.1's
 global route needed 12 rounds with none left over.
 
-After the flow's own global route, its antenna repair (39 diodes) rerouted
-with the overflow and had not ended after 16 minutes. The build was left
-running at the end of the session, so no routed chip, no chip GDS and no
-``signoff run`` of the chip exist for release 1.2 yet. The chip's comparison
+After the flow's own global route, its antenna repair inserted 39 diodes
+and rerouted, and that reroute, which takes no congestion setting, stopped
+the stage after 33 minutes::
+
+    [INFO GRT-0015] Inserted 39 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So no routed chip, no chip GDS and no ``signoff run`` of the chip exist for
+release 1.2 yet. The chip's comparison
 with release 1.1 was run on 1e467d8 synthesized and placed (with the
 controller held idle, no unproved point; without the hold, 424 FIFO macro
 inputs, 608 FIFO pointer, flag and synchronizer registers, the pipeline and

@@ -44,8 +44,8 @@ rows at the requirements' 52% (die 3,240 x 2,174.40 um, 7,045,056 um2).
 The chip's first pass is not complete: it went through placement with 66
 spare clusters and the clock tree, and its global route ended with 850
 tracks of overflow, all in the FIFO field, where the placer had spread the
-FIFO controller's compare logic and the read capture registers; the route
-had not finished when the session ended. So no routed chip, GDS, chip
+FIFO controller's compare logic and the read capture registers, and the
+flow's antenna repair then stopped on that congestion (GRT-0232). So no routed chip, GDS, chip
 sign-off, chip power (against 70 mW) or flat timing exists for release 1.2
 yet, and those are the next work (run record, sections 8 and 11).
 
