@@ -434,10 +434,29 @@ receiver reset synchronizers, 16 bits of the hub's read data and
 and STATUS[10]), not on a routed chip.
 
 The cause for closure is the placement of the controller's compare and the
-capture registers. Holding the capture registers beside their FIFOs and the
-controller in a region of its own above the field, or comparing beside each
-FIFO so that only a mismatch flag and the first fault's bits cross the
-field, would take the 256 long wires out of the channels.
+capture registers, and the 256 read-data wires between them. One idea was
+tried at global route in a worktree of its own from run 24's synthesis: the
+controller's 3,179 cells (36,094 um2) held in a region of 800 x 320 um above
+the field's centre column (a group in ``pep_chip_macros.tcl``, not
+committed). Detailed placement needed the flow's improver off (with it, 3
+cells left the region, DPL-0033), and the result was worse, as listed
+below, because the capture registers stay spread and their wires now run
+out of the field to the region.
+
+=================================== ============== ======================
+Figure                              Run 24         Controller in a region
+=================================== ============== ======================
+setup after the tree's repair       -0.059 ns      -2.047 ns
+TNS after the tree's repair         -0.102 ns      -70.763 ns
+global-route overflow (tracks)      850            948
+global-route usage                  16.58%         19.64%
+=================================== ============== ======================
+
+What is left for closure is to compare beside each FIFO, so that only a
+mismatch flag and the first fault's bits cross the field, with the capture
+registers held at their macros' pins. That is an RTL change of the
+controller's compare, after the freeze, with the congestion report above as
+its reason.
 
 9 Mutants
 =========
