@@ -205,7 +205,9 @@ record, measured on a trial of run 22, not yet on a routed chip of release
 1.2); the mutant proofs and tests of run 24's record, section 9.
 
 Open for release 1.2, part 1: the chip's first pass from global routing on
-(its overflow in the FIFO field first), with the chip's sign-off in every
+(its overflow in the FIFO field first; holding the controller in a region
+made it worse, so the compare must move beside each FIFO, an RTL change
+after the freeze whose reason is run 24's congestion report), with the chip's sign-off in every
 mode, flat timing, clock report, I/O timing table, project checks,
 `power_mw` against 70 mW, the chip's self-test power, IR drop and current
 density, the comparison on the routed chip and the planted-fault bench on
