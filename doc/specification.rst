@@ -2083,16 +2083,24 @@ asynchronously by the pointer clear of step 1, and the controller's enables
 are low at steps 2 and 3 and when they are undone. A glitch on port A's clock
 at the change therefore writes nothing.
 
-The read data of a FIFO is captured beside the macro in a 32-bit register
-that is clocked only in the cycle after a test read. The banks' read data is
-taken from the histogram's own capture registers. The controller compares
-the captured data with the expected word one cycle later.
+Each FIFO compares beside its macro. The controller sends the expected word
+as two bits, its odd and even bits, with each test read. In the cycle after
+the read, a 32-bit register beside the macro takes the read data XOR the
+expected word; it is clocked only then, and stops at the FIFO's first
+failing read, so that it keeps that read's failing bits until the next
+test. One cycle later the FIFO registers a mismatch flag (any bit set), and
+the controller records the result one cycle after that. Only the eight
+mismatch flags, and on a register read the selected FIFO's 16 failing bits
+of ``BIST_BITS`` or ``BIST_BITS_HIGH``, cross to the controller. The banks'
+read data is taken from the histogram's own capture registers, and the
+beam's controller compares it with the expected word one cycle later.
 
 Every self-test path is launched and captured by ``clk`` and is timed at the
 core period in ``func``: the controller's registers through the muxes to the
-macros' input pins, the macros' outputs to the capture registers, and the
-capture registers to the compare. No multicycle or false path is added
-inside ``clk``. Port A of a FIFO sees both its TDC clock and ``clk`` through
+macros' input pins, the macros' outputs through the compare to the capture
+registers, the capture registers to the mismatch flags, the flags to the
+controller's results, and the register read of the failing bits. No
+multicycle or false path is added inside ``clk``. Port A of a FIFO sees both its TDC clock and ``clk`` through
 the clock mux, and the two are asynchronous, so each is timed only against
 itself. The pointer clear enters the TDC clock domains asynchronously. It is
 asserted with the receiver in reset, so its release finds every register of

@@ -90,8 +90,12 @@ module pep_core (
     wire [31:0]  bist_data;
     wire         bist_capture;
     wire         bist_failed;
-    wire [127:0] port_a_bist_data;
-    wire [127:0] port_b_bist_data;
+    wire [1:0]   bist_expected;
+    wire [7:0]   bist_mismatch;
+    wire [7:0]   bist_bits_select;
+    wire         bist_bits_high;
+    wire [15:0]  port_a_bist_bits;
+    wire [15:0]  port_b_bist_bits;
     wire         port_a_receiver_held;
     wire         port_b_receiver_held;
     wire         port_a_active;
@@ -229,7 +233,11 @@ module pep_core (
         .bist_address      (bist_address),
         .bist_data         (bist_data),
         .bist_capture      (bist_capture),
-        .bist_read_data    (port_a_bist_data),
+        .bist_expected     (bist_expected),
+        .bist_mismatch     (bist_mismatch[3:0]),
+        .bist_bits_select  (bist_bits_select[3:0]),
+        .bist_bits_high    (bist_bits_high),
+        .bist_bits         (port_a_bist_bits),
         .receiver_held     (port_a_receiver_held),
         .port_active       (port_a_active)
     );
@@ -265,7 +273,11 @@ module pep_core (
         .bist_address      (bist_address),
         .bist_data         (bist_data),
         .bist_capture      (bist_capture),
-        .bist_read_data    (port_b_bist_data),
+        .bist_expected     (bist_expected),
+        .bist_mismatch     (bist_mismatch[7:4]),
+        .bist_bits_select  (bist_bits_select[7:4]),
+        .bist_bits_high    (bist_bits_high),
+        .bist_bits         (port_b_bist_bits),
         .receiver_held     (port_b_receiver_held),
         .port_active       (port_b_active)
     );
@@ -279,7 +291,8 @@ module pep_core (
         .WIDTH       (32),
         .INDEX_WIDTH (3),
         .PASSES      (1),
-        .CONFIRM     (1)
+        .CONFIRM     (1),
+        .LOCAL_COMPARE (1)
     ) u_mbist (
         .clk            (clk),
         .rst_n          (core_rst_n),
@@ -304,7 +317,12 @@ module pep_core (
         .test_data      (bist_data),
         .capture        (bist_capture),
         .read_data_a    (256'd0),
-        .read_data_b    ({port_b_bist_data, port_a_bist_data}),
+        .read_data_b    (256'd0),
+        .expected_bits  (bist_expected),
+        .local_mismatch (bist_mismatch),
+        .bits_select    (bist_bits_select),
+        .bits_high      (bist_bits_high),
+        .local_bits     (port_a_bist_bits | port_b_bist_bits),
         .failed         (bist_failed)
     );
 

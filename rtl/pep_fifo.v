@@ -23,7 +23,12 @@ module pep_fifo (
     input  wire [7:0]  bist_address,
     input  wire [31:0] bist_data,
     input  wire        bist_capture,
-    output reg  [31:0] bist_read_data
+    input  wire        bist_rst_n,
+    input  wire [1:0]  bist_expected,
+    output wire        bist_mismatch,
+    input  wire        bist_bits_select,
+    input  wire        bist_bits_high,
+    output wire [15:0] bist_bits
 );
 
     // -------------------------------------------------------------------------
@@ -184,20 +189,60 @@ module pep_fifo (
     );
 
     // -------------------------------------------------------------------------
-    // Self-test read capture
+    // Self-test read compare
     // -------------------------------------------------------------------------
 
+    // The read data of a test read is compared beside the macro. The capture
+    // register takes read data XOR the expected word ({odd, even} repeated)
+    // in the cycle after the read, and stops at this memory's first
+    // mismatch, so that it keeps the failing bits until the next test. Only
+    // the registered mismatch and, when selected, half of the failing bits
+    // leave for the controller.
     wire        capture_clk;
+    wire        check_clk;
+    reg  [31:0] capture_bits;
+    reg         capture_valid;
+    reg         capture_mismatch;
+    reg         capture_frozen;
+
+    wire        mismatch_now   = capture_valid & (|capture_bits);
+    wire        capture_enable = bist_capture & ~capture_frozen & ~mismatch_now;
+    wire [31:0] expected_word  = {16{bist_expected}};
 
     pep_clock_gate u_capture_gate (
         .clk         (rd_clk),
-        .enable      (bist_capture),
+        .enable      (capture_enable),
         .test_enable (test_mode),
         .gated_clk   (capture_clk)
     );
 
     always @(posedge capture_clk) begin
-        bist_read_data <= rd_data;
+        capture_bits <= rd_data ^ expected_word;
     end
+
+    // The check flags run while the test selects the memories and until
+    // they have returned to zero after it.
+    pep_clock_gate u_check_gate (
+        .clk         (rd_clk),
+        .enable      (bist_select_data | capture_valid | capture_mismatch | capture_frozen),
+        .test_enable (test_mode),
+        .gated_clk   (check_clk)
+    );
+
+    always @(posedge check_clk or negedge bist_rst_n) begin
+        if (!bist_rst_n) begin
+            capture_valid    <= 1'b0;
+            capture_mismatch <= 1'b0;
+            capture_frozen   <= 1'b0;
+        end else begin
+            capture_valid    <= capture_enable;
+            capture_mismatch <= mismatch_now;
+            capture_frozen   <= bist_select_data & (capture_frozen | mismatch_now);
+        end
+    end
+
+    assign bist_mismatch = capture_mismatch;
+    assign bist_bits     = bist_bits_select ?
+                           (bist_bits_high ? capture_bits[31:16] : capture_bits[15:0]) : 16'd0;
 
 endmodule

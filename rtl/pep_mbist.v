@@ -6,7 +6,9 @@ module pep_mbist #(
     parameter WIDTH       = 32,
     parameter INDEX_WIDTH = 3,
     parameter PASSES      = 1,
-    parameter CONFIRM     = 1
+    parameter CONFIRM     = 1,
+    // 1: each memory compares beside itself (read_data_* unused)
+    parameter LOCAL_COMPARE = 0
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
@@ -36,6 +38,13 @@ module pep_mbist #(
     output wire                      capture,
     input  wire [MEMORIES*WIDTH-1:0] read_data_a,
     input  wire [MEMORIES*WIDTH-1:0] read_data_b,
+
+    // Compare beside each memory (LOCAL_COMPARE = 1)
+    output reg  [1:0]                expected_bits,
+    input  wire [MEMORIES-1:0]       local_mismatch,
+    output wire [MEMORIES-1:0]       bits_select,
+    output wire                      bits_high,
+    input  wire [15:0]               local_bits,
 
     output wire                      failed
 );
@@ -284,6 +293,18 @@ module pep_mbist #(
 
     assign capture = read_pending;
 
+    // The expected word repeats two bits, {odd, even}: the memories that
+    // compare beside themselves take them with the read, one cycle ahead of
+    // their capture.
+    wire       issue_inverted = (issue_code[2:0] == 3'd2) | (issue_code[2:0] == 3'd4);
+
+    always @(posedge bist_clk) begin
+        if (issue_code[3])
+            expected_bits <= {2{issue_inverted}};
+        else
+            expected_bits <= {issue_address[0], ~issue_address[0]} ^ {2{issue_inverted}};
+    end
+
     // The expected word follows from the background, element and address
     wire             check_inverted = (check_code[2:0] == 3'd2) | (check_code[2:0] == 3'd4);
     wire [WIDTH-1:0] check_pattern  = check_code[3] ? {WIDTH{1'b0}} :
@@ -295,28 +316,72 @@ module pep_mbist #(
     reg  [WIDTH-1:0]       first_bits;
     integer                memory;
 
-    always @(*) begin
-        mismatch    = {MEMORIES{1'b0}};
-        first_index = {INDEX_WIDTH{1'b0}};
-        first_bits  = {WIDTH{1'b0}};
-        for (memory = MEMORIES - 1; memory >= 0; memory = memory - 1) begin
-            if (check_pass) begin
-                mismatch[memory] = |(read_data_a[memory*WIDTH +: WIDTH] ^ check_expected);
-                if (mismatch[memory]) begin
-                    first_index = memory[INDEX_WIDTH-1:0];
-                    first_bits  = read_data_a[memory*WIDTH +: WIDTH] ^ check_expected;
+    wire                   record_valid;
+    wire [7:0]             record_address;
+    wire [4:0]             record_code;
+
+    generate
+        if (LOCAL_COMPARE) begin : g_local_compare
+            // Each memory registers its mismatch one cycle after its
+            // capture, so the record stage follows the check stage by one.
+            reg        late_valid;
+            reg  [7:0] late_address;
+            reg  [4:0] late_code;
+
+            always @(posedge bist_clk or negedge rst_n) begin
+                if (!rst_n)
+                    late_valid <= 1'b0;
+                else
+                    late_valid <= check_valid;
+            end
+
+            always @(posedge bist_clk) begin
+                late_address <= check_address;
+                late_code    <= check_code;
+            end
+
+            assign record_valid   = late_valid;
+            assign record_address = late_address;
+            assign record_code    = late_code;
+
+            always @(*) begin
+                mismatch    = local_mismatch & {MEMORIES{late_valid}};
+                first_index = {INDEX_WIDTH{1'b0}};
+                first_bits  = {WIDTH{1'b0}};
+                for (memory = MEMORIES - 1; memory >= 0; memory = memory - 1) begin
+                    if (mismatch[memory])
+                        first_index = memory[INDEX_WIDTH-1:0];
                 end
-            end else begin
-                mismatch[memory] = |(read_data_b[memory*WIDTH +: WIDTH] ^ check_expected);
-                if (mismatch[memory]) begin
-                    first_index = memory[INDEX_WIDTH-1:0];
-                    first_bits  = read_data_b[memory*WIDTH +: WIDTH] ^ check_expected;
+            end
+        end else begin : g_central_compare
+            assign record_valid   = check_valid;
+            assign record_address = check_address;
+            assign record_code    = check_code;
+
+            always @(*) begin
+                mismatch    = {MEMORIES{1'b0}};
+                first_index = {INDEX_WIDTH{1'b0}};
+                first_bits  = {WIDTH{1'b0}};
+                for (memory = MEMORIES - 1; memory >= 0; memory = memory - 1) begin
+                    if (check_pass) begin
+                        mismatch[memory] = |(read_data_a[memory*WIDTH +: WIDTH] ^ check_expected);
+                        if (mismatch[memory]) begin
+                            first_index = memory[INDEX_WIDTH-1:0];
+                            first_bits  = read_data_a[memory*WIDTH +: WIDTH] ^ check_expected;
+                        end
+                    end else begin
+                        mismatch[memory] = |(read_data_b[memory*WIDTH +: WIDTH] ^ check_expected);
+                        if (mismatch[memory]) begin
+                            first_index = memory[INDEX_WIDTH-1:0];
+                            first_bits  = read_data_b[memory*WIDTH +: WIDTH] ^ check_expected;
+                        end
+                    end
                 end
             end
         end
-    end
+    endgenerate
 
-    wire                   fault_now = check_valid & (|mismatch);
+    wire                   fault_now = record_valid & (|mismatch);
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -470,16 +535,16 @@ module pep_mbist #(
             fault_background <= 1'b0;
             fault_pass       <= 1'b0;
             fault_bits       <= {WIDTH{1'b0}};
-        end else if (check_valid) begin
+        end else if (record_valid) begin
             fail_flags <= fail_flags | mismatch;
             if (fault_now)
                 failed_flag <= 1'b1;
             if (fault_now && !failed_flag) begin
-                fault_address    <= check_address;
+                fault_address    <= record_address;
                 fault_index      <= first_index;
-                fault_element    <= check_code[2:0];
-                fault_background <= check_code[3];
-                fault_pass       <= check_code[4];
+                fault_element    <= record_code[2:0];
+                fault_background <= record_code[3];
+                fault_pass       <= record_code[4];
                 fault_bits       <= first_bits;
             end
         end
@@ -490,7 +555,13 @@ module pep_mbist #(
     // ------------------------------------------------------------------------
     // Register view
     // ------------------------------------------------------------------------
-    wire [31:0] bits_wide  = fault_bits;
+    // With the compare beside each memory, the failing bits stay in the
+    // capture register of the first failing memory, which is read through
+    // its select.
+    wire [31:0] bits_wide  = LOCAL_COMPARE ? {local_bits, local_bits} : fault_bits;
+
+    assign bits_select = {MEMORIES{failed_flag}} & ({{(MEMORIES-1){1'b0}}, 1'b1} << fault_index);
+    assign bits_high   = (read_select == 3'd4);
     wire [2:0]  index_wide = fault_index;
 
     always @(*) begin

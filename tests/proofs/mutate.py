@@ -131,7 +131,7 @@ BAD = {
 BENCH_MUTANTS = {
     # pep_beam 20: fault_pass stuck at 0 where the first fault is recorded
     "mbist_fault_pass": ("beam", "rtl/pep_mbist.v", [
-        ("                fault_pass       <= check_code[4];\n",
+        ("                fault_pass       <= record_code[4];\n",
          "                fault_pass       <= 1'b0;\n"),
     ]),
     # pep_beam 31: bit 15 of first_bits stuck at 1 in the pass-1 branch
