@@ -2086,21 +2086,25 @@ at the change therefore writes nothing.
 Each FIFO compares beside its macro. The controller sends the expected word
 as two bits, its odd and even bits, with each test read. In the cycle after
 the read, a 32-bit register beside the macro takes the read data XOR the
-expected word; it is clocked only then, and stops at the FIFO's first
-failing read, so that it keeps that read's failing bits until the next
-test. One cycle later the FIFO registers a mismatch flag (any bit set), and
-the controller records the result one cycle after that. Only the eight
-mismatch flags, and on a register read the selected FIFO's 16 failing bits
-of ``BIST_BITS`` or ``BIST_BITS_HIGH``, cross to the controller. The banks'
-read data is taken from the histogram's own capture registers, and the
-beam's controller compares it with the expected word one cycle later.
+expected word; it is clocked only then. One cycle later the FIFO's report
+line to the controller is high if any bit is set, and the controller
+records the result one cycle after that. At its first failing read the FIFO
+stops taking reads, and from the next cycle on its register shifts the
+failing bits out on the same report line, bit 0 first, one bit a cycle; the
+controller takes the 32 bits of the first failing FIFO into ``BIST_BITS``
+and ``BIST_BITS_HIGH``. So only the eight report lines cross the FIFO field
+to the controller. A test whose first fault is recorded in its last 32
+cycles of reads stays in the drain step until the bits have arrived, at
+most 36 cycles longer than the run time of section 16.1. The banks' read
+data is taken from the histogram's own capture registers, and the beam's
+controller compares it with the expected word one cycle later.
 
 Every self-test path is launched and captured by ``clk`` and is timed at the
 core period in ``func``: the controller's registers through the muxes to the
 macros' input pins, the macros' outputs through the compare to the capture
-registers, the capture registers to the mismatch flags, the flags to the
-controller's results, and the register read of the failing bits. No
-multicycle or false path is added inside ``clk``. Port A of a FIFO sees both its TDC clock and ``clk`` through
+registers, the capture registers to the report lines, and the report lines
+to the controller's results. No multicycle or false path is added inside
+``clk``. Port A of a FIFO sees both its TDC clock and ``clk`` through
 the clock mux, and the two are asynchronous, so each is timed only against
 itself. The pointer clear enters the TDC clock domains asynchronously. It is
 asserted with the receiver in reset, so its release finds every register of
@@ -2168,7 +2172,8 @@ FIFO k is channel k of port A for k = 0 to 3 and channel k - 4 of port B for
 k = 4 to 7. The first fault is the first failing read in time, and among
 memories failing on the same read the lowest index. ``failed``, the fail
 bits and the fault registers are set at the first failing read, while the
-test runs. A start, accepted or
+test runs; the chip's failing bits arrive in the 32 cycles after it
+(section 16.2), before ``done``. A start, accepted or
 refused, clears every result bit and field. Results are kept until the next
 start or ``rst_n``. STATUS[10] follows the chip's ``failed`` bit and is read
 only, so a failed FIFO test raises the ``status`` pin; the beams report in

@@ -146,10 +146,7 @@ module pep_beam #(
         .read_data_a    (bist_read_a),
         .read_data_b    (bist_read_b),
         .expected_bits  (),
-        .local_mismatch (2'b00),
-        .bits_select    (),
-        .bits_high      (),
-        .local_bits     (16'd0),
+        .local_report   (2'b00),
         .failed         ()
     );
 

@@ -91,11 +91,7 @@ module pep_core (
     wire         bist_capture;
     wire         bist_failed;
     wire [1:0]   bist_expected;
-    wire [7:0]   bist_mismatch;
-    wire [7:0]   bist_bits_select;
-    wire         bist_bits_high;
-    wire [15:0]  port_a_bist_bits;
-    wire [15:0]  port_b_bist_bits;
+    wire [7:0]   bist_report;
     wire         port_a_receiver_held;
     wire         port_b_receiver_held;
     wire         port_a_active;
@@ -234,10 +230,7 @@ module pep_core (
         .bist_data         (bist_data),
         .bist_capture      (bist_capture),
         .bist_expected     (bist_expected),
-        .bist_mismatch     (bist_mismatch[3:0]),
-        .bist_bits_select  (bist_bits_select[3:0]),
-        .bist_bits_high    (bist_bits_high),
-        .bist_bits         (port_a_bist_bits),
+        .bist_report       (bist_report[3:0]),
         .receiver_held     (port_a_receiver_held),
         .port_active       (port_a_active)
     );
@@ -274,10 +267,7 @@ module pep_core (
         .bist_data         (bist_data),
         .bist_capture      (bist_capture),
         .bist_expected     (bist_expected),
-        .bist_mismatch     (bist_mismatch[7:4]),
-        .bist_bits_select  (bist_bits_select[7:4]),
-        .bist_bits_high    (bist_bits_high),
-        .bist_bits         (port_b_bist_bits),
+        .bist_report       (bist_report[7:4]),
         .receiver_held     (port_b_receiver_held),
         .port_active       (port_b_active)
     );
@@ -319,10 +309,7 @@ module pep_core (
         .read_data_a    (256'd0),
         .read_data_b    (256'd0),
         .expected_bits  (bist_expected),
-        .local_mismatch (bist_mismatch),
-        .bits_select    (bist_bits_select),
-        .bits_high      (bist_bits_high),
-        .local_bits     (port_a_bist_bits | port_b_bist_bits),
+        .local_report   (bist_report),
         .failed         (bist_failed)
     );
 

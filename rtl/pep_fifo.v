@@ -25,10 +25,7 @@ module pep_fifo (
     input  wire        bist_capture,
     input  wire        bist_rst_n,
     input  wire [1:0]  bist_expected,
-    output wire        bist_mismatch,
-    input  wire        bist_bits_select,
-    input  wire        bist_bits_high,
-    output wire [15:0] bist_bits
+    output wire        bist_report
 );
 
     // -------------------------------------------------------------------------
@@ -194,16 +191,17 @@ module pep_fifo (
 
     // The read data of a test read is compared beside the macro. The capture
     // register takes read data XOR the expected word ({odd, even} repeated)
-    // in the cycle after the read, and stops at this memory's first
-    // mismatch, so that it keeps the failing bits until the next test. Only
-    // the registered mismatch and, when selected, half of the failing bits
-    // leave for the controller.
+    // in the cycle after the read. At this memory's first mismatch it stops
+    // taking reads: the report line to the controller is high for one cycle,
+    // and from the next cycle on the register shifts its failing bits out on
+    // the same line, bit 0 first, one a cycle, while the test selects the
+    // memories. Only that one line leaves for the controller.
     wire        capture_clk;
     wire        check_clk;
     reg  [31:0] capture_bits;
     reg         capture_valid;
-    reg         capture_mismatch;
     reg         capture_frozen;
+    reg         report;
 
     wire        mismatch_now   = capture_valid & (|capture_bits);
     wire        capture_enable = bist_capture & ~capture_frozen & ~mismatch_now;
@@ -211,38 +209,39 @@ module pep_fifo (
 
     pep_clock_gate u_capture_gate (
         .clk         (rd_clk),
-        .enable      (capture_enable),
+        .enable      (capture_enable | capture_frozen),
         .test_enable (test_mode),
         .gated_clk   (capture_clk)
     );
 
     always @(posedge capture_clk) begin
-        capture_bits <= rd_data ^ expected_word;
+        if (capture_frozen)
+            capture_bits <= {1'b0, capture_bits[31:1]};
+        else
+            capture_bits <= rd_data ^ expected_word;
     end
 
     // The check flags run while the test selects the memories and until
     // they have returned to zero after it.
     pep_clock_gate u_check_gate (
         .clk         (rd_clk),
-        .enable      (bist_select_data | capture_valid | capture_mismatch | capture_frozen),
+        .enable      (bist_select_data | capture_valid | capture_frozen | report),
         .test_enable (test_mode),
         .gated_clk   (check_clk)
     );
 
     always @(posedge check_clk or negedge bist_rst_n) begin
         if (!bist_rst_n) begin
-            capture_valid    <= 1'b0;
-            capture_mismatch <= 1'b0;
-            capture_frozen   <= 1'b0;
+            capture_valid  <= 1'b0;
+            capture_frozen <= 1'b0;
+            report         <= 1'b0;
         end else begin
-            capture_valid    <= capture_enable;
-            capture_mismatch <= mismatch_now;
-            capture_frozen   <= bist_select_data & (capture_frozen | mismatch_now);
+            capture_valid  <= capture_enable;
+            capture_frozen <= bist_select_data & (capture_frozen | mismatch_now);
+            report         <= mismatch_now | (capture_frozen & capture_bits[0]);
         end
     end
 
-    assign bist_mismatch = capture_mismatch;
-    assign bist_bits     = bist_bits_select ?
-                           (bist_bits_high ? capture_bits[31:16] : capture_bits[15:0]) : 16'd0;
+    assign bist_report = report;
 
 endmodule

@@ -41,10 +41,7 @@ module pep_mbist #(
 
     // Compare beside each memory (LOCAL_COMPARE = 1)
     output reg  [1:0]                expected_bits,
-    input  wire [MEMORIES-1:0]       local_mismatch,
-    output wire [MEMORIES-1:0]       bits_select,
-    output wire                      bits_high,
-    input  wire [15:0]               local_bits,
+    input  wire [MEMORIES-1:0]       local_report,
 
     output wire                      failed
 );
@@ -322,8 +319,9 @@ module pep_mbist #(
 
     generate
         if (LOCAL_COMPARE) begin : g_local_compare
-            // Each memory registers its mismatch one cycle after its
+            // Each memory reports its first mismatch one cycle after its
             // capture, so the record stage follows the check stage by one.
+            // Its report line then carries its failing bits (see Results).
             reg        late_valid;
             reg  [7:0] late_address;
             reg  [4:0] late_code;
@@ -345,7 +343,7 @@ module pep_mbist #(
             assign record_code    = late_code;
 
             always @(*) begin
-                mismatch    = local_mismatch & {MEMORIES{late_valid}};
+                mismatch    = local_report & {MEMORIES{late_valid}};
                 first_index = {INDEX_WIDTH{1'b0}};
                 first_bits  = {WIDTH{1'b0}};
                 for (memory = MEMORIES - 1; memory >= 0; memory = memory - 1) begin
@@ -382,6 +380,13 @@ module pep_mbist #(
     endgenerate
 
     wire                   fault_now = record_valid & (|mismatch);
+
+    // With the compare beside each memory, the first failing memory sends
+    // its 32 failing bits on its report line in the 32 cycles after the
+    // record, bit 0 first.
+    reg  [5:0]             bits_count;
+    wire                   bits_busy = LOCAL_COMPARE && (bits_count != 6'd0);
+    wire                   bits_line = local_report[fault_index];
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -471,7 +476,9 @@ module pep_mbist #(
                 end
 
                 DRAIN: begin
-                    if (step_count[1:0] == 2'd3) begin
+                    // A first fault still being recorded or its bits still
+                    // arriving keep the memories selected
+                    if (step_count[1:0] == 2'd3 && !bits_busy && !(LOCAL_COMPARE && fault_now && !failed_flag)) begin
                         state          <= UNCLOCK;
                         select_clock_q <= 1'b0;
                     end
@@ -526,6 +533,7 @@ module pep_mbist #(
             fault_background <= 1'b0;
             fault_pass       <= 1'b0;
             fault_bits       <= {WIDTH{1'b0}};
+            bits_count       <= 6'd0;
         end else if (state == IDLE && start) begin
             failed_flag      <= 1'b0;
             fail_flags       <= {MEMORIES{1'b0}};
@@ -535,17 +543,30 @@ module pep_mbist #(
             fault_background <= 1'b0;
             fault_pass       <= 1'b0;
             fault_bits       <= {WIDTH{1'b0}};
-        end else if (record_valid) begin
-            fail_flags <= fail_flags | mismatch;
-            if (fault_now)
-                failed_flag <= 1'b1;
-            if (fault_now && !failed_flag) begin
-                fault_address    <= record_address;
-                fault_index      <= first_index;
-                fault_element    <= record_code[2:0];
-                fault_background <= record_code[3];
-                fault_pass       <= record_code[4];
-                fault_bits       <= first_bits;
+            bits_count       <= 6'd0;
+        end else begin
+            if (record_valid) begin
+                fail_flags <= fail_flags | mismatch;
+                if (fault_now)
+                    failed_flag <= 1'b1;
+                if (fault_now && !failed_flag) begin
+                    fault_address    <= record_address;
+                    fault_index      <= first_index;
+                    fault_element    <= record_code[2:0];
+                    fault_background <= record_code[3];
+                    fault_pass       <= record_code[4];
+                    fault_bits       <= first_bits;
+                end
+            end
+
+            if (LOCAL_COMPARE) begin
+                if (fault_now && !failed_flag)
+                    bits_count <= 6'd32;
+                else if (bits_busy)
+                    bits_count <= bits_count - 6'd1;
+
+                if (bits_busy)
+                    fault_bits <= {bits_line, fault_bits[WIDTH-1:1]};
             end
         end
     end
@@ -555,13 +576,7 @@ module pep_mbist #(
     // ------------------------------------------------------------------------
     // Register view
     // ------------------------------------------------------------------------
-    // With the compare beside each memory, the failing bits stay in the
-    // capture register of the first failing memory, which is read through
-    // its select.
-    wire [31:0] bits_wide  = LOCAL_COMPARE ? {local_bits, local_bits} : fault_bits;
-
-    assign bits_select = {MEMORIES{failed_flag}} & ({{(MEMORIES-1){1'b0}}, 1'b1} << fault_index);
-    assign bits_high   = (read_select == 3'd4);
+    wire [31:0] bits_wide  = fault_bits;
     wire [2:0]  index_wide = fault_index;
 
     always @(*) begin

@@ -34,10 +34,7 @@ module pep_port (
     input  wire [31:0]  bist_data,
     input  wire         bist_capture,
     input  wire [1:0]   bist_expected,
-    output wire [3:0]   bist_mismatch,
-    input  wire [3:0]   bist_bits_select,
-    input  wire         bist_bits_high,
-    output wire [15:0]  bist_bits,
+    output wire [3:0]   bist_report,
     output wire         receiver_held,
     output wire         port_active
 );
@@ -130,8 +127,6 @@ module pep_port (
 
     genvar channel;
 
-    wire [63:0]  channel_bits;
-
     generate
         for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
             pep_fifo u_fifo (
@@ -158,17 +153,10 @@ module pep_port (
                 .bist_capture      (bist_capture),
                 .bist_rst_n        (core_rst_n),
                 .bist_expected     (bist_expected),
-                .bist_mismatch     (bist_mismatch[channel]),
-                .bist_bits_select  (bist_bits_select[channel]),
-                .bist_bits_high    (bist_bits_high),
-                .bist_bits         (channel_bits[16 * channel +: 16])
+                .bist_report       (bist_report[channel])
             );
         end
     endgenerate
-
-    // Only the selected channel drives its failing bits
-    assign bist_bits = channel_bits[15:0] | channel_bits[31:16] |
-                       channel_bits[47:32] | channel_bits[63:48];
 
     // -------------------------------------------------------------------------
     // Overflow toggle
