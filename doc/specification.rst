@@ -2136,7 +2136,9 @@ throughout.
 
 A test ends after its last element or when ``BIST_CONTROL[1]`` is written as
 1, which stops it at the next cycle and leaves through the same steps within
-16 cycles, and sets ``done`` and ``aborted``. A write with both bits set
+16 cycles, and sets ``done`` and ``aborted``. Where the chip's failing bits
+of a first fault are still arriving (section 16.2), the steps wait for them,
+and the test leaves within 52 cycles. A write with both bits set
 starts a test when none runs and aborts the running one otherwise. At
 the end every FIFO is empty with its pointers reset on both sides, each beam
 is in its state after a core pipeline reset, and its open frame is dropped

@@ -34,7 +34,8 @@ case "$level" in
     chip) top_define=() ;                  design=designs/pep_chip.json
           default_cases=(none fifo_stuck0 fifo_stuck1 fifo_transition fifo_alias fifo_coupling
                          fifo_open_address fifo_pattern fifo_word_coupling fifo_stuck_pair
-                         fifo_first_in_time fifo_stopped_clock fifo_refused bank_stuck_chip) ;;
+                         fifo_first_in_time fifo_stopped_clock fifo_refused bank_stuck_chip
+                         fifo_last_reads fifo_abort_bits) ;;
     beam) top_define=(-DBEAM_TOP) ;        design=designs/pep_beam.json
           default_cases=(none bank_stuck0 bank_stuck1 bank_transition bank_alias bank_coupling
                          bank_read_a bank_read_b bank_write_b bank_open_address bank_pattern

@@ -70,7 +70,9 @@
 // forces on the macro's pins. The open address bit is forced at the output
 // of the model's BIST input mux, which carries the functional address while
 // the BIST pins are tied off, because forcing the pin itself to a function of
-// its own value would loop.
+// its own value would loop. An upset is planted while the test runs, 0.1 ns
+// after the port A write that it follows. Port B reads of the faulty word are
+// counted at the pins, so that a case can act on a given read.
 `define FAULT_SITE(LABEL, NUMBER, MACRO) \
     if (1) begin : LABEL \
         wire [31:0] read_a  = (MACRO .i_SRAM_2P_behavioral_bm_bist.dr_a_r & ~fault_mask) | fault_set; \
@@ -120,6 +122,28 @@
             end \
         end \
  \
+        always @(posedge MACRO .A_CLK) begin \
+            if (planted[NUMBER] && fault_kind == UPSET && MACRO .A_MEN === 1'b1 && MACRO .A_WEN === 1'b1 && \
+                MACRO .A_ADDR === 8'(fault_word[NUMBER])) begin \
+                upset_writes[NUMBER]++; \
+                if (upset_writes[NUMBER] == fault_writes) begin \
+                    #(SETTLE_NS); \
+                    MACRO `ARRAY [fault_word[NUMBER]] = MACRO `ARRAY [fault_word[NUMBER]] ^ fault_mask; \
+                end \
+            end \
+        end \
+ \
+        always @(posedge MACRO .B_CLK) begin \
+            if (watched_site == NUMBER && MACRO .B_MEN === 1'b1 && MACRO .B_REN === 1'b1 && \
+                MACRO .B_ADDR === 8'(fault_word[NUMBER])) begin \
+                watched_reads++; \
+                if (watched_reads == watched_read_number) begin \
+                    #(SETTLE_NS); \
+                    watched_read_edge = cycle_count; \
+                end \
+            end \
+        end \
+ \
         always @(check_contents) begin \
             for (int word = 0; word < 256; word++) \
                 if (MACRO `ARRAY [word] !== '0) begin \
@@ -145,6 +169,20 @@ module pep_selftest_faults_tb;
     localparam real WATCHDOG_NS    = 2.0e6;
     localparam real POLL_LIMIT_NS  = 250_000.0;
     localparam int  BEAM_TEST_CYCLES = 10_256;
+
+    // Chip test run time, and the longest extra wait for the failing bits
+    // of a fault in the last reads
+    localparam int  CHIP_TEST_CYCLES  = 5_140;
+    localparam int  BITS_DRAIN_CYCLES = 36;
+
+    // Core edges from the first failing read to the one that takes the
+    // abort, and from that one to the sample of the read behind it
+    localparam int  ABORT_EDGES       = 6;
+    localparam int  ABORT_READ_EDGES  = 160;
+
+    // Run time search of a case with a done limit
+    localparam int  SEARCH_BELOW      = 64;
+    localparam int  SEARCH_TESTS      = 10;
 
 `ifdef BEAM_TOP
     localparam int  SITES          = 2;
@@ -174,6 +212,7 @@ module pep_selftest_faults_tb;
     localparam int BUSY    = 0;
     localparam int DONE    = 1;
     localparam int REFUSED = 2;
+    localparam int ABORTED = 3;
     localparam int FAILED  = 4;
 
     // Fault kinds
@@ -188,6 +227,7 @@ module pep_selftest_faults_tb;
     localparam int OPEN_A        = 8;
     localparam int PATTERN       = 9;
     localparam int WORD_COUPLING = 10;
+    localparam int UPSET         = 11;
 
     // =========================================================================
     // Run selection and reporting
@@ -217,7 +257,9 @@ module pep_selftest_faults_tb;
     // A pattern fault keeps the cell from rising while both its neighbours
     // are written 1, which only the solid background does. A coupling fault
     // between words sets the victim's bit to fault_value when the aggressor's
-    // bit changes to fault_trigger.
+    // bit changes to fault_trigger. A stuck-at fault holds every bit of
+    // fault_mask at its value in fault_set. An upset flips the bits of
+    // fault_mask just after the word's port A write number fault_writes.
     int          fault_kind;
     int          fault_word [SITES];
     int          fault_word_2;
@@ -227,12 +269,21 @@ module pep_selftest_faults_tb;
     logic [31:0] fault_mask;
     logic [31:0] fault_set;
     bit          planted [SITES];
+    int          fault_writes;
+    int          upset_writes [SITES];
+
+    // Port B read number watched_read_number of the faulty word at
+    // watched_site, and the core edge that took it
+    int          watched_site = -1;
+    int          watched_read_number;
+    int          watched_reads;
+    int          watched_read_edge = -1;
 
     function automatic logic [31:0] cell_fault(logic [31:0] held, logic [31:0] written);
         logic [31:0] word = written;
         case (fault_kind)
             STUCK:
-                word[fault_bit] = fault_value;
+                word = (word & ~fault_mask) | fault_set;
             TRANSITION:
                 if (held[fault_bit] == fault_value)
                     word[fault_bit] = fault_value;
@@ -434,7 +485,12 @@ module pep_selftest_faults_tb;
     endtask
 `else
     // Mode 0 at 10 MHz, MOSI changed 10 ns after each falling edge and MISO
-    // sampled just before each rising edge
+    // sampled just before each rising edge. With last_edge_held set, SCK stays
+    // low before its 32nd rising edge until half a core cycle after core edge
+    // last_edge_core, which another process may set while the frame runs.
+    bit last_edge_held;
+    int last_edge_core = -1;
+
     task automatic spi_frame(input bit read, input logic [6:0] address, input logic [15:0] value,
                              output logic [15:0] result);
         logic [31:0] frame;
@@ -446,6 +502,15 @@ module pep_selftest_faults_tb;
         for (int index = 0; index < 32; index++) begin
             if (index >= 16)
                 result = {result[14:0], spi_miso};
+            if (index == 31 && last_edge_held) begin
+                wait (last_edge_core >= 0);
+                if (cycle_count >= last_edge_core)
+                    fail($sformatf("SCK edge 32 wanted after core edge %0d, reached at edge %0d",
+                                   last_edge_core, cycle_count));
+                else
+                    wait (cycle_count == last_edge_core);
+                #(PERIOD_NS / 2.0);
+            end
             spi_sck = 1'b1;
             #(SCK_HALF_NS);
             spi_sck = 1'b0;
@@ -466,6 +531,22 @@ module pep_selftest_faults_tb;
 
     task automatic chip_read(input logic [6:0] address, output logic [15:0] value);
         spi_frame(1'b1, address, 16'h0000, value);
+    endtask
+
+    // A frame whose rising SCK edge sck_edge comes half a core cycle after
+    // core edge edge_number. A global register is written, or sampled for a
+    // read, at the 4th core edge after SCK edge 32 or 8 respectively.
+    task automatic spi_frame_at_edge(input bit read, input logic [6:0] address, input logic [15:0] value,
+                                     input int sck_edge, input int edge_number, output logic [15:0] result);
+        real sck_ns = SCK_HALF_NS * real'(2 * sck_edge - 1);
+        int  lead   = int'($ceil((sck_ns - PERIOD_NS / 2.0) / PERIOD_NS));
+        if (cycle_count >= edge_number - lead)
+            fail($sformatf("SPI frame for core edge %0d placed too late, at edge %0d", edge_number, cycle_count));
+        else begin
+            wait (cycle_count == edge_number - lead);
+            #(real'(lead) * PERIOD_NS + PERIOD_NS / 2.0 - sck_ns);
+        end
+        spi_frame(read, address, value, result);
     endtask
 `endif
 
@@ -499,6 +580,7 @@ module pep_selftest_faults_tb;
     // then elements, then addresses.
     logic [31:0] model_memory [256];
     int          model_word;
+    int          model_writes;
 
     function automatic logic [31:0] width_mask(int width);
         return width == 32 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
@@ -534,6 +616,9 @@ module pep_selftest_faults_tb;
             if (coupling_triggered(model_memory[target], data))
                 model_memory[fault_word_2] = coupled_victim(model_memory[fault_word_2]);
             model_memory[target] = data;
+        end else if (fault_kind == UPSET && target == model_word && !port_b) begin
+            model_writes++;
+            model_memory[target] = model_writes == fault_writes ? data ^ fault_mask : data;
         end else begin
             model_memory[target] = data;
         end
@@ -559,6 +644,7 @@ module pep_selftest_faults_tb;
         int          address;
 
         model_word = faulty_word;
+        model_writes = 0;
         failed      = 1'b0;
         order       = 0;
         fault_field = '0;
@@ -638,12 +724,31 @@ module pep_selftest_faults_tb;
     logic [2:0] controllers;
     bit         check_refused;
 
+    // Chip cases timed on the core clock
+    int         done_limit;
+    bit         abort_on_read;
+
     function automatic void plant(int kind, int site, int word, int bit_index, bit value);
         fault_kind       = kind;
         fault_word[site] = word;
         fault_bit        = bit_index;
         fault_value      = value;
+        fault_mask       = 32'd1 << bit_index;
+        fault_set        = value ? fault_mask : 32'd0;
         planted[site]    = 1'b1;
+    endfunction
+
+    function automatic void plant_stuck_bits(int site, int word, logic [31:0] mask, logic [31:0] values);
+        plant(STUCK, site, word, 0, 1'b0);
+        fault_mask = mask;
+        fault_set  = values & mask;
+    endfunction
+
+    function automatic void plant_upset(int site, int word, int writes, logic [31:0] mask);
+        plant(UPSET, site, word, 0, 1'b0);
+        fault_writes = writes;
+        fault_mask   = mask;
+        fault_set    = 32'd0;
     endfunction
 
     function automatic void plant_alias(int site, int word, int word_2);
@@ -664,6 +769,9 @@ module pep_selftest_faults_tb;
         fault_trigger = 1'b0;
         fault_bit    = 0;
         fault_value  = 1'b0;
+        fault_mask   = 32'd0;
+        fault_set    = 32'd0;
+        fault_writes = 0;
         for (int site = 0; site < SITES; site++) begin
             planted[site]    = 1'b0;
             fault_word[site] = 0;
@@ -715,11 +823,18 @@ module pep_selftest_faults_tb;
         end else if (name == "bank_stuck_chip") begin
             plant(STUCK, 11, 8'h5A, 6, 1'b1);
             controllers = 3'b100;
+        end else if (name == "fifo_last_reads") begin
+            // Flipped after the last write of word 0xFF, so only the
+            // test's last read sees it
+            plant_upset(6, 8'hFF, 10, 32'h8000_0401);
+            done_limit = CHIP_TEST_CYCLES + BITS_DRAIN_CYCLES;
+        end else if (name == "fifo_abort_bits") begin
+            plant_stuck_bits(2, 8'hC6, 32'h8000_4001, 32'h8000_0000);
+            watched_site  = 2;
+            abort_on_read = 1'b1;
         end else
             return 1'b0;
 `endif
-        fault_mask = 32'd1 << fault_bit;
-        fault_set  = fault_value ? fault_mask : 32'd0;
         return 1'b1;
     endfunction
 
@@ -767,13 +882,18 @@ module pep_selftest_faults_tb;
 `endif
     endtask
 
-    task automatic start_test(input int controller);
+    task automatic check_cleared(input int controller);
         logic [15:0] control;
         for (int field = CONTROL; field <= (controller == 0 ? BITS_HIGH : BITS); field++) begin
             bist_read(controller, field, control);
             if (control !== 16'h0000)
                 fail($sformatf("controller %0d register %0d reads 0x%04h before the start", controller, field, control));
         end
+    endtask
+
+    task automatic start_test(input int controller);
+        logic [15:0] control;
+        check_cleared(controller);
         bist_write(controller, 16'h0001);
         start_ns[controller] = $realtime;
         start_cycle = cycle_count;
@@ -846,6 +966,130 @@ module pep_selftest_faults_tb;
                          report.fault[10:8], report.fault[7:0], report.bits);
     endfunction
 
+`ifndef BEAM_TOP
+    // =========================================================================
+    // FIFO tests timed on the core clock
+    // =========================================================================
+    localparam logic [15:0] RUNNING        = 16'(1 << BUSY);
+    localparam logic [15:0] RUNNING_FAILED = 16'((1 << BUSY) | (1 << FAILED));
+    localparam logic [15:0] DONE_FAILED    = 16'((1 << DONE) | (1 << FAILED));
+    localparam logic [15:0] ABORTED_FAILED = 16'((1 << DONE) | (1 << ABORTED) | (1 << FAILED));
+
+    // The start is taken at the returned core edge
+    task automatic start_at_edge(output int start_edge);
+        logic [15:0] unused;
+        int          edge_number = cycle_count + 460;
+        for (int site = 0; site < SITES; site++)
+            upset_writes[site] = 0;
+        watched_reads     = 0;
+        watched_read_edge = -1;
+        spi_frame_at_edge(1'b0, BIST_CONTROL, 16'h0001, 32, edge_number, unused);
+        start_edge  = edge_number + 4;
+        start_ns[0] = $realtime;
+    endtask
+
+    // BIST_CONTROL as held just before core edge edge_number
+    task automatic control_at_edge(input int edge_number, output logic [15:0] value);
+        spi_frame_at_edge(1'b1, BIST_CONTROL, 16'h0000, 8, edge_number - 4, value);
+    endtask
+
+    task automatic abort_after_read(output int abort_edge);
+        last_edge_core = -1;
+        last_edge_held = 1'b1;
+        fork
+            bist_write(0, 16'h0002);
+            begin
+                wait (watched_read_edge >= 0);
+                last_edge_core = watched_read_edge + ABORT_EDGES - 4;
+            end
+        join
+        last_edge_held = 1'b0;
+        abort_edge     = last_edge_core + 4;
+    endtask
+
+    task automatic wait_fifo_done(inout logic [15:0] control);
+        while (control[DONE] !== 1'b1 && $realtime < start_ns[0] + POLL_LIMIT_NS)
+            bist_read(0, CONTROL, control);
+        if (control[DONE] !== 1'b1)
+            fail($sformatf("controller 0 never set done (BIST_CONTROL 0x%04h)", control));
+    endtask
+
+    // A fault in the last 32 reads must still be reported with all its bits,
+    // and done may come later by the drain's wait for them. An abort must
+    // wait for the bits of a fault recorded just before it.
+    task automatic timed_fifo_test();
+        logic [15:0] control;
+        logic [15:0] final_control;
+        int          start_edge;
+        int          abort_edge;
+        int          read_edge;
+        report_t     report;
+
+        report = expected[0];
+        check_cleared(0);
+        if (abort_on_read) begin
+            watched_read_number = 5 * int'(report.fault[14]) + int'(report.fault[13:11]);
+            start_at_edge(start_edge);
+            abort_after_read(abort_edge);
+            $display("SELFTEST case %s failing read at core edge %0d, abort taken at edge %0d, %0d cycles after the start",
+                     case_name, watched_read_edge, abort_edge, abort_edge - start_edge);
+            read_edge     = abort_edge + ABORT_READ_EDGES;
+            final_control = ABORTED_FAILED;
+        end else begin
+            if (report.fault[14] !== 1'b1 || report.fault[13:11] !== 3'd5 || report.fault[7:0] < 8'hE0)
+                fail("the case's first failing read is not among the test's last 32 reads");
+            start_at_edge(start_edge);
+            read_edge     = start_edge + done_limit + 1;
+            final_control = DONE_FAILED;
+        end
+
+        control_at_edge(read_edge, control);
+        done_ns[0] = $realtime;
+        $display("SELFTEST case %s BIST_CONTROL 0x%04h just before core edge %0d, %0d cycles after the start",
+                 case_name, control, read_edge, read_edge - start_edge);
+        if (control !== final_control)
+            fail($sformatf("BIST_CONTROL reads 0x%04h %0d cycles after the %s, expected 0x%04h",
+                           control, abort_on_read ? read_edge - abort_edge : read_edge - start_edge,
+                           abort_on_read ? "abort" : "start", final_control));
+        wait_fifo_done(control);
+    endtask
+
+    // Whole tests, each with one read that halves the range of the run time.
+    // A read at start edge + c shows done only when the run time is below c.
+    task automatic measure_run_time();
+        logic [15:0] control;
+        report_t     report;
+        int          start_edge;
+        int          offset;
+        int          run_low  = CHIP_TEST_CYCLES - SEARCH_BELOW;
+        int          run_high = done_limit;
+        bit          low_seen = 1'b0;
+
+        for (int test = 0; test < SEARCH_TESTS && run_low < run_high; test++) begin
+            offset = (run_low + run_high + 1) / 2;
+            start_at_edge(start_edge);
+            control_at_edge(start_edge + offset, control);
+            if (control === RUNNING || control === RUNNING_FAILED) begin
+                run_low  = offset;
+                low_seen = 1'b1;
+            end else if (control === DONE_FAILED)
+                run_high = offset - 1;
+            else
+                fail($sformatf("BIST_CONTROL reads 0x%04h %0d cycles after the start", control, offset));
+            wait_fifo_done(control);
+            read_report(0, report);
+            if (report !== expected[0])
+                fail($sformatf("report differs from the expected one in repeated test %0d: %s", test,
+                               describe(report, 0)));
+        end
+
+        if (run_low != run_high || !low_seen)
+            fail($sformatf("run time left between %0d and %0d cycles", run_low, run_high));
+        $display("SELFTEST case %s run time %0d core cycles from the start write to done (limit %0d, fault-free %0d)",
+                 case_name, run_low, done_limit, CHIP_TEST_CYCLES);
+    endtask
+`endif
+
     initial begin
         logic [15:0] value;
         report_t     report;
@@ -871,12 +1115,19 @@ module pep_selftest_faults_tb;
                 planted[site] = 1'b0;
 
         bring_up();
-        for (int controller = 0; controller < 3; controller++)
-            if (controllers[controller])
-                start_test(controller);
-        for (int controller = 0; controller < 3; controller++)
-            if (controllers[controller])
-                wait_done(controller);
+`ifndef BEAM_TOP
+        if (done_limit > 0 || abort_on_read)
+            timed_fifo_test();
+        else
+`endif
+        begin
+            for (int controller = 0; controller < 3; controller++)
+                if (controllers[controller])
+                    start_test(controller);
+            for (int controller = 0; controller < 3; controller++)
+                if (controllers[controller])
+                    wait_done(controller);
+        end
 
         for (int controller = 0; controller < 3; controller++)
             if (controllers[controller]) begin
@@ -897,6 +1148,9 @@ module pep_selftest_faults_tb;
             if (report.fail_bits != 16'd0 && status !== 1'b1)
                 fail("status pin low after a failed FIFO test");
         end
+
+        if (done_limit > 0)
+            measure_run_time();
 
         // With the resets released a start is refused, and a start clears
         // every result bit and field whether accepted or refused
