@@ -40,7 +40,7 @@ module pep_mbist #(
     input  wire [MEMORIES*WIDTH-1:0] read_data_b,
 
     // Compare beside each memory (LOCAL_COMPARE = 1)
-    output reg  [1:0]                expected_bits,
+    output wire [1:0]                expected_bits,
     input  wire [MEMORIES-1:0]       local_report,
 
     output wire                      failed
@@ -293,14 +293,23 @@ module pep_mbist #(
     // The expected word repeats two bits, {odd, even}: the memories that
     // compare beside themselves take them with the read, one cycle ahead of
     // their capture.
-    wire       issue_inverted = (issue_code[2:0] == 3'd2) | (issue_code[2:0] == 3'd4);
+    generate
+        if (LOCAL_COMPARE) begin : g_expected
+            wire       issue_inverted = (issue_code[2:0] == 3'd2) | (issue_code[2:0] == 3'd4);
+            reg  [1:0] expected_q;
 
-    always @(posedge bist_clk) begin
-        if (issue_code[3])
-            expected_bits <= {2{issue_inverted}};
-        else
-            expected_bits <= {issue_address[0], ~issue_address[0]} ^ {2{issue_inverted}};
-    end
+            always @(posedge bist_clk) begin
+                if (issue_code[3])
+                    expected_q <= {2{issue_inverted}};
+                else
+                    expected_q <= {issue_address[0], ~issue_address[0]} ^ {2{issue_inverted}};
+            end
+
+            assign expected_bits = expected_q;
+        end else begin : g_no_expected
+            assign expected_bits = 2'b00;
+        end
+    endgenerate
 
     // The expected word follows from the background, element and address
     wire             check_inverted = (check_code[2:0] == 3'd2) | (check_code[2:0] == 3'd4);

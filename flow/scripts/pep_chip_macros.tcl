@@ -50,11 +50,14 @@ set slots {
 }
 set names {A0 A1 A2 A3 B0 B1 B2 B3}
 
-# Rows sit above the 50 um port band, each with a 70 um logic channel above
-# its north-facing pins. Columns are 80 um apart.
+# Rows sit above the 50 um port band, each with a 90 um logic channel above
+# its north-facing pins. Columns are 100 um apart. Release 1.1's 70 and 80 um
+# left 152 tracks of global-route overflow once the self-test's muxes and
+# compare sat at the FIFOs' pins, nearly all in the channel above the middle
+# row at the column gaps' mouths (run 25).
 set port_band   [expr {50 * $micron}]
-set channel     [expr {70 * $micron}]
-set column_gap  [expr {80 * $micron}]
+set channel     [expr {90 * $micron}]
+set column_gap  [expr {100 * $micron}]
 set fifo_width  [[[lindex $fifos 0] getMaster] getWidth]
 set fifo_height [[[lindex $fifos 0] getMaster] getHeight]
 
