@@ -948,26 +948,26 @@ scan flops replace the plain ones and before the spare cells of section
 11.8 are added. Each ``pep_beam`` counts by its own synthesized area, banks
 included, not by its outline. The script rounds the height up to whole
 rows of 3.78 um and starts the core on the row grid, so every row that it
-counts is a row of the chip. The figures of run 24 are listed below.
+counts is a row of the chip. The figures of run 25 are listed below.
 
 =============================== ================================== ==============
 Item                            Source                             Area (um2)
 =============================== ================================== ==============
-``pep_chip`` standard cells     synthesized netlist                677,746
+``pep_chip`` standard cells     synthesized netlist                667,997
 8 FIFOs (256x32)                8 x 702.83 x 136.97 um             770,133
-2 x ``pep_beam``                2 x 225,137, its cells and banks   450,274
-total                                                              1,898,152
-core at 52%                     1,898,152 / 0.52                   3,650,292
+2 x ``pep_beam``                2 x 225,382, its cells and banks   450,764
+total                                                              1,888,894
+core at 52%                     1,888,894 / 0.52                   3,632,488
 =============================== ================================== ==============
 
-The core height is 3,650,292 / 2,520 = 1,448.53 um, which the script
-rounds up to 384 rows (1,451.52 um), from y = 362.88 um to 1,814.40 um in
-the die. The core is 2,520 x 1,451.52 um, 3,657,830 um2
-(``core_area_um2``), and the starting utilization is 51.89%. One row holds
+The core height is 3,632,488 / 2,520 = 1,441.46 um, which the script
+rounds up to 382 rows (1,443.96 um), from y = 362.88 um to 1,806.84 um in
+the die. The core is 2,520 x 1,443.96 um, 3,638,779 um2
+(``core_area_um2``), and the starting utilization is 51.91%. One row holds
 2,520 x 3.78 x 0.52 = 4,953 um2 of synthesized area.
 
-The self-test adds 56,858 um2 to the synthesized cells of ``pep_chip`` and
-14,344 um2 to each ``pep_beam``, 85,546 um2 in all, which takes 18 rows of
+The self-test adds 47,109 um2 to the synthesized cells of ``pep_chip`` and
+14,589 um2 to each ``pep_beam``, 76,287 um2 in all, which takes 16 rows of
 core. These are the differences between the same flow's synthesis of
 release 1.1's RTL and of the self-test's RTL, which differ by the
 self-test alone.
@@ -978,11 +978,11 @@ Release 1.1 started at 52.35% to stay within release 1.0's die. Release 1.2
 returns to 52% and compares with release 1.1 as follows.
 
 ==================== ====================================== ======================================
-Figure               Release 1.1                            Release 1.2, run 24
+Figure               Release 1.1                            Release 1.2, run 25
 ==================== ====================================== ======================================
-rows counted, placed 364, 363                               384, 384
-core                 2,520 x 1,372.14 um, 3,457,793 um2     2,520 x 1,451.52 um, 3,657,830 um2
-die                  3,240 x 2,095.92 um, 6,790,781 um2     3,240 x 2,174.40 um, 7,045,056 um2
+rows counted, placed 364, 363                               382, 382
+core                 2,520 x 1,372.14 um, 3,457,793 um2     2,520 x 1,443.96 um, 3,638,779 um2
+die                  3,240 x 2,095.92 um, 6,790,781 um2     3,240 x 2,166.84 um, 7,020,562 um2
 start utilization    52.4%                                  51.9%
 ==================== ====================================== ======================================
 
@@ -1008,15 +1008,20 @@ the DDR capture registers of each TDC port directly above their pads and the
 final output registers above the output pads. The dispatch sits just north of
 the field. The field size follows from the macro size and the channel width::
 
-    width   3 x 702.83 + 2 x 80 (column gaps)              = 2,268.5 um
-    height  50 + 3 x (136.97 + 60 to 80 channel)          = 641 to 701 um
+    width   3 x 702.83 + 2 x 100 (column gaps)             = 2,308.5 um
+    height  52.92 + 3 x 230.58 (136.97 + 90 channel, whole rows) = 744.7 um
 
-The channel width was fixed at about 71 um from the first synthesis, and the
-field is centred in the 2,520 um core.
+Releases 1.0 and 1.1 had 70 um channels and 80 um column gaps. The
+self-test puts its muxes and compare at each FIFO's pins, in the channel
+above the FIFO's row, and with the old spacing global routing overflowed
+in the channel above the middle row at the column gaps' mouths (run 25's
+record), so release 1.2 widens both. The field is centred in the 2,520 um
+core, and its top channel ends 246 um below the blocks.
 
 In core coordinates (origin at the south-west corner of the core), the west
-column spans x = 125.3 to 828.1 um, the centre column 908.1 to 1,610.9 um and
-the east column 1,690.9 to 2,393.8 um.
+column spans x = 105.6 to 808.4 um, the centre column 908.4 to 1,611.3 um and
+the east column 1,711.3 to 2,414.1 um. The rows start at y = 52.92, 283.50
+and 514.08 um.
 
 11.5 Beam partition
 -------------------
@@ -1029,16 +1034,16 @@ pins where they were. The core's south edge is raised to the row grid at
 7.56 um, and the die ends 5.04 um above the core. The height is derived
 below::
 
-    cells   synthesized netlist                            = 110,101 um2
+    cells   synthesized netlist (run 25)                   = 110,346 um2
     banks   2 x 419.95 x 136.97 um                         = 115,041 um2
-    core    225,142 / 0.56 = 402,039 um2, / 989.28         =  406.40 um
+    core    225,387 / 0.56 = 402,477 um2, / 989.28         =  406.84 um
     rows    rounded up to 108 rows                         =  408.24 um
     die     7.56 + 408.24 + 5.04                           =  420.84 um
 
-The block is 1,000 x 420.84 um, 420,840 um2, and starts at 55.7%. Release
+The block is 1,000 x 420.84 um, 420,840 um2, and starts at 55.8%. Release
 1.1 counted 102 rows and lost one to the row grid, which gave 101 rows in a
 die of 395.64 um. One row holds 2,094 um2 of synthesized area, so the
-self-test's 14,344 um2 takes 7 rows.
+self-test's 14,589 um2 takes 7 rows.
 
 The two banks sit side by side along the block's north edge in orientation
 R0 with their pins facing south, and take 2 x 419.95 = 839.9 um of its
@@ -1063,20 +1068,20 @@ Interface                                        First pin x (um)
 ================================================ =================
 
 ``u_beam_a`` takes the north-west corner of the core and ``u_beam_b`` the
-north-east corner. The core regions of run 24
+north-east corner. The core regions of run 25
 are listed below, in core coordinates.
 
 ==================== =================== ===================
 Region               x (um)              y (um)
 ==================== =================== ===================
 port band            0 to 2,520          0 to 50
-FIFO field           125.3 to 2,393.8    52.9 to 605.7
-``u_beam_a``         0 to 1,000          1,028.2 to 1,449.0
-``u_beam_b``         1,520 to 2,520      1,028.2 to 1,449.0
+FIFO field           105.6 to 2,414.1    52.9 to 744.7
+``u_beam_a``         0 to 1,000          990.4 to 1,411.2
+``u_beam_b``         1,520 to 2,520      990.4 to 1,411.2
 ==================== =================== ===================
 
-The FIFO rows are 207.9 um apart, which leaves channels of 70.9 um above
-each row. Between the field and the blocks 422.5 um remain, which hold the
+The FIFO rows are 230.6 um apart, which leaves channels of 93.6 um above
+each row. Between the field and the blocks 245.7 um remain, which hold the
 dispatch, ``pep_out`` and the link stages. The 520 um between the two blocks
 holds the SPI shifter, the register hub and the clocking logic under the
 seven north signal pads.
