@@ -17,15 +17,18 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 $upper_adjustment
 set_global_routing_layer_adjustment Metal5 $upper_adjustment
 
-# Release 1.2's first pass: the self-test's compare and capture logic sits in
-# the chip's FIFO field channels, and global routing did not clear its
-# overflow in 90 rounds (run 24). The pass goes on with the overflow, as a
-# first pass may, and the congestion report shows where; closure moves that
-# logic.
+# The chip's FIFO field leaves a few tracks of overflow at the east column
+# gap's mouth (5 after 50 rounds in a probe of run 25's clock-tree database,
+# against 850 in run 24 before the compare moved beside each FIFO). The route
+# goes on with them and detailed routing clears them. The flow's antenna
+# repair here reroutes without that allowance and stops on them (GRT-0232,
+# runs 24 and 25), so the chip repairs antennas after detailed routing only,
+# where the flow does it again in any case.
 set route_args {-congestion_iterations 30 -verbose}
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
-    set route_args {-congestion_iterations 10 -verbose -allow_congestion}
-    set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+    set route_args {-congestion_iterations 50 -verbose -allow_congestion}
+    set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion"
+    set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 
     # The flow's incremental rounds after power recovery take no arguments
     # from GLOBAL_ROUTE_ARGS and stop on the same overflow (GRT-0116).
