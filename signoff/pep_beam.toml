@@ -45,3 +45,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_en", "scan_out"]
 stage  = "layout"
 reason = "scan flops and the chain from scan_in to scan_out are added by the flow after synthesis"
+
+# =============================================================================
+# Planted memory faults
+# =============================================================================
+
+# The sign-off bench may not reach inside the block, so the read faults that
+# make a self-test fail are planted by a second bench of the same top.
+[[extra_bench]]
+top      = "pep_beam_tb"
+files    = ["tb/pep_beam_tb.sv", "tb/pep_beam_read_fault.sv"]
+plusargs = ["+test=selftest_fault"]

@@ -1305,6 +1305,7 @@ module pep_beam_tb;
             "markers":   run_markers();
             "selftest":        run_selftest();
             "selftest_resets": run_selftest_resets();
+            "selftest_fault":  run_selftest_fault();
             default:     fail({"unknown test ", test_name});
         endcase
 

@@ -21,19 +21,40 @@
     localparam integer TEST_CYCLES  = 10256;   // start write to done, both banks in two passes
 
     // -------------------------------------------------------------------------
+    // Planted read faults
+    // -------------------------------------------------------------------------
+    // The planters of tb/pep_beam_read_fault.sv find their bank from their
+    // own path. While armed, each inverts the masked bits of the given port A
+    // read of the given word, counted from arming.
+    bit        fault_armed = 1'b0;
+    integer    fault_word [0:1];
+    integer    fault_read [0:1];
+    reg [15:0] fault_mask [0:1];
+    integer    fault_hits [0:1];
+
+    task automatic plant_read_fault(input integer bank, input integer word, input integer read,
+                                    input integer mask);
+        fault_word[bank] = word;
+        fault_read[bank] = read;
+        fault_mask[bank] = mask;
+        fault_hits[bank] = 0;
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test helpers
     // -------------------------------------------------------------------------
     integer test_start;   // edge that took the last start write
 
-    task automatic check_results(input integer control, input string label);
+    task automatic check_results(input integer control, input string label, input integer fail_bits = 0,
+                                 input integer fault = 0, input integer bits = 0);
         integer value;
-        read_register(BIST_CONTROL, value);
-        if (value !== control)
-            fail($sformatf("%s: BIST_CONTROL reads %h, expected %h", label, value, control));
-        for (int offset = BIST_FAIL; offset <= BIST_BITS; offset++) begin
+        integer expected [BIST_CONTROL:BIST_BITS];
+        expected = '{control, fail_bits, fault, bits};
+        for (int offset = BIST_CONTROL; offset <= BIST_BITS; offset++) begin
             read_register(offset, value);
-            if (value !== 0)
-                fail($sformatf("%s: self-test offset %0d reads %h, expected 0", label, offset, value));
+            if (value !== expected[offset])
+                fail($sformatf("%s: self-test offset %0d reads %h, expected %h", label, offset, value,
+                               expected[offset]));
         end
     endtask
 
@@ -57,10 +78,14 @@
 
     // A read taken at edge e returns the value held before e, so done set at
     // edge d is first seen in the read taken at d + 1.
-    task automatic poll_done(input integer from_cycle, input integer limit, output integer cycles);
+    // A failing test must show failed while still busy, and keep it.
+    task automatic poll_done(input integer from_cycle, input integer limit, output integer cycles,
+                             input integer failed = 0);
         bit first;
-        first  = 1'b1;
-        cycles = -1;
+        bit failed_seen;
+        first       = 1'b1;
+        failed_seen = 1'b0;
+        cycles      = -1;
         while (cycle < from_cycle)
             @(negedge clk);
         reg_valid = 1'b1;
@@ -68,11 +93,15 @@
         reg_addr  = BIST_CONTROL;
         while (cycles < 0 && cycle < limit) begin
             @(negedge clk);
-            if (reg_rdata === BIST_DONE) begin
+            if (reg_rdata === (BIST_DONE | failed)) begin
                 cycles = cycle - 1 - test_start;
                 if (first)
                     fail($sformatf("self-test already done %0d cycles after its start", cycles));
-            end else if (reg_rdata !== BIST_BUSY) begin
+                if (failed != 0 && !failed_seen)
+                    fail("self-test failed bit not set before done");
+            end else if (failed != 0 && reg_rdata === (BIST_BUSY | BIST_FAILED)) begin
+                failed_seen = 1'b1;
+            end else if (reg_rdata !== BIST_BUSY || failed_seen) begin
                 fail($sformatf("BIST_CONTROL reads %h during a test", reg_rdata));
                 cycles = 0;
             end
@@ -173,6 +202,43 @@
         check_results(BIST_REFUSED, "start with rst_n high after a whole test");
         send_surface(140, 1, 50, 1);
         close_and_check(1'b0);
+    endtask
+
+    // Read faults on port A, which only pass 1 reads. Bank 1 fails first, at
+    // the read of 0xA6 in element 3 of the solid background; bank 0 fails
+    // later, in element 5. Without tb/pep_beam_read_fault.sv no fault is
+    // planted and this run fails.
+    task automatic run_selftest_fault();
+        integer cycles;
+
+        apply_chip_reset();
+        idle(CLEAR_CYCLES + 20);
+        hold_pipeline();
+
+        // reads 8 and 10 of a word on port A
+        plant_read_fault(0, 8'h3C, 10, 16'h0001);
+        plant_read_fault(1, 8'hA6, 8, 16'h0200);
+        fault_armed = 1'b1;
+        start_test();
+        poll_done(test_start + TEST_CYCLES - 100, test_start + 3 * TEST_CYCLES, cycles, BIST_FAILED);
+        fault_armed = 1'b0;
+        $display("beam self-test with two read faults: %0d cycles, bank 0 flipped %0d reads, bank 1 %0d",
+                 cycles, fault_hits[0], fault_hits[1]);
+        if (fault_hits[0] != 1 || fault_hits[1] != 1)
+            fail("planted read faults not applied exactly once each");
+        if (cycles != TEST_CYCLES)
+            fail($sformatf("failing beam self-test takes %0d cycles, specified %0d", cycles, TEST_CYCLES));
+
+        // pass 1, solid, element 3, bank 1, address 0xA6, bit 9
+        check_results(BIST_DONE | BIST_FAILED, "two read faults", 16'h0003, 16'hD9A6, 16'h0200);
+
+        // results kept through frames, then cleared by a refused start
+        release_pipeline();
+        frames_after_test(100);
+        check_results(BIST_DONE | BIST_FAILED, "failed results kept after frames", 16'h0003, 16'hD9A6,
+                      16'h0200);
+        write_register(BIST_CONTROL, BIST_START);
+        check_results(BIST_REFUSED, "start with rst_n high after a failed test");
     endtask
 
     // rst_n released and pulsed in mid-test, reg_rst_n in mid-test, abort,
