@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=frames,early_hits",
       "+test=spi,spi_release,read_sample +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_chip,selftest_power +verilator+rand+reset+1",
+      "+test=reset_chip,selftest_power,port_restart +verilator+rand+reset+1",
       "+test=reset_core,core_settings",
       "+test=reset_ports,selftest_traffic",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+4",

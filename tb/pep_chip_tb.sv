@@ -2614,6 +2614,97 @@ module pep_chip_tb;
     endtask
 
     // =========================================================================
+    // Run: port clock restarting after a FIFO test
+    // =========================================================================
+    // One word at the pins, outside the schedule. Each half is driven 5 ns
+    // after the edge before its own, behind the schedule's drivers, which
+    // put idle data there at 3 ns. A stopped clock restarts under the first
+    // half, so that its word is taken two edges after the restart.
+    task automatic drive_word(int p, logic [19:0] word, bit restart);
+        if (!restart) begin
+            @(negedge tdc_clk[p]);
+            #5.0;
+        end
+        tdc_data[p]  = word[19:10];
+        tdc_valid[p] = 1'b1;
+        if (restart)
+            port_clock_on[p] = 1'b1;
+        @(posedge tdc_clk[p]);
+        #5.0;
+        tdc_data[p]  = word[9:0];
+        tdc_valid[p] = 1'b1;
+        @(negedge tdc_clk[p]);
+        #5.0;
+        tdc_valid[p] = 1'b0;
+    endtask
+
+    // Port A's clock stops with FIFO 3's read pointer at 4, and the FIFO
+    // test clears the pointers while it is stopped. The write side must
+    // come back empty at its first edge: with FLOOR_IDLE at 1 each channel
+    // writes a floor at the second edge, ahead of a hit of channel 3 at the
+    // third, which would otherwise take that channel's floor.
+    task automatic run_port_restart();
+        logic [19:0] hit = {1'b0, 2'd3, 11'd2047, 6'd0};
+        logic [15:0] floors [2];
+        logic [15:0] words [2];
+        int          start_edge;
+
+        // Port A's domain stays in reset until its clock runs
+        pulse_rst_n(RST_N_MIN_NS);
+        #1.0;
+        port_clock_on[0] = 1'b0;
+        reg_write(RESET, 16'h0006);
+        reg_write(FLOOR_IDLE, 16'd255);
+        reg_write(RESET, 16'h0000);
+
+        // A floor at the end of the port reset and three hits in channel 3,
+        // all read and discarded by its leaf
+        port_clock_on[0] = 1'b1;
+        repeat (4)
+            @(posedge tdc_clk[0]);
+        repeat (3)
+            drive_word(0, hit, 1'b0);
+        repeat (40)
+            @(posedge tdc_clk[0]);
+        port_clock_on[0] = 1'b0;
+        #2000.0;
+
+        // FIFO test with port A stopped
+        hold_pipeline(16'h0007);
+        clear_bounds();
+        start_chip_test(start_edge);
+        wait_chip_done(start_edge, STOPPED_TEST_CYCLES, 3 * STOPPED_TEST_CYCLES);
+        check_chip_results(BIST_DONE, "chip test before the port restart");
+        reg_write(FLOOR_IDLE, 16'd1);
+        reg_write(RESET, 16'h0000);
+        check_output_resumed("port restart");
+        reg_read(port_address(0, PORT_FLOORS), floors[0]);
+        reg_read(port_address(0, PORT_WORDS), words[0]);
+
+        // Four edges, then FLOOR_IDLE back at 255 for the copy of the counts
+        drive_word(0, hit, 1'b1);
+        repeat (3)
+            @(posedge tdc_clk[0]);
+        port_clock_on[0] = 1'b0;
+        reg_write(RESET, 16'h0006);
+        reg_write(FLOOR_IDLE, 16'd255);
+        reg_write(RESET, 16'h0000);
+        port_clock_on[0] = 1'b1;
+        #1000.0;
+        port_clock_on[0] = 1'b0;
+        reg_read(port_address(0, PORT_FLOORS), floors[1]);
+        reg_read(port_address(0, PORT_WORDS), words[1]);
+        port_clock_on[0] = 1'b1;
+
+        $display("port A after the restart: %0d floors and %0d words", floors[1] - floors[0], words[1] - words[0]);
+        if (16'(floors[1] - floors[0]) != 16'd4)
+            fail($sformatf("port A wrote %0d floors after its restart, one per channel expected",
+                           16'(floors[1] - floors[0])));
+        if (16'(words[1] - words[0]) != 16'd1)
+            fail($sformatf("port A took %0d words after its restart, 1 expected", 16'(words[1] - words[0])));
+    endtask
+
+    // =========================================================================
     // Run: overflow, half words, record overrun and sticky bits
     // =========================================================================
     task automatic run_errors();
@@ -3275,6 +3366,7 @@ module pep_chip_tb;
                 "reset_sweep":    run_reset_sweep();
                 "silent":         run_silent();
                 "held":           run_held();
+                "port_restart":   run_port_restart();
                 "errors":         run_errors();
                 "split_sets":     run_split_sets();
                 "lost_markers":   run_lost_markers();

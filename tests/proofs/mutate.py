@@ -127,38 +127,66 @@ BAD = {
 
 
 # Release 1.2's self-test mutants that only a planted memory fault shows.
-# Each is run through the planted-fault bench at the level given.
+# Each is run through the planted-fault bench at the level given, with its
+# edits by file.
 BENCH_MUTANTS = {
     # pep_beam 20: fault_pass stuck at 0 where the first fault is recorded
-    "mbist_fault_pass": ("beam", "rtl/pep_mbist.v", [
+    "mbist_fault_pass": ("beam", [("rtl/pep_mbist.v", [
         ("                fault_pass       <= record_code[4];\n",
          "                fault_pass       <= 1'b0;\n"),
-    ]),
+    ])]),
     # pep_beam 31: bit 15 of first_bits stuck at 1 in the pass-1 branch
-    "mbist_first_bits": ("beam", "rtl/pep_mbist.v", [
+    "mbist_first_bits": ("beam", [("rtl/pep_mbist.v", [
         ("                    first_bits  = read_data_a[memory*WIDTH +: WIDTH] ^ check_expected;\n",
          "                    first_bits  = (read_data_a[memory*WIDTH +: WIDTH] ^ check_expected) | (1 << 15);\n"),
-    ]),
+    ])]),
     # pep_beam 105: pass inverted where an element other than 5 ends, so
     # the pass bit toggles after every element
-    "mbist_pass": ("beam", "rtl/pep_mbist.v", [
+    "mbist_pass": ("beam", [("rtl/pep_mbist.v", [
         ("                        element <= element + 3'd1;\n",
          "                        element <= element + 3'd1;\n                        pass    <= ~pass;\n"),
+    ])]),
+    # pep_chip 98: FIFO 7's capture_frozen input stuck at 1. Sign-off drew
+    # it in that one instance, so a parameter carries it down from
+    # u_port_b to channel 3 and the other seven FIFOs stay as written.
+    "fifo_frozen": ("chip", [
+        ("rtl/pep_fifo.v", [
+            ("module pep_fifo (\n",
+             "module pep_fifo #(\n    parameter MUTANT = 0\n) (\n"),
+            ("            capture_frozen <= bist_select_data & (capture_frozen | mismatch_now);\n",
+             "            capture_frozen <= MUTANT ? 1'b1 : bist_select_data & (capture_frozen | mismatch_now);\n"),
+        ]),
+        ("rtl/pep_port.v", [
+            ("module pep_port (\n",
+             "module pep_port #(\n    parameter MUTANT_CHANNEL = 4\n) (\n"),
+            ("            pep_fifo u_fifo (\n",
+             "            pep_fifo #(\n                .MUTANT (channel == MUTANT_CHANNEL)\n            ) u_fifo (\n"),
+        ]),
+        ("rtl/pep_core.v", [
+            ("    pep_port u_port_b (\n",
+             "    pep_port #(\n        .MUTANT_CHANNEL (3)\n    ) u_port_b (\n"),
+        ]),
     ]),
 }
 
 
 def apply(name, rtl):
-    _, path, edits = BENCH_MUTANTS[name]
-    target = os.path.join(rtl, os.path.basename(path))
-    with open(target) as handle:
-        text = handle.read()
-    for old, new in edits:
-        if text.count(old) != 1:
-            sys.exit("%s: edit does not match exactly once in %s:\n%s" % (name, path, old))
-        text = text.replace(old, new)
-    with open(target, "w") as handle:
-        handle.write(text)
+    _, files = BENCH_MUTANTS[name]
+    texts = {}
+    for path, edits in files:
+        target = os.path.join(rtl, os.path.basename(path))
+        with open(target) as handle:
+            text = handle.read()
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit("%s: edit does not match exactly once in %s:\n%s" % (name, path, old))
+            text = text.replace(old, new)
+        texts[target] = text
+
+    # Written only once every file has matched
+    for target, text in texts.items():
+        with open(target, "w") as handle:
+            handle.write(text)
 
 
 def write(name, out, bad=False, rtl=os.path.join(ROOT, "rtl")):
