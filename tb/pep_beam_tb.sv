@@ -16,6 +16,7 @@ module pep_beam_tb;
     localparam integer CLEAR_CYCLES  = 200;   // bank clear after reset, with margin
     localparam integer BUSY_CYCLES   = 262;   // closing marker to frame_busy low when the bank clear ends last
     localparam integer UPDATE_CYCLES = 140;   // closing marker to WIN_START update, at least
+    localparam integer REPEAT_CYCLES = 8191;  // repeat window after a completing marker
 
     localparam integer WIN_START    = 0;
     localparam integer WIN_SHIFT    = 1;
@@ -164,6 +165,7 @@ module pep_beam_tb;
     integer old_shift;
     integer close_cycle;
     integer marker_cycle;
+    integer open_cycle;
     integer release_cycle;
     integer closes_expected;
     integer closes_seen;
@@ -361,14 +363,14 @@ module pep_beam_tb;
         closes_expected  = closes_expected + 1;
     endtask
 
-    // A marker of the open frame's tag is ignored, and one whose tag differs
-    // from the set being gathered restarts the set. Both are tag errors while
-    // a frame is open.
+    // A marker of the open frame's tag is ignored up to REPEAT_CYCLES after
+    // the set that opened it, and one whose tag differs from the set being
+    // gathered restarts the set. Both are tag errors while a frame is open.
     task automatic model_marker(input integer tag, input integer channel);
         // Markers that meet the bank clear after a reset do not count.
         if (cycle < release_cycle + CLEAR_CYCLES)
             return;
-        if (started && tag == open_tag) begin
+        if (started && tag == open_tag && cycle - open_cycle <= REPEAT_CYCLES) begin
             model_register[BEAM_STATUS] = model_register[BEAM_STATUS] | 1;
             return;
         end
@@ -383,6 +385,7 @@ module pep_beam_tb;
             pending_mask = 0;
             open_tag     = tag;
             marker_cycle = cycle;
+            open_cycle   = cycle;
             if (started && busy_marker >= 0) begin
                 // a set that completes while the finder is busy is an overrun
                 model_register[BEAM_STATUS] = model_register[BEAM_STATUS] | 4;
@@ -1187,6 +1190,42 @@ module pep_beam_tb;
         write_register(BEAM_STATUS, 16'h0001);
         send_surface(140, 2, 70, 0);
         close_and_check(1'b1);
+        write_register(BEAM_STATUS, 16'h0001);
+        run_repeat_window();
+    endtask
+
+    // Markers of the open frame's tag on either side of the repeat window,
+    // which counts between the edges that take the two markers from ev_
+    task automatic run_repeat_window();
+        integer status;
+        integer last_close;
+
+        check_register(BEAM_STATUS, 0);
+        send_surface(120, 2, 40, 1);
+        while (cycle < open_cycle + REPEAT_CYCLES - 1)
+            @(negedge clk);
+
+        // last cycle of the window, then a whole set just after it
+        last_close = closes_expected;
+        send_marker(0);
+        if (cycle != open_cycle + REPEAT_CYCLES)
+            fail($sformatf("repeat marker sent %0d cycles after the opening set", cycle - open_cycle));
+        for (int channel = 0; channel < 4; channel++)
+            send_marker(channel);
+        idle(1);
+        if (closes_expected != last_close + 1)
+            fail("testbench model did not close the frame after the repeat window");
+
+        // one tag error for the repeat, and a record for the set
+        settle();
+        read_register(BEAM_STATUS, status);
+        if (status != 1 || !frame_error)
+            fail($sformatf("markers %0d and %0d cycles after the opening set give status %h",
+                           REPEAT_CYCLES, REPEAT_CYCLES + 1, status));
+        check_model_registers();
+        write_register(BEAM_STATUS, 16'h0001);
+        send_surface(60, 1, 30, 0);
+        close_and_check(1'b0);
     endtask
 
     // Finder idle before a close when the record is left waiting
@@ -1287,6 +1326,7 @@ module pep_beam_tb;
         beats_checked   = 0;
         recenter_worst  = 0;
         marker_cycle    = 0;
+        open_cycle      = 0;
         release_cycle   = 0;
         model_reset_settings();
         model_reset();
