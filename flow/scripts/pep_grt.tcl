@@ -18,16 +18,18 @@ set_global_routing_layer_adjustment Metal4 $upper_adjustment
 set_global_routing_layer_adjustment Metal5 $upper_adjustment
 
 # The chip's FIFO field leaves a few tracks of overflow at the east column
-# gap's mouth (5 after 50 rounds in a probe of run 25's clock-tree database,
-# against 850 in run 24 before the compare moved beside each FIFO). The route
-# goes on with them and detailed routing clears them. The flow's antenna
-# repair here reroutes without that allowance and stops on them (GRT-0232,
-# runs 24 and 25), so the chip repairs antennas after detailed routing only,
-# where the flow does it again in any case.
+# gap's mouth (12 in run 25's trial, against 850 in run 24 before the compare
+# moved beside each FIFO). The route goes on with them and detailed routing
+# clears them. More rounds do not pay: 50 left 5 in a probe, but the flow
+# then repeats them once for each clock net whose rule it drops (133 rounds
+# in 17 minutes, run 25). The flow's antenna repair here reroutes without
+# the congestion allowance and stops on the overflow (GRT-0232, runs 24 and
+# 25), so the chip repairs antennas after detailed routing only, where the
+# flow does it again in any case.
 set route_args {-congestion_iterations 30 -verbose}
 if { $::env(DESIGN_NAME) eq "pep_chip" } {
-    set route_args {-congestion_iterations 50 -verbose -allow_congestion}
-    set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion"
+    set route_args {-congestion_iterations 10 -verbose -allow_congestion}
+    set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
     set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 
     # The flow's incremental rounds after power recovery take no arguments
