@@ -6,9 +6,9 @@ include = "signoff/pep_chip.toml"
 # The window lies inside the FIFO test, while both beams test their banks
 # too. Each pep_beam counts at the power of its own self-test run
 # (signoff/pep_beam_selftest.toml), written here from that run's report:
-# 16.88 mW in run 25.
+# 16.98 mW in run 25.
 [power]
 workload = "test=reset_chip,selftest_power,port_restart,verilator+rand+reset+1"
 from_ns  = "selftest_power_from_ns"
 to_ns    = "selftest_power_to_ns"
-macro_mw.pep_beam = 16.88
+macro_mw.pep_beam = 16.98
