@@ -130,10 +130,11 @@ from   = ["u_core.u_port_a.g_channel[*].u_fifo.write_gray", "u_core.u_port_b.g_c
 reason = "FIFO Gray pointers both ways (synthesis shares a pointer's top bit with the binary count, which is equal), the counter-copy and overflow toggles, the receiver reset requests and the SPI request and response toggles"
 
 # The FIFO self-test confirms each receiver's reset in the core before it
-# takes the FIFOs (specification, memory self-test, start and end).
+# takes the FIFOs (specification, memory self-test, start and end). The
+# port-domain synchronizer's output goes by its net, q.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_port_a.u_reset_sync.stage2", "u_core.u_port_b.u_reset_sync.stage2"]
+from   = ["u_core.u_port_a.u_reset_sync.q", "u_core.u_port_b.u_reset_sync.q"]
 to     = ["u_core.u_mbist.g_confirm.u_held_sync_a.stage1", "u_core.u_mbist.g_confirm.u_held_sync_b.stage1"]
 reason = "each port's synchronized receiver reset request, seen in the core before the self-test starts"
 
@@ -156,6 +157,36 @@ reason   = "the receiver reset request, held by a running self-test"
 scheme = "other"
 from   = ["u_core.u_mbist.clear_q"]
 reason = "self-test pointer clear into the FIFO write sides, asserted and released only while their receiver is held and the write side is at its reset state"
+
+# The running self-test's hold joins the receiver reset request ahead of
+# each port's reset synchronizer (see above), so it is a second source into
+# the same first stage, gated by the request.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core.u_mbist.hold_q"]
+to       = ["u_core.u_port_a.u_reset_sync.stage1", "u_core.u_port_b.u_reset_sync.stage1"]
+gated_by = ["u_core.u_reg_hub.reset_request"]
+reason   = "the self-test's hold of both receivers, joined with the receiver reset request into the port-domain reset synchronizer"
+
+# Port A of each FIFO macro takes its clock through the self-test's clock
+# select, so its pins form a domain of their own, fed by the port-clock
+# store registers and by the controller's clk registers through the data
+# select. The clock select changes only while both enables of the port are
+# low, and the data select only before the clock select is made and after it
+# is undone (specification, memory self-test, path into the memories). In
+# each setting only the source on the selected clock reaches the pins.
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_port_a.g_channel[*].u_fifo.store_write", "u_core.u_port_b.g_channel[*].u_fifo.store_write",
+          "u_core.u_port_a.g_channel[*].u_fifo.store_data", "u_core.u_port_b.g_channel[*].u_fifo.store_data",
+          "u_core.u_port_a.g_channel[*].u_fifo.store_address", "u_core.u_port_b.g_channel[*].u_fifo.store_address"]
+reason = "the FIFO's write-side store registers into port A of its macro behind the self-test's clock select, which passes their own port clock whenever the data select passes them"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_mbist.issue_pass", "u_core.u_mbist.issue_read", "u_core.u_mbist.issue_write",
+          "u_core.u_mbist.test_data", "u_core.u_mbist.issue_address", "u_core.u_mbist.select_data_q"]
+reason = "the self-test's enables, address, data and data select into port A of each FIFO macro, which takes clk through the clock select whenever the data select passes them; the selects change only while the port's enables are low"
 
 [[crossing]]
 scheme = "qualified"
