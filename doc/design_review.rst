@@ -328,7 +328,9 @@ The findings, their fixes and their coverage are listed below.
      - Planted-fault bench (``make selftest-faults``) cases
        ``bank_read_a`` (``A_DOUT[4]`` stuck at 1, found in pass 1) and
        ``bank_write_b`` (port B write enable held low), at RTL and on the
-       synthesized netlists of run 24; the final netlists are still open.
+       synthesized and final netlists of run 25; block bench run
+       ``test=selftest_fault`` (a flipped port A read in each bank, found
+       in pass 1).
    * - B2
      - With ``A_BIST_EN`` high the macro takes its inputs from the BIST pins,
        so the 632 functional inputs of the twelve SRAMs are never exercised.
@@ -342,7 +344,9 @@ The findings, their fixes and their coverage are listed below.
      - Planted-fault bench cases ``fifo_open_address`` (FIFO 3's
        ``wr_addr[7]`` held at 0) and ``bank_open_address``. The comparison
        with release 1.1 leaves exactly the muxed macro inputs unproved when
-       the controllers are not held (run 24 record).
+       the controllers are not held (run 24 record). The chip's crossings
+       through the FIFO's port A clock select are listed with their reasons
+       in ``signoff/pep_chip.toml`` (run 25).
    * - B3
      - After a test the first complete marker set closes the open frame on
        zeroed banks, which gives a record with no surface.
@@ -362,10 +366,10 @@ The findings, their fixes and their coverage are listed below.
      - The chip returns to the requirements' 52% starting utilization and
        its height follows in whole rows, the beam keeps its 56% and its
        height follows. The die goals follow at RTL freeze.
-     - Floorplan of run 24: 384 chip rows and 108 beam rows, self-test area
-       56,858 um2 at the chip and 14,344 um2 a beam (specification,
-       sections 11.3 and 11.5). Both die goals stay in signoff/pending until
-       RTL freeze.
+     - Floorplan of run 25: 382 chip rows and 108 beam rows, self-test area
+       47,109 um2 at the chip and 14,589 um2 a beam (specification,
+       sections 11.3 and 11.5), after the compare moved beside each FIFO.
+       Both die goals stay in signoff/pending until the limits follow.
    * - B5
      - ``pep_beam`` is a macro in the chip's configurations, so the chip's
        comparison proves only the block's inputs.
@@ -375,9 +379,9 @@ The findings, their fixes and their coverage are listed below.
        ``signoff/pep_chip_vs_1_1.toml`` for the chip.
      - ``signoff/pep_beam_vs_1_1.toml`` on run 24's routed block (no
        unproved point with the controller idle, and the points without
-       that hold listed in run 24's record, section 5);
-       ``signoff/pep_chip_vs_1_1.toml`` on 1e467d8 placed. The chip's run on
-       a routed chip is still open.
+       that hold listed in run 24's record, section 5), again on run 25's
+       final block; ``signoff/pep_chip_vs_1_1.toml`` on run 25's routed
+       chip (no unproved point with the controller idle).
    * - B6
      - With the ports only disabled, each receiver still writes floors into
        empty FIFOs on a clock asynchronous to the select change.
@@ -404,9 +408,10 @@ The findings, their fixes and their coverage are listed below.
      - minor
      - A beam self-test configuration of its own, whose power the chip's
        self-test configuration takes for each beam.
-     - ``signoff/pep_beam_selftest.toml`` on run 24's block: 17.03 mW, IR
-       drop 0.073%. ``signoff/pep_chip_selftest.toml`` is written but not
-       yet run, since run 24's chip is not routed.
+     - ``signoff/pep_beam_selftest.toml`` on run 25's block: 16.98 mW, IR
+       drop 0.073%. ``signoff/pep_chip_selftest.toml`` on run 25's chip,
+       each beam at 16.98 mW: 96.69 mW, IR drop 1.10%, worst core rail
+       segment at 88.2% of its current limit (``make current-density``).
    * - B9
      - The beam's register bus has four free offsets, 64 bits.
      - minor

@@ -929,9 +929,9 @@ and the pad ring depth at each end. The margin is 40 um at the north end.
 At the south end the core's edge is raised to the row grid, 96 rows of
 3.78 um from the die's edge, which makes the margin 42.88 um::
 
-    320 + 42.88 + 1,451.52 + 40 + 320 = 2,174.40 um
+    320 + 42.88 + 1,443.96 + 40 + 320 = 2,166.84 um
 
-The die is 3,240 x 2,174.40 um, 7,045,056 um2 (``die_area_um2``).
+The die is 3,240 x 2,166.84 um, 7,020,562 um2 (``die_area_um2``).
 
 11.3 Core
 ---------
