@@ -1477,7 +1477,6 @@ leaf ``capture_word``               8     176   ``read_pending``                
 leaf ``calibrate_*``                8     304   ``capture_valid``                    narrowed
 leaf ``sum_*``                      8     208   ``calibrate_valid``                  narrowed
 leaf ``out_item``                   8     216   ``sum_valid | discarding``           narrowed
-=================================== ===== ===== ==================================== ======================================
 pep_out queue entry                 8     232   entry's push                         exact
 pep_out formatter                   1     38    packet start or slot end             exact
 pep_out counters                    3     48    each counter's increment             exact
