@@ -38,6 +38,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 23   pep_chip  3b84631  signoff     +0.267    0         +0.019     0         \-   52.35% at floorplan
 24   pep_beam  02c984b  signoff     pass      0         pass       0         0    55.75% at floorplan
 24   pep_chip  02c984b  global rt.  0.000     \-        +0.072     850       \-   51.89% at floorplan
+25   pep_beam  a557953  signoff     +0.698    0         +0.106     0         0    55.81% at floorplan
+25   pep_chip  a557953  signoff     -0.275    -1.772    -0.178     14        DRC  51.91% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -66,6 +68,7 @@ The records of the runs that changed the design are:
 * runs 19 and 20: r19_release_1_1.rst
 * runs 21 and 22: r21_release_1_1.rst
 * runs 23 and 24: r24_release_1_2_first_pass.rst
+* run 25: r25_release_1_2_chip_pass.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -172,3 +175,11 @@ checks, with ``goals`` open on the new outline and ``record`` not written.
 Its chip ended global routing with 850 tracks of overflow in the FIFO field
 (figures at global routing, with the hook's repair) and was not routed in
 that session.
+
+Run 25 moves the FIFO self-test's compare beside each FIFO, sends a FIFO's
+failing bits on its one report line and widens the FIFO field's channels
+and gaps, so the chip routes (14 tracks of global-route overflow, cleared
+in detailed routing). It is release 1.2's first chip through GDS and
+``signoff run``. Its WNS is a func recovery check at the slow corner (the
+clk group's setup is +0.113 ns), its hold the fast corner's, and its
+failing checks are listed in its record, section 5.2.

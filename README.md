@@ -19,35 +19,53 @@ face north), the two `pep_beam` blocks (green) and the standard cells
 ## Status
 
 Release 1.2, part 1 (memory self-test of the twelve SRAMs and spare cells)
-is in progress and not signed off; release 1.1 stays the signed-off
-release. The figures of this paragraph and the next come from run 24
-(runs/r24_release_1_2_first_pass.rst), built from commits up to 02c984b.
-The specification's section 16 defines the self-test (March C- with
+has been through both levels to GDS and `signoff run`, and is not signed
+off; release 1.1 stays the signed-off release. The figures of this
+paragraph and the next come from run 25 (runs/r25_release_1_2_chip_pass.rst),
+built from commits up to a557953 in a build folder that started empty. The
+specification's section 16 defines the self-test (March C- with
 checkerboard and solid backgrounds, every port in each direction that the
 function uses, through the wrappers' functional pins), and its sections
 11.2 to 11.8 the new outlines and the spare-cell plan. The RTL of release
-1.2 is frozen at commit 9ae42f0: rtl/ has not changed since. Both sign-off
-benches pass with their self-test runs, the planted-fault bench finds every
-planted fault with the right memory, address, bits, element, background
-and pass at RTL and on run 24's synthesized netlists, and the block's
-comparison with release 1.1's netlist proves everything with the
-controller idle.
+1.2 is frozen at commit 8e85293: after the first freeze (9ae42f0), each
+FIFO's compare moved beside its macro and its failing bits now reach the
+controller on one report line (the reason is run 24's and run 25's
+global-route congestion reports), and the block's controller lost two
+registers that drove nothing. Both sign-off benches pass with their
+self-test runs, the planted-fault bench finds every planted fault (16 chip
+and 13 beam cases) with the right memory, address, bits, element,
+background and pass at RTL and on run 25's synthesized and final netlists, and the
+comparisons with release 1.1 prove everything with the controllers idle,
+the chip's on its routed database.
 
-Run 24's `pep_beam` is routed with its self-test and 11 spare clusters, and
-`signoff run` passed 28 checks; `goals` is open on the new outline
-(420,840 um2, 1,000 x 420.84 um) and `record` still holds run 22's row. The
-beam draws 6.53 mW in the functional workload (release 1.1: 6.25 mW) and
-17.03 mW while both banks are under test, with 0.073% IR drop and the
-worst current density at 18.8% of the LEF limit. The self-test takes
-14,344 um2 a block and 56,858 um2 at the chip, so the chip grows to 384
-rows at the requirements' 52% (die 3,240 x 2,174.40 um, 7,045,056 um2).
-The chip's first pass is not complete: it went through placement with 66
-spare clusters and the clock tree, and its global route ended with 850
-tracks of overflow, all in the FIFO field, where the placer had spread the
-FIFO controller's compare logic and the read capture registers, and the
-flow's antenna repair then stopped on that congestion (GRT-0232). So no routed chip, GDS, chip
-sign-off, chip power (against 70 mW) or flat timing exists for release 1.2
-yet, and those are the next work (run record, sections 8 and 11).
+Run 25's `pep_beam` passed 28 of sign-off's checks; `goals` is open on the
+new outline (420,840 um2) and `record` still holds run 22's row. It draws
+6.53 mW in the functional workload (release 1.1: 6.25 mW) and 16.98 mW
+while both banks are under test, with 0.073% IR drop and the worst current
+density at 24.0% of the LEF limit. The self-test takes 14,589 um2 a block
+and 47,109 um2 at the chip, so the chip grows to 382 rows at the
+requirements' 52% (die 3,240 x 2,166.84 um, 7,020,562 um2), and the FIFO
+field's channels widen to 90 um and its column gaps to 100 um. The chip
+went through placement with 70 spare clusters, the clock tree, routing
+(14 tracks of global-route overflow at one gap's mouth, cleared by
+detailed routing), the repair round, GDS with seal ring and fill, and
+`signoff run` in both modes (SIGNOFF FAIL, 23 checks passed, DRC with
+the kit's extra rules among them). It is not clean: one signal net shorts to VDD
+over FIFO A2 (the net of a data mux placed below the macro, routed again
+by the repair round; `routing` and `lvs`), func recovery misses by 0.275 ns at the slow
+corner (the FIFO read-side reset net), func and shift hold by 0.178 ns at
+the fast corner (leaf 5's late gated clock after the repair round's
+clock-slew buffers, also 0.811 ns of clk spread in the clock report), shift
+output setup on `out_valid` by 0.077 ns, and two FIFO read-data pins carry
+66.3 fF against 64 (`electrical`). Each is in signoff/pending with its
+figure and cause, and the run record gives the fix that each needs.
+Func setup of the clk group is +0.113 ns. The TDC port A input's
+rising-edge setup time is 4.76 ns of its 5.50 ns budget (release 1.1:
+5.44 ns, release 1.0: 4.17 ns), so the fix found in run 24's record holds
+on release 1.2. The chip draws 58.41 mW in the functional workload
+with the self-test idle (limit 70 mW, release 1.1: 57.26 mW), and
+96.69 mW with all twelve memories under test, with 1.10% of static IR drop
+and the worst core rail segment at 88.2% of its current limit.
 
 Release 1.1 (power recovery by clock gating) is commit df3e35e, built as
 run 22, and is the signed-off release: `signoff run --release` gave
@@ -97,21 +115,25 @@ failing test.
 
 ## Targets and results
 
-Release 1.2's first pass (run 24, commits up to 02c984b) has these figures
-so far; the table after it is release 1.1's.
+Release 1.2's first full pass (run 25, commits up to a557953) has these
+figures; the table after it is release 1.1's.
 
-| Target | Limit | Run 24 | Where |
+| Target | Limit | Run 25 | Where |
 |---|---|---|---|
-| pep_beam sign-off | SIGNOFF PASS | 28 checks passed; `goals` open on the new outline (signoff/pending); `record` not written for release 1.2 | run 24, `signoff run signoff/pep_beam.toml` |
-| pep_chip sign-off | SIGNOFF PASS | not run: the chip's first pass stopped in global routing (850 tracks of overflow in the FIFO field) | run 24 |
-| Outlines | die goals of the limits (release 1.1's) | chip 3,240 x 2,174.40 um (384 rows at 52%), beam 1,000 x 420.84 um (108 rows at 56%); both in signoff/pending until RTL freeze moves the goals | run 24 floorplans |
-| Self-test area | reported | 56,858 um2 at the chip, 14,344 um2 a beam (synthesized) | run 24 |
-| Self-test run time | specification, section 16.1 | 5,140 core cycles (chip), 5,200 with a port clock stopped, 10,256 (beam) | sign-off benches |
-| Planted faults | each found with its memory, address, bits and element | 14 chip and 13 beam cases at RTL and on run 24's synthesized netlists | `make selftest-faults` |
-| Function unchanged while idle | no unproved point | pep_beam: none on run 24's routed block; pep_chip: none on 1e467d8 placed (routed chip open) | `signoff/pep_*_vs_1_1.toml` |
-| Beam power, functional workload | (chip at most 70 mW) | 6.53 mW (release 1.1: 6.25 mW); the chip's figure is open | run 24 |
-| Beam under self-test | IR drop <= 1.0%, current density within the LEF limits | 17.03 mW, 0.073%, worst Metal1 at 18.8% | run 24, `signoff/pep_beam_selftest.toml`, `make current-density` |
-| Mutants caught, general and control | 85% and 70% | pep_beam 87%, 90%; pep_chip 93%, 85% (485e9b3's RTL) | sign-off's mutants |
+| pep_beam sign-off | SIGNOFF PASS | 28 checks passed; `goals` open on the new outline, `record` not written for release 1.2 (both in signoff/pending) | `signoff run signoff/pep_beam.toml` |
+| pep_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (`drc` with the extra rules among them); failing: `routing` and `lvs` (one short), `slack`, `electrical`, `record` (each in signoff/pending), `levels` (the block's `record`); `crossings`, `rebuilt` and `faults` pass with `--only` after the mends of 836d832 and 6f4dfa4 | `signoff run signoff/pep_chip.toml` |
+| Outlines | die goals of the limits (release 1.1's) | chip 3,240 x 2,166.84 um (382 rows at 52%), beam 1,000 x 420.84 um (108 rows at 56%); both in signoff/pending until the goals follow | run 25 floorplans |
+| Self-test area | reported | 47,109 um2 at the chip, 14,589 um2 a beam (synthesized) | run 25 |
+| Self-test run time | specification, section 16.1 | 5,140 core cycles (chip), 5,200 with a port clock stopped, 10,256 (beam); 5,176 with a first fault in the last reads (bound 5,176) | sign-off benches, `make selftest-faults` |
+| Planted faults | each found with its memory, address, bits and element | 16 chip and 13 beam cases at RTL and on run 25's synthesized and sign-off's final netlists | `make selftest-faults` |
+| Function unchanged while idle | no unproved point | none for pep_beam (final block) and pep_chip (routed chip) with the controllers held idle | `signoff/pep_*_vs_1_1.toml` |
+| Power, sustained workload | at most 70 mW | 58.41 mW (release 1.1: 57.26 mW); pep_beam 6.534 mW | sign-off's `power` |
+| Chip under self-test | IR drop <= 2.0%, current density within the LEF limits | 96.69 mW, 1.10%, worst Metal1 at 88.2% (VSS); IO rails 'tool:' as before | `signoff/pep_chip_selftest.toml`, `make current-density` |
+| Beam under self-test | IR drop <= 1.0%, current density within the LEF limits | 16.98 mW, 0.073%, worst Metal1 at 24.0% | `signoff/pep_beam_selftest.toml`, `make current-density` |
+| pep_chip timing | no negative slack | clk setup +0.113 ns; recovery -0.275 ns (slow), hold -0.178 ns (fast), shift output setup -0.077 ns | sign-off and `make flat-timing` |
+| TDC inputs' rising-edge setup time, slow corner | <= 5.50 ns | 4.76 ns (port A), 4.06 ns (port B) | doc/io_timing.rst |
+| Clock skew and insertion | specification, section 13.6 | clk registers 0.811 ns from their mean (limit 0.50); TDC 0.234 and 0.336 ns of 0.40; blocks +0.123 and +0.252 ns of 0.30 | `make clock-report` |
+| Mutants caught, general and control, own bench alone | 85% and 70% | pep_beam 86.7%, 90.0%; pep_chip 96.7%, 80.0% | sign-off's `mutants` |
 
 The table gives the targets against the measured results of release 1.1
 (run 22, commit df3e35e, `signoff run --release` of both levels, and the
@@ -192,33 +214,45 @@ compared by sign-off; every project check with its fault target.
 
 Closed for release 1.2, part 1: the specification's self-test section and
 the interface rows written before the RTL; the self-test RTL at both
-levels, frozen at 9ae42f0; its runs in both sign-off benches; the
-planted-fault bench (`make selftest-faults`, with its fault target); the
-comparisons with release 1.1 (`make release-1.1-netlist`,
-signoff/pep_*_vs_1_1.toml); the floorplans derived from the synthesized
-netlists at 52% and 56%; the spare-cell clusters at both levels with their
-check and list (`make spare-list`, doc/spare_cells.rst, the chip's from its
-placed database); the self-test power configurations; each flow stage on a
-copy of its scripts; one copy of the clock-tree procedures; the cause of
-release 1.1's TDC input setup time and its fix in the flow (7.2 of run 24's
-record, measured on a trial of run 22, not yet on a routed chip of release
-1.2); the mutant proofs and tests of run 24's record, section 9.
+levels, frozen at 8e85293 (first frozen at 9ae42f0; the changes since and
+their reasons are in run 25's record); its runs in both sign-off benches
+and the block's planted read faults (an extra bench); the planted-fault
+bench (`make selftest-faults`, with its fault target) at RTL and on the
+synthesized and final netlists; the comparisons with release 1.1 (`make
+release-1.1-netlist`, signoff/pep_*_vs_1_1.toml), the chip's on its routed
+database; the floorplans derived from the synthesized netlists at 52% and
+56%, with the FIFO field widened for routing; the spare-cell clusters at
+both levels with their check and list (`make spare-list`,
+doc/spare_cells.rst, from the final databases); the self-test power
+configurations of both levels, run; each flow stage on a copy of its
+scripts; one copy of the clock-tree procedures; release 1.1's TDC input
+setup time, found and fixed in the flow and measured on run 25 (4.76 ns);
+both levels through GDS and `signoff run` (run 25); the self-test's
+crossings in the chip's configuration (836d832, `--only crossings` on run
+25's chip); the pad list and I/O timing table of the new die; the chip
+mutants 5 (bench test `port_restart`) and 98 (`make mutant-faults`) and
+the block's mutants 0, 20, 21, 32 and 105 (bench runs `markers` and
+`selftest_fault`).
 
-Open for release 1.2, part 1: the chip's first pass from global routing on
-(its overflow in the FIFO field first; holding the controller in a region
-made it worse, so the compare must move beside each FIFO, an RTL change
-after the freeze whose reason is run 24's congestion report), with the chip's sign-off in every
-mode, flat timing, clock report, I/O timing table, project checks,
-`power_mw` against 70 mW, the chip's self-test power, IR drop and current
-density, the comparison on the routed chip and the planted-fault bench on
-the final netlists; both die goals in signoff/pending; mutants 1.1 beam 28,
-1.2 beam 15 and 1.2 chip 5 (run 24's record, section 9); the chip bench's
-runs take 41 to 45 s against sign-off's 40 s.
+Open for release 1.2, part 2 (closure): the chip's failing sign-off checks
+of run 25, each a row in signoff/pending with its figure, cause and fix
+(one short over FIFO A2 in `routing` and `lvs`, recovery, hold and shift
+output setup in `slack`, two FIFO read-data pins in `electrical`), with
+the matching misses of `make flat-timing` and `make clock-report`; both
+die goals in signoff/pending until the limits follow the new outlines;
+`record` of both levels at the release; sign-off's survivors by the own
+bench alone, pep_beam 15 and 93 and pep_chip's listed in run 25's record
+(the block is at 26 of 30, the bar, so a release needs no new survivor);
+release 1.1's beam mutant 28 (run 24's record, section 9); the proof
+`window_age` models mutant 0 with an implicit hold and does not answer
+sign-off's mutant 0 (the bench now catches it); the chip bench's runs take
+57 s against sign-off's 40 s; the block's fault run does not run in
+sign-off's `gatesim` (it passed by hand on both netlists).
 
 Open: the IO supplies' current density in sign-off, 'tool:' sign-off
 writes no current file for IOVDD and IOVSS (its ir notes: 'not analysed,
 since they feed no logic cell or macro: IOVDD, IOVSS'), so `make
-current-density` fails on the missing files (sign-off 1.6d, tried again on
+current-density` fails on the missing files (sign-off 1.6d, tried again on run 25 and
 run 22); VDD and VSS pass, and `make io-supply-current` stands in (7.75 mA
 at 3.6 V, at most 9.7% of the IO rails and 5.5% of each supply pad's entry
 metal, run 22). The row stood in signoff/pending until release 1.1's job
