@@ -150,10 +150,10 @@ controller held idle. ``signoff/pep_chip_vs_1_1.toml`` is in section 5.
 5.1 Block
 ---------
 
-``signoff run signoff/pep_beam.toml`` on run 25's final block passed 28
-checks, failed ``record`` (release 1.2's figures are not written; the
-record holds run 22's row) and left ``goals`` open on the die
-(signoff/pending). ``signoff/pep_beam_selftest.toml`` and ``make
+``signoff run signoff/pep_beam.toml`` on run 25's final block, with the
+pending rows of dc5656b, gave SIGNOFF OPEN: 28 checks passed, ``record``
+(release 1.2's figures are not written; the record holds run 22's row) and
+``goals`` (the die) open, both in signoff/pending. ``signoff/pep_beam_selftest.toml`` and ``make
 current-density`` on its IR files give the block's figures under test.
 
 =================================== ==================== ===================
@@ -199,7 +199,9 @@ kit's extra DRC rules included, their slowest group 3,991 s) gave SIGNOFF
 FAIL: 23 checks passed, ``drc`` among them; ``goals`` was open; ``levels``
 failed because the block's report said FAIL (its ``record``), and ``faults``
 could not run because ``rebuilt`` failed. ``--only rebuilt,faults,crossings``
-on the same database with the mended files passed all three.
+on the same database with the mended files passed all three, and
+``--only levels`` after the block's OPEN run is open (not failed) on the
+block's pending rows.
 The failing checks and their causes are listed below.
 
 =============== ============================================================

@@ -38,8 +38,9 @@ background and pass at RTL and on run 25's synthesized and final netlists, and t
 comparisons with release 1.1 prove everything with the controllers idle,
 the chip's on its routed database.
 
-Run 25's `pep_beam` passed 28 of sign-off's checks; `goals` is open on the
-new outline (420,840 um2) and `record` still holds run 22's row. It draws
+Run 25's `pep_beam` gave SIGNOFF OPEN with 28 checks passed; `goals` is
+open on the new outline (420,840 um2) and `record` still holds run 22's
+row, both in signoff/pending. It draws
 6.53 mW in the functional workload (release 1.1: 6.25 mW) and 16.98 mW
 while both banks are under test, with 0.073% IR drop and the worst current
 density at 24.0% of the LEF limit. The self-test takes 14,589 um2 a block
@@ -120,8 +121,8 @@ figures; the table after it is release 1.1's.
 
 | Target | Limit | Run 25 | Where |
 |---|---|---|---|
-| pep_beam sign-off | SIGNOFF PASS | 28 checks passed; `goals` open on the new outline, `record` not written for release 1.2 (both in signoff/pending) | `signoff run signoff/pep_beam.toml` |
-| pep_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (`drc` with the extra rules among them); failing: `routing` and `lvs` (one short), `slack`, `electrical`, `record` (each in signoff/pending), `levels` (the block's `record`); `crossings`, `rebuilt` and `faults` pass with `--only` after the mends of 836d832 and 6f4dfa4 | `signoff run signoff/pep_chip.toml` |
+| pep_beam sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; `goals` open on the new outline, `record` not written for release 1.2 (both in signoff/pending) | `signoff run signoff/pep_beam.toml` |
+| pep_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (`drc` with the extra rules among them); failing: `routing` and `lvs` (one short), `slack`, `electrical`, `record` (each in signoff/pending), `levels` (the block's `record`, open once the block's row was pending); `crossings`, `rebuilt` and `faults` pass with `--only` after the mends of 836d832 and 6f4dfa4 | `signoff run signoff/pep_chip.toml` |
 | Outlines | die goals of the limits (release 1.1's) | chip 3,240 x 2,166.84 um (382 rows at 52%), beam 1,000 x 420.84 um (108 rows at 56%); both in signoff/pending until the goals follow | run 25 floorplans |
 | Self-test area | reported | 47,109 um2 at the chip, 14,589 um2 a beam (synthesized) | run 25 |
 | Self-test run time | specification, section 16.1 | 5,140 core cycles (chip), 5,200 with a port clock stopped, 10,256 (beam); 5,176 with a first fault in the last reads (bound 5,176) | sign-off benches, `make selftest-faults` |
