@@ -322,8 +322,9 @@ By the own bench alone the block catches 86.7% of the general draw (26 of
 (``state == IDLE`` inverted in the address logic, which changes the macro
 address pins only while their enables are low; not proved) and 93 (as
 before). The chip's survivors are 9, 92, 95 and 99, each answered by a
-committed proof (``make proofs``), and 98, which only the planted-fault
-bench reaches. The proof ``window_age`` models the block's mutant 0 with
+committed proof (``make proofs``, which passed on release 1.1's and run
+25's RTL), and 98, which only the planted-fault bench reaches (``make
+mutant-faults``: 4 mutants killed). The proof ``window_age`` models the block's mutant 0 with
 an implicit hold, which changes nothing; sign-off's mutant also inverts
 the hold path, so that proof does not answer it, and the bench now does.
 
