@@ -42,4 +42,4 @@ max = 272                           # frame's last marker leaving the merge root
 
 [[goal]]
 figure = "die_area_um2"
-max = 395640.0                      # 1,000 x 395.64 um: the partition outline in the chip floorplan at the frozen netlist
+max = 420840.0                      # 1,000 x 420.84 um (108 rows): the partition outline at release 1.2's frozen netlist

@@ -100,7 +100,7 @@ min = 100.0                         # combined peak, both ports at 50 M words/s
 
 [[goal]]
 figure = "die_area_um2"
-max = 6790781.0                     # 3,240 x 2,095.92 um: 52% core utilization at the frozen netlist
+max = 7020562.0                     # 3,240 x 2,166.84 um (382 rows): 52% core utilization at release 1.2's frozen netlist
 
 [[goal]]
 figure = "power_mw"
