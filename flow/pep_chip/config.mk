@@ -95,9 +95,12 @@ export TNS_END_PERCENT   = 100
 # Setup repair of the placed netlist, so that placed slack is judged repaired
 export POST_DETAIL_PLACE_TCL = $(PEP_SCRIPTS)/pep_place_repair.tcl
 
-# Spare cells go in once global placement has spread the logic, fixed on
-# their sites, so that detailed placement moves the logic around them.
-export PRE_RESIZE_TCL   = $(PEP_SCRIPTS)/pep_spares.tcl
+# Once global placement has spread the logic, the FIFOs' input drivers go
+# onto their pin edges, far read data gets a buffer at the pin and reset
+# nets get trees (flow/scripts/pep_chip_place.tcl). Spare cells then go in,
+# fixed on their sites, so that detailed placement moves the logic around
+# them.
+export PRE_RESIZE_TCL   = $(PEP_SCRIPTS)/pep_chip_place.tcl
 export PEP_SPARE_SHARE  = 1.0
 export PEP_SPARE_REACH  = 150
 export PEP_SPARE_UNITS  = u_core/u_merge/u_leaf_* u_core/u_merge/u_node_* u_core/u_merge/u_dispatch \
