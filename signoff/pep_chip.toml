@@ -210,7 +210,7 @@ reason = "port counters held in the port domain, copied into the core once the c
 scheme = "static"
 from   = ["u_core.u_reg_hub.late", "u_core.u_reg_hub.floor_idle"]
 to     = ["u_core.u_port_a.late_port", "u_core.u_port_b.late_port", "u_core.u_port_a.floor_idle_port", "u_core.u_port_b.floor_idle_port"]
-reason = "LATE and FLOOR_IDLE may be written only while both ports are disabled or their receivers are in reset (specification, registers)"
+reason = "LATE and FLOOR_IDLE may be written only while both ports are disabled, their receivers are in reset or the port clock is stopped, and each port copies them at every rising edge of its own clock (specification, registers)"
 
 [[crossing]]
 scheme = "other"

@@ -1901,12 +1901,21 @@ module pep_chip_tb;
         end
     endfunction
 
+    // Values of the writable registers but CONTROL, in map order, for
+    // spi_release. run_spi writes their complements, so that the two tests of
+    // the run set and clear every bit.
+    function automatic logic [15:0] release_value(int index);
+        logic [15:0] value = 16'hC35A ^ 16'(index * 16'h0111);
+        return (index % 2 == 1) ? ~value : value;
+    endfunction
+
     task automatic run_spi();
         register_t   map [$];
         logic [15:0] patterns [2] = '{16'h5A5A, 16'hA5A5};
         logic [6:0]  unmapped [12] = '{7'h0D, 7'h0E, 7'h0F, 7'h1C, 7'h1F, 7'h30, 7'h3F,
                                        7'h4C, 7'h4F, 7'h5D, 7'h60, 7'h7F};
         logic [15:0] value;
+        int          writable = 0;
 
         register_map(map);
 
@@ -1918,22 +1927,25 @@ module pep_chip_tb;
         reg_expect(LATE, 16'd16, "LATE reset value");
         reg_expect(FLOOR_IDLE, 16'd16, "FLOOR_IDLE reset value");
 
-        // Both patterns into every register; read-only and sticky ones hold
-        foreach (patterns[pattern]) begin
-            foreach (map[index]) begin
-                logic [15:0] written = patterns[pattern];
-                if (map[index].kind != KIND_RW && pattern > 0)
-                    continue;
-                if (map[index].address == CONTROL)
-                    written[1:0] = 2'b11;
-                if (map[index].address == beam_address(0, WIN_SHIFT) || map[index].address == beam_address(1, WIN_SHIFT))
-                    written[3:0] = 4'(5 + pattern);
-                reg_write(map[index].address, written);
-                if (map[index].kind == KIND_RW)
-                    reg_expect(map[index].address, written & map[index].mask, "written value");
-                else if (map[index].kind != KIND_COUNTER)
-                    reg_expect(map[index].address, map[index].reset_value, "read-only after a write");
+        // Every register written; read-only and sticky ones hold
+        foreach (map[index]) begin
+            logic [15:0] written = patterns[0];
+            if (map[index].kind == KIND_RW && map[index].address != CONTROL) begin
+                written = ~release_value(writable);
+                writable++;
             end
+            if (map[index].address == CONTROL)
+                written[1:0] = 2'b11;
+            reg_write(map[index].address, written);
+            if (map[index].kind == KIND_RW)
+                reg_expect(map[index].address, written & map[index].mask, "written value");
+            else if (map[index].kind != KIND_COUNTER)
+                reg_expect(map[index].address, map[index].reset_value, "read-only after a write");
+        end
+        reg_write(CONTROL, 16'hA5A7);
+        reg_expect(CONTROL, 16'h0007, "CONTROL written value");
+
+        foreach (patterns[pattern]) begin
             write_port_statics(patterns[pattern], patterns[pattern]);
             reg_expect(LATE, patterns[pattern] & 16'h07FF, "LATE written value");
             reg_expect(FLOOR_IDLE, patterns[pattern] & 16'h00FF, "FLOOR_IDLE written value");
@@ -1956,14 +1968,12 @@ module pep_chip_tb;
         reg_write(RESET, 16'h0000);
         reg_expect(RESET, 16'h0000, "RESET cleared");
 
-        // Reset values back, then port counters after a short run
-        foreach (map[index])
-            if (map[index].kind == KIND_RW)
-                reg_write(map[index].address, map[index].reset_value);
-        write_port_statics(16'd16, 16'd16);
+        // Reset values back through rst_n, then port counters after a short run
+        pulse_rst_n(RST_N_MIN_NS);
+        #1.0;
         model_defaults(1'b1);
-        reg_expect(CONTROL, 16'h000F, "CONTROL restored");
-        reg_expect(GAIN + 7'd14, 16'd64, "GAIN_7 restored");
+        reg_expect(CONTROL, 16'h000F, "CONTROL after rst_n");
+        reg_expect(GAIN + 7'd14, 16'd64, "GAIN_7 after rst_n");
 
         generator_clear();
         gen_shots = 3;
@@ -2004,10 +2014,7 @@ module pep_chip_tb;
 
         spi_release_ns = 0.0;
         foreach (writable[index]) begin
-            logic [15:0] written = 16'hC35A ^ 16'(index * 16'h0111);
-            if (index % 2 == 1)
-                written = ~written;
-            written = written & writable[index].mask;
+            logic [15:0] written = release_value(index) & writable[index].mask;
             reg_write(writable[index].address, written);
             expected[index] = written;
             reg_expect(writable[index].address, written, "read after a write, both ended at the last SCK edge");
@@ -2563,22 +2570,22 @@ module pep_chip_tb;
     // =========================================================================
     // Port B stops twice in mid-frame while port A keeps sending, first over
     // twenty strobes, longer than the merge's idle count of 65535 cycles, and
-    // then over seven, so that the first marker set after the second stop
+    // then over three, so that the first marker set after the second stop
     // carries the open frame's tag again. The clock returns in mid-shot, so
     // that shot is lost and B's frames resume with the next one.
     task automatic run_held();
         int  open_frame [2] = '{1, 23};
-        int  strobes [2]    = '{20, 7};
+        int  strobes [2]    = '{20, 3};
         real stop_ns;
         real resume_ns;
 
         standard_config();
         generator_clear();
-        gen_shots = 33;
-        set_rate(0, 0, 31, 0.6);
-        set_rate(1, 0, 31, 0.4);
+        gen_shots = 29;
+        set_rate(0, 0, 27, 0.6);
+        set_rate(1, 0, 27, 0.4);
         for (int p = 0; p < 2; p++)
-            standard_surfaces(p, 0, 31, 516);
+            standard_surfaces(p, 0, 27, 516);
 
         plan_traffic($realtime + 2000.0);
         for (int stop = 0; stop < 2; stop++) begin
@@ -2638,70 +2645,139 @@ module pep_chip_tb;
         tdc_valid[p] = 1'b0;
     endtask
 
+    // First rising edge of port p's schedule, at least 10 ns ahead, that falls
+    // in the given fifth of the core cycle after a rising core edge. Port and
+    // core edges meet only through two-stage synchronizers, so at zero delay
+    // the outcome of a restart depends only on which fifth its first edge
+    // takes: 100 ns is 5 port and 14 core cycles, and each fifth gives the
+    // restarted edges their own order among the core edges.
+    function automatic real port_edge_in_fifth(int p, int fifth);
+        real edge_ns = port_phase_ns[p]
+                       + PORT_PERIOD_NS * $ceil(($realtime + 10.0 - port_phase_ns[p]) / PORT_PERIOD_NS);
+        for (int tries = 0; tries < 5; tries++) begin
+            real offset = edge_ns - core_rise_ns;
+            offset = offset - period_ns * $floor(offset / period_ns);
+            if (int'($floor(offset * 5.0 / period_ns)) == fifth)
+                return edge_ns;
+            edge_ns += PORT_PERIOD_NS;
+        end
+        fail($sformatf("no port %0d edge in fifth %0d of the core cycle", p, fifth));
+        return edge_ns;
+    endfunction
+
+    // Rising port clock edges, then the clock stops
+    task automatic run_port_edges(int p, int edges);
+        port_clock_on[p] = 1'b1;
+        repeat (edges)
+            @(posedge tdc_clk[p]);
+        port_clock_on[p] = 1'b0;
+    endtask
+
     // Port A's clock stops with FIFO 3's read pointer at 4, and the FIFO
     // test clears the pointers while it is stopped. The write side must
     // come back empty at its first edge: with FLOOR_IDLE at 1 each channel
     // writes a floor at the second edge, ahead of a hit of channel 3 at the
-    // third, which would otherwise take that channel's floor.
+    // third, which would otherwise take that channel's floor. The sequence
+    // is repeated from rst_n with the restart's first edge in each fifth of
+    // the core cycle, after a whole test and then after aborted ones, which
+    // clear the pointers in the same step.
     task automatic run_port_restart();
         logic [19:0] hit = {1'b0, 2'd3, 11'd2047, 6'd0};
         logic [15:0] floors [2];
         logic [15:0] words [2];
+        logic [15:0] value;
         int          start_edge;
 
-        // Port A's domain stays in reset until its clock runs
-        pulse_rst_n(RST_N_MIN_NS);
-        #1.0;
-        port_clock_on[0] = 1'b0;
-        reg_write(RESET, 16'h0006);
-        reg_write(FLOOR_IDLE, 16'd255);
-        reg_write(RESET, 16'h0000);
+        for (int fifth = 0; fifth < 5; fifth++) begin
+            real restart_ns;
+            real offset_ns;
 
-        // A floor at the end of the port reset and three hits in channel 3,
-        // all read and discarded by its leaf
-        port_clock_on[0] = 1'b1;
-        repeat (4)
-            @(posedge tdc_clk[0]);
-        repeat (3)
-            drive_word(0, hit, 1'b0);
-        repeat (40)
-            @(posedge tdc_clk[0]);
-        port_clock_on[0] = 1'b0;
-        #2000.0;
+            // Port A's domain stays in reset until its clock runs
+            pulse_rst_n(RST_N_MIN_NS);
+            #1.0;
+            port_clock_on[0] = 1'b0;
+            reg_write(RESET, 16'h0006);
+            reg_write(FLOOR_IDLE, 16'd255);
+            reg_write(RESET, 16'h0000);
 
-        // FIFO test with port A stopped
-        hold_pipeline(16'h0007);
-        clear_bounds();
-        start_chip_test(start_edge);
-        wait_chip_done(start_edge, STOPPED_TEST_CYCLES, 3 * STOPPED_TEST_CYCLES);
-        check_chip_results(BIST_DONE, "chip test before the port restart");
-        reg_write(FLOOR_IDLE, 16'd1);
-        reg_write(RESET, 16'h0000);
-        check_output_resumed("port restart");
+            // A floor at the end of the port reset and three hits in channel
+            // 3, all read and discarded by its leaf
+            port_clock_on[0] = 1'b1;
+            repeat (4)
+                @(posedge tdc_clk[0]);
+            repeat (3)
+                drive_word(0, hit, 1'b0);
+            run_port_edges(0, 40);
+            #2000.0;
+
+            // FIFO test with port A stopped
+            hold_pipeline(16'h0007);
+            clear_bounds();
+            start_chip_test(start_edge);
+            if (fifth == 0) begin
+                wait_chip_done(start_edge, STOPPED_TEST_CYCLES, 3 * STOPPED_TEST_CYCLES);
+                check_chip_results(BIST_DONE, "chip test before the port restart");
+            end else begin
+                reg_write(BIST_CONTROL, BIST_ABORT);
+                reg_read(BIST_CONTROL, value);
+                if (!is_aborted(value))
+                    fail($sformatf("BIST_CONTROL reads 0x%04h after an abort with port A stopped", value));
+            end
+            reg_write(FLOOR_IDLE, 16'd1);
+            reg_write(RESET, 16'h0000);
+            check_output_resumed("port restart");
+            reg_read(port_address(0, PORT_FLOORS), floors[0]);
+            reg_read(port_address(0, PORT_WORDS), words[0]);
+
+            // Four edges, then FLOOR_IDLE back at 255 for the copy of the counts
+            restart_ns = port_edge_in_fifth(0, fifth);
+            wait_until(restart_ns - 5.0);
+            offset_ns = restart_ns - core_rise_ns;
+            offset_ns = offset_ns - period_ns * $floor(offset_ns / period_ns);
+            drive_word(0, hit, 1'b1);
+            if ($realtime < restart_ns || $realtime > restart_ns + PORT_PERIOD_NS)
+                fail($sformatf("port A restarted away from its edge at %0.2f ns", restart_ns));
+            run_port_edges(0, 3);
+            reg_write(RESET, 16'h0006);
+            reg_write(FLOOR_IDLE, 16'd255);
+            reg_write(RESET, 16'h0000);
+            port_clock_on[0] = 1'b1;
+            #1000.0;
+            port_clock_on[0] = 1'b0;
+            reg_read(port_address(0, PORT_FLOORS), floors[1]);
+            reg_read(port_address(0, PORT_WORDS), words[1]);
+
+            $display("port A restarted %0.2f ns after a rising core edge: %0d floors and %0d words", offset_ns,
+                     16'(floors[1] - floors[0]), 16'(words[1] - words[0]));
+            if (16'(floors[1] - floors[0]) != 16'd4)
+                fail($sformatf("port A wrote %0d floors after its restart in fifth %0d, one per channel expected",
+                               16'(floors[1] - floors[0]), fifth));
+            if (16'(words[1] - words[0]) != 16'd1)
+                fail($sformatf("port A took %0d words after its restart in fifth %0d, 1 expected",
+                               16'(words[1] - words[0]), fifth));
+        end
+
+        // A FLOOR_IDLE write with the receiver reset only requested: the
+        // request never reaches the stopped port, and the idle counts carry
+        // on from the stop. Every channel last wrote at the second or third
+        // edge of the restart, about 53 cycles before, so with 100 the floors
+        // come about 47 edges into the clock's return, not 100.
         reg_read(port_address(0, PORT_FLOORS), floors[0]);
-        reg_read(port_address(0, PORT_WORDS), words[0]);
-
-        // Four edges, then FLOOR_IDLE back at 255 for the copy of the counts
-        drive_word(0, hit, 1'b1);
-        repeat (3)
-            @(posedge tdc_clk[0]);
-        port_clock_on[0] = 1'b0;
-        reg_write(RESET, 16'h0006);
-        reg_write(FLOOR_IDLE, 16'd255);
+        reg_write(RESET, 16'h0002);
+        reg_write(FLOOR_IDLE, 16'd100);
         reg_write(RESET, 16'h0000);
-        port_clock_on[0] = 1'b1;
-        #1000.0;
-        port_clock_on[0] = 1'b0;
+        run_port_edges(0, 40);
         reg_read(port_address(0, PORT_FLOORS), floors[1]);
-        reg_read(port_address(0, PORT_WORDS), words[1]);
-        port_clock_on[0] = 1'b1;
-
-        $display("port A after the restart: %0d floors and %0d words", floors[1] - floors[0], words[1] - words[0]);
-        if (16'(floors[1] - floors[0]) != 16'd4)
-            fail($sformatf("port A wrote %0d floors after its restart, one per channel expected",
+        if (floors[1] != floors[0])
+            fail($sformatf("port A wrote %0d floors in the 40 edges after a FLOOR_IDLE write of 100 while stopped",
                            16'(floors[1] - floors[0])));
-        if (16'(words[1] - words[0]) != 16'd1)
-            fail($sformatf("port A took %0d words after its restart, 1 expected", 16'(words[1] - words[0])));
+        run_port_edges(0, 50);
+        reg_read(port_address(0, PORT_FLOORS), floors[1]);
+        $display("port A after a FLOOR_IDLE write while stopped: %0d floors in 90 edges", 16'(floors[1] - floors[0]));
+        if (16'(floors[1] - floors[0]) != 16'd4)
+            fail($sformatf("port A wrote %0d floors in the 90 edges after a FLOOR_IDLE write of 100 while stopped, one per channel expected",
+                           16'(floors[1] - floors[0])));
+        port_clock_on[0] = 1'b1;
     endtask
 
     // =========================================================================
