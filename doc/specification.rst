@@ -758,7 +758,26 @@ clock edges after a source pulse.
 
 ``LATE`` and ``FLOOR_IDLE`` are used in the port clock domains without a
 synchronizer. They must be written only while both ports are disabled or
-their receivers are in reset.
+their receivers are in reset, or while the port clock is stopped. Each port
+domain copies both registers at every rising edge of its own clock, whatever
+the state of its receiver, so a port whose clock is stopped samples neither
+register until its clock runs again.
+
+A receiver reset requested in RESET reaches its port domain only through that
+port's clock (section 10). While the clock is stopped the receiver is
+therefore not in reset, whatever RESET holds, and its idle counts keep the
+values they had when the clock stopped. A ``FLOOR_IDLE`` value written in
+that time is taken at the first rising port clock edge after the clock
+restarts. The floor decisions at that edge still use the value held before
+the stop, and the new value applies from the second edge on.
+
+The idle counts count port clock cycles, so a stop adds nothing to them. If
+RESET no longer requests the receiver reset when the clock restarts, each
+channel's count carries on from its value at the stop, and the channel writes
+its next floor once that count reaches the new value. If RESET still requests
+it, the receiver enters reset at the second rising edge after the restart
+(the third with late synchronizer resolution), and the counts start again at
+the end of that reset, as in section 5.1.
 
 The beam registers are at offsets within each beam's range and are listed
 below.
@@ -1023,6 +1042,16 @@ column spans x = 105.6 to 808.4 um, the centre column 908.4 to 1,611.3 um and
 the east column 1,711.3 to 2,414.1 um. The rows start at y = 52.92, 283.50
 and 514.08 um.
 
+Once global placement has spread the logic, and before any repair, a cell
+whose output drives pins of one FIFO only is moved onto that FIFO's pin
+edge, directly above its pin. In run 25, global placement had left 85 of
+the 416 driven FIFO inputs with their driver on the far side of the macro,
+up to 390 um away, and their routes crossed the macro. A FIFO output whose
+loads lie more than 40 um from the pin gets a ``sg13g2_buf_2`` on the pin
+edge, so that the pin's load is one short wire and one buffer input,
+whatever the route (limit 64 fF). The read paths have more than 1.3 ns of
+setup slack at the slow corner, which pays for the buffer.
+
 11.5 Beam partition
 -------------------
 
@@ -1172,6 +1201,15 @@ count from the pin edge and ``rst_n`` reaches every register directly:
 hold and removal miss there by up to 2.4 ns. A second session after the
 tree repairs them with the shift constraints on placement estimates.
 
+The tree builder moves each clock gate to the centre of its registers'
+bounding box before it builds the trees (139 of the 141 gates on run 26's
+placement). Where that centre lies inside a macro, legalization puts the
+gate on one side and the tree above it reaches round the macro, so at
+placement the registers of such a gate are split by the side of the macro
+they lie on, and each side but the largest gets a copy of the gate, fed
+like it (five copies for four gates on run 26's placement, among them leaf
+5's item gate, whose registers lay 12 below FIFO B2 and 12 above it).
+
 Where the upper segments of a small tree are short, the tree builder puts
 no buffer on them, and one buffer can drive every buffer of a lower level.
 After the tree, any clock buffer with more than 8 loads is therefore copied
@@ -1192,12 +1230,31 @@ after the mean in shift has its test input moved in the same way, first in
 the shift session right after the tree, ahead of its hold repair, and again
 in the round. Moved only after routing, as in release 1.1, the test input
 left the delay cells that the earlier hold repair had put on the TDC data
-inputs, and the TDC input setup time grew from 4.17 ns to 5.44 ns. The
-round then repairs shift-mode hold again, then slew, capacitance, fanout,
-setup and hold in func on the extracted parasitics, and routes again only
-the nets whose pins were added, moved or resized. New and resized cells
-are legalized with the logic cells near them free to move; every other
-cell stays where it was.
+inputs, and the TDC input setup time grew from 4.17 ns to 5.44 ns. Clock pins over
+sign-off's clock-slew bar are then found in a session with the typical
+corner alone (the bar is 150 ps there, and the round takes 135 ps), and
+each such net's driver is copied beside its slow pins, fed from the
+driver's own input net, so that those registers keep their level of the
+tree. The changed clock nets are routed in detail and the chip is extracted
+again before any hold repair. The round then repairs shift-mode setup (each
+output has 10 ns of the shift period) and hold, then slew, capacitance,
+fanout, setup and hold in func on the extracted parasitics, and routes
+again only the nets whose pins were added, moved or resized. New and
+resized cells are legalized with the logic cells near them free to move;
+every other cell stays where it was. That routing moves other wires too
+(on run 25 a clock net's capacitance grew by a third), so the result is
+extracted once more and a closure session repeats the shift and func
+repairs on it, with the same margins, before the final report.
+
+Every reset net with more than 16 loads, most of them asynchronous reset
+pins, is built as a tree at placement, before the resizer's own fanout
+repair. The loads are halved along the wider side of their spread until a
+group holds at most 8, each group gets a buffer at its centre
+(``sg13g2_buf_4`` at the registers, ``sg13g2_buf_8`` above), and the
+buffers are grouped the same way until the driver has at most 8 loads. In
+run 25 the resizer's repair had strung 20 buffers, most of them
+``sg13g2_buf_1``, from the core reset synchronizer to FIFO A2's pointer
+synchronizers, and recovery missed by 0.275 ns at the slow corner.
 
 11.8 Spare cells
 ----------------
@@ -2114,6 +2171,15 @@ itself. The pointer clear enters the TDC clock domains asynchronously. It is
 asserted with the receiver in reset, so its release finds every register of
 the FIFO's write side at its reset value with its next state equal to that
 value, and no edge of the port clock can change it.
+
+Each side's FIFO reset is the AND of two register outputs: the core reset
+synchronizer (read side) or the port reset synchronizer (write side), and
+the inverted pointer clear. The pointer clear's register is reset by the
+core reset and changes only on a start or an end, which need the core reset
+released and both receivers held in reset. At every change of the AND one
+input is therefore constant at its enabling value, and the output follows
+the other input without a glitch. The flow distributes each of these nets,
+like every reset net, through a tree of buffers only (section 11.7).
 
 16.3 Start and end
 ------------------

@@ -204,26 +204,45 @@ $(CHIP_DIR)/route.done: $(CHIP_DIR)/route.sha
 
 # Repair round on the routed database (flow/scripts/pep_eco.tcl): parasitics
 # extracted from the routed wires, the blocks' clock pins brought onto their
-# targets, hold in shift, then slew, fanout and
-# timing in func with the changed nets routed again. It writes 6_1_fill.odb,
-# from which the flow's final report and GDS follow.
-eco_step = $(call orfs,pep_chip,eco) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,eco)/pep_eco.tcl RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(1) \
-  ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(CHIP_DIR)/objects/eco_route.spef
+# targets, clock-pin slew at the typical corner with its nets routed and
+# extracted again, hold in shift, then slew, fanout and timing in func with
+# the changed nets routed again. Its routing moves other wires, so a
+# closure session repeats shift and func on that result's own extraction.
+# It writes 6_1_fill.odb, from which the flow's final report and GDS follow.
+CHIP_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                $(BEAM_DIR)/results/pep_beam_typ.lib
+
+eco_step = $(call orfs,pep_chip,eco) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,eco)/pep_eco.tcl RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(2) \
+  ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SPEF=$(CHIP_DIR)/objects/$(5).spef $(6)
+
+ECO_OBJECTS = eco_route.spef* eco_tree.spef* eco_closure.spef* eco_clock.odb eco_clock_slew.odb eco_shift.odb \
+              eco_func.odb eco_closure_shift.odb
 
 $(CHIP_DIR)/eco.sha: $(CHIP_DIR)/route.done always
 	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(CLOCK_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc))
 
 $(CHIP_DIR)/eco.done: $(CHIP_DIR)/eco.sha
 	$(call snapshot,pep_chip,eco)
-	rm -f $(CHIP_DIR)/objects/eco_route.spef* $(CHIP_DIR)/objects/eco_clock.odb $(CHIP_DIR)/objects/eco_shift.odb $(CHIP_DIR)/results/6_1_fill.odb
-	$(call eco_step,extract,$(CHIP_DIR)/results/5_route.odb,)
-	test -s $(CHIP_DIR)/objects/eco_route.spef.slow
-	test -s $(CHIP_DIR)/objects/eco_route.spef.fast
-	$(call eco_step,clock,$(CHIP_DIR)/results/5_route.odb,$(CHIP_DIR)/objects/eco_clock.odb)
+	rm -f $(addprefix $(CHIP_DIR)/objects/,$(ECO_OBJECTS)) $(CHIP_DIR)/results/6_1_fill.odb
+	$(call eco_step,extract,extract,$(CHIP_DIR)/results/5_route.odb,,eco_route)
+	test -s $(CHIP_DIR)/objects/eco_route.spef.typ
+	$(call eco_step,clock,clock,$(CHIP_DIR)/results/5_route.odb,$(CHIP_DIR)/objects/eco_clock.odb,eco_route)
 	test -s $(CHIP_DIR)/objects/eco_clock.odb
-	$(call eco_step,shift,$(CHIP_DIR)/objects/eco_clock.odb,$(CHIP_DIR)/objects/eco_shift.odb)
+	$(call eco_step,clock_slew,clock_slew,$(CHIP_DIR)/objects/eco_clock.odb,$(CHIP_DIR)/objects/eco_clock_slew.odb,eco_route,CORNERS=typ TYP_LIB_FILES="$(CHIP_TYP_LIBS)")
+	test -s $(CHIP_DIR)/objects/eco_clock_slew.odb
+	$(call eco_step,extract_tree,extract,$(CHIP_DIR)/objects/eco_clock_slew.odb,,eco_tree)
+	test -s $(CHIP_DIR)/objects/eco_tree.spef.typ
+	$(call eco_step,shift,shift,$(CHIP_DIR)/objects/eco_clock_slew.odb,$(CHIP_DIR)/objects/eco_shift.odb,eco_tree)
 	test -s $(CHIP_DIR)/objects/eco_shift.odb
-	$(call eco_step,func,$(CHIP_DIR)/objects/eco_shift.odb,$(CHIP_DIR)/results/6_1_fill.odb)
+	$(call eco_step,func,func,$(CHIP_DIR)/objects/eco_shift.odb,$(CHIP_DIR)/objects/eco_func.odb,eco_tree)
+	test -s $(CHIP_DIR)/objects/eco_func.odb
+	$(call eco_step,extract_closure,extract,$(CHIP_DIR)/objects/eco_func.odb,,eco_closure)
+	test -s $(CHIP_DIR)/objects/eco_closure.spef.typ
+	$(call eco_step,closure_shift,shift,$(CHIP_DIR)/objects/eco_func.odb,$(CHIP_DIR)/objects/eco_closure_shift.odb,eco_closure)
+	test -s $(CHIP_DIR)/objects/eco_closure_shift.odb
+	$(call eco_step,closure,closure,$(CHIP_DIR)/objects/eco_closure_shift.odb,$(CHIP_DIR)/results/6_1_fill.odb,eco_closure)
 	test -s $(CHIP_DIR)/results/6_1_fill.odb
 	cp $(CHIP_DIR)/results/5_route.sdc $(CHIP_DIR)/results/6_1_fill.sdc
 	touch $@

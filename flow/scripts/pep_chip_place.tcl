@@ -221,4 +221,108 @@ foreach name [lsort $reset_nets] {
 }
 puts "pep_chip_place: [llength $reset_nets] reset nets, $reset_buffers tree buffers"
 
+# -----------------------------------------------------------------------------
+# Clock gates across a macro
+# -----------------------------------------------------------------------------
+
+# The tree builder moves each clock gate to the centre of its registers'
+# bounding box before it builds the trees (139 of the 141 gates on run 26's
+# placement, 116 of them by more than 50 um). Where that centre lies inside
+# a macro, legalization puts the gate on one side of it and the tree reaches
+# round the macro: on run 25 leaf 5's item gate, with 12 registers below
+# FIFO B2 and 12 above it, went from below the macro to above it, its tree
+# net ran 477 fF round the macro, and the gated registers came 0.61 ns after
+# the leaf's other registers at the typical corner. The registers of such a
+# gate are therefore split by the side of the macro they lie on, and each
+# side but the largest gets a copy of the gate, fed like it, at its
+# registers' centre.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc ::pep_side { x y x0 y0 x1 y1 } {
+    set sides [list [list [expr { $y0 - $y }] south] [list [expr { $y - $y1 }] north] \
+                    [list [expr { $x0 - $x }] west] [list [expr { $x - $x1 }] east]]
+    return [lindex [lsort -real -decreasing -index 0 $sides] 0 1]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if { ![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+    }
+    set gated_net [$output getNet]
+    set sinks [pep_net_loads $gated_net]
+    if { [llength $sinks] < 2 } {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [pep_center [$sink getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    set inside ""
+    foreach macro $macro_boxes {
+        lassign $macro name x0 y0 x1 y1
+        if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+            set inside $macro
+            break
+        }
+    }
+    if { $inside eq "" } {
+        continue
+    }
+    lassign $inside name x0 y0 x1 y1
+    set groups [dict create]
+    foreach sink $sinks sink_x $xs sink_y $ys {
+        dict lappend groups [pep_side $sink_x $sink_y $x0 $y0 $x1 $y1] [list $sink $sink_x $sink_y]
+    }
+    set order [lsort -command { apply { { a b } { expr { [llength [lindex $a 1]] - [llength [lindex $b 1]] } } } } \
+                   -decreasing [lmap side [dict keys $groups] { list $side [dict get $groups $side] }]]
+    set summary {}
+    foreach entry $order {
+        lappend summary "[lindex $entry 0] [llength [lindex $entry 1]]"
+    }
+    foreach entry [lrange $order 1 end] {
+        lassign $entry side members
+        incr gate_copies
+        set copy_name "[$inst getName]_$side"
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block "${copy_name}_clock"]
+        $copy_net setSigType CLOCK
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || [$iterm isOutputSignal] } {
+                continue
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach member $members {
+            set sink [lindex $member 0]
+            $sink disconnect
+            $sink connect $copy_net
+        }
+        set cx [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members])) }]
+        set cy [expr { round([tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / double([llength $members])) }]
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+    }
+    puts "pep_chip_place: [$inst getName], registers' centre in $name: [join $summary {, }]"
+}
+puts "pep_chip_place: $gate_copies clock gate copies for registers on both sides of a macro"
+global_connect
+
 source $::env(PEP_SCRIPTS)/pep_spares.tcl

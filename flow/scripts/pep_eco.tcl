@@ -3,23 +3,32 @@
 # =============================================================================
 
 # The flow repairs on estimated wires. This round starts from the routed
-# database and its extracted parasitics, in three sessions:
+# database and its extracted parasitics, in sessions of their own:
 #
-#   ECO_STEP = extract  parasitics of ECO_INPUT's wires, with the flow's
-#                       extraction rules, to ECO_SPEF (no database written)
-#   ECO_STEP = clock    delay in front of each hardened block's clock pin, so
-#                       that the block's registers sit on the chip's mean
-#   ECO_STEP = shift    hold and removal in shift mode, with the constraints
-#                       as sign-off reads them (scan_en held high)
-#   ECO_STEP = func     slew, capacitance, fanout, setup and hold in func,
-#                       then global and detailed routing of every net whose
-#                       pins were added, moved or resized, antenna repair and
-#                       filler cells
+#   ECO_STEP = extract     parasitics of ECO_INPUT's wires, with the flow's
+#                          extraction rules, to ECO_SPEF.CORNER (no database
+#                          written)
+#   ECO_STEP = clock       delay in front of each hardened block's clock pin,
+#                          so that the block's registers sit on the chip's
+#                          mean, and late clock gates moved up the tree
+#   ECO_STEP = clock_slew  clock pins over sign-off's slew bar at the typical
+#                          corner, repaired at their net's driver, and the
+#                          changed clock nets routed in detail, so that they
+#                          are extracted before any hold repair
+#   ECO_STEP = shift       hold and removal in shift mode, with the
+#                          constraints as sign-off reads them (scan_en high)
+#   ECO_STEP = func        slew, capacitance, fanout, setup and hold in func,
+#                          then global and detailed routing of every net
+#                          whose pins were added, moved or resized, antenna
+#                          repair and filler cells
+#   ECO_STEP = closure     what the func step's own routing left, on its
+#                          extracted wires: the same repairs with smaller
+#                          margins, routed the same way
 #
 # Cells placed before the round stay where they are: only new and resized
 # cells are legalized, and only their nets lose their wires.
 #
-# ECO_INPUT, ECO_OUTPUT  databases; ECO_SPEF  parasitics of the routed chip
+# ECO_INPUT, ECO_OUTPUT  databases; ECO_SPEF  parasitics of ECO_INPUT
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] pep_repair_lib.tcl]
@@ -36,9 +45,9 @@ if { $step eq "extract" } {
 
     # The rules are nominal only; sign-off takes the slow corner's wires at
     # 1.12 times their capacitance and the fast corner's at 0.88, and so do
-    # the two SPEFs written here (every capacitance of the *CAP sections and
+    # the SPEFs written here (every capacitance of the *CAP sections and
     # each net's total).
-    foreach {corner factor} {slow 1.12 fast 0.88} {
+    foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
         set in  [open $::env(ECO_SPEF).nominal r]
         set out [open $::env(ECO_SPEF).$corner w]
         set in_cap 0
@@ -62,22 +71,26 @@ if { $step eq "extract" } {
     file delete $::env(ECO_SPEF).nominal
     exit
 }
-if { $step ni {clock shift func} } {
-    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, clock, shift or func, not $step"
+if { $step ni {clock clock_slew shift func closure} } {
+    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, clock, clock_slew, shift, func or closure, not $step"
 }
-pep_require {ECO_OUTPUT PEP_SDC PEP_SHIFT_SDC}
+pep_require {ECO_OUTPUT PEP_SDC PEP_SHIFT_SDC CORNERS}
 
-# The extract step writes one SPEF a corner (ECO_SPEF.slow, ECO_SPEF.fast).
-# The loader reads the slow one for every corner, and the fast corner's is
-# read over it. No wire is estimated first: with placement estimates set,
-# the resizer stopped inside the incremental global route (GRT-0703).
-foreach corner {slow fast} {
+# The extract step writes one SPEF a corner (ECO_SPEF.slow, .fast, .typ).
+# The loader reads the first corner's for every corner, and each other
+# corner's is read over it. No wire is estimated first: with placement
+# estimates set, the resizer stopped inside the incremental global route
+# (GRT-0703).
+set corners $::env(CORNERS)
+foreach corner $corners {
     if { ![file readable $::env(ECO_SPEF).$corner] } {
         utl::error FLW 32 "pep_eco: cannot read $::env(ECO_SPEF).$corner"
     }
 }
-pep_repair_load $::env(ECO_INPUT) $step $::env(ECO_SPEF).slow
-read_spef -corner fast $::env(ECO_SPEF).fast
+pep_repair_load $::env(ECO_INPUT) [expr { $step eq "shift" ? "shift" : "func" }] $::env(ECO_SPEF).[lindex $corners 0]
+foreach corner [lrange $corners 1 end] {
+    read_spef -corner $corner $::env(ECO_SPEF).$corner
+}
 pep_repair_report "$step, routed, extracted parasitics"
 
 # The resizer works inside an incremental global route here; without one it
@@ -221,6 +234,14 @@ if { $step eq "shift" } {
     # (pep_shift_hold.tcl) are landed again on the extracted wires.
     set mux_late [expr { [info exists ::env(ECO_MUX_LATE)] ? $::env(ECO_MUX_LATE) : 0.30 }]
     pep_land_test_clocks $mux_late
+
+    # Shift runs at 25 MHz, but each output has only the 10 ns between the
+    # falling edge's budget and the output delay, and on run 25 out_valid
+    # missed by 0.077 ns at sign-off's slow corner (its register 1,050 um
+    # above its pad). Setup is therefore repaired here too, before hold.
+    if { [sta::worst_slack -max] < $setup_margin } {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    }
     pep_repair_shift_hold $hold_margin
     pep_repair_finish
     global_route -end_incremental
@@ -228,35 +249,136 @@ if { $step eq "shift" } {
     exit
 }
 
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+# The routing layers are those of set_routing_layers above. With fill set,
+# filler cells go in after the antenna repair.
+proc ::pep_route_changed { step fill } {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${step}_congestion.rpt
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args
+
+    set antenna_rounds 0
+    while { [check_antennas] && $antenna_rounds < 3 } {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/${step}_antennas.log
+
+    # The final fillers are the widest that fit. Each 1 or 2 um filler adds a
+    # tooth of Activ to the tie strip along its row, and the kit's Act.c rule
+    # runs in time that grows with the square of such a strip's corners: with
+    # only those two sizes it took over 8,000 s of the chip's DRC, against
+    # 2,806 s on a copy tiled with the wider ones first (8 and 4 um fillers
+    # have only the rails, like the 2 um one).
+    if { $fill } {
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    }
+    global_connect
+    check_placement -verbose
+    if { ![design_is_routed] } {
+        utl::error FLW 33 "pep_eco: the design has unrouted nets after the $step step"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+
 # Clock pins at the far end of a long tree net: on the first routed chips two
 # FIFO write-side registers hung on a trunk net of the port tree and saw
 # 175 ps of clock slew at the typical corner, where sign-off allows 150 ps.
-# Each clock pin over ECO_CLOCK_SLEW (slow corner, extracted) gets a clock
-# buffer of its own beside it.
-set clock_slew [expr { [info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15 }]
-set slow_pins {}
-foreach clock [all_clocks] {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set slew [get_property $pin slew_max_rise]
-        if { $slew ne "" && $slew > $clock_slew } {
-            lappend slow_pins [get_full_name $pin]
+# This session has the typical corner alone, and each clock net with a pin
+# over ECO_CLOCK_SLEW gets a copy of its driver beside those pins, fed from
+# the driver's own input net, so that they keep their level of the tree.
+# (Run 25 judged at the slow corner against 0.15 ns and put a buffer in
+# front of each such pin, which left 7 of leaf 5's item registers a stage
+# late, and hold missed there by 0.178 ns at sign-off.) A driver whose
+# input net is full, or that is no buffer, gets a buffer at those pins'
+# centre instead. The changed nets are then routed in detail, so that the
+# next sessions read them extracted.
+if { $step eq "clock_slew" } {
+    if { $corners ne "typ" } {
+        utl::error FLW 43 "pep_eco: the clock_slew step runs with CORNERS = typ alone, not $corners"
+    }
+    set bar   [expr { [info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.135 }]
+    set block [ord::get_db_block]
+    set slow  [dict create]
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if { $slew eq "" || $slew <= $bar } {
+                continue
+            }
+            set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set net   [$iterm getNet]
+            if { ![dict exists $slow [$net getName]] || [lsearch -exact [dict get $slow [$net getName]] $iterm] < 0 } {
+                dict lappend slow [$net getName] $iterm
+            }
+            puts [format "pep_eco: %s has %.3f ns of clock slew at the typical corner" [get_full_name $pin] $slew]
         }
     }
-}
-set clock_buffers 0
-foreach name [lsort -unique $slow_pins] {
-    set pin    [get_pins $name]
-    set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set before [get_property $pin slew_max_rise]
-    lassign [$inst getLocation] x y
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    incr clock_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-        -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
-        -buffer_name clock_slew_$clock_buffers -net_name clock_slew_net_$clock_buffers
-    # The new net, which insert_buffer may have renamed, is the clock pin's.
-    [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setSigType CLOCK
-    puts [format "pep_eco: %s had %.3f ns of clock slew: own buffer clock_slew_%d" $name $before $clock_buffers]
+
+    set copies  0
+    set buffers 0
+    foreach name [lsort [dict keys $slow]] {
+        set net    [$block findNet $name]
+        set pins   [dict get $slow $name]
+        if { $net eq "NULL" } {
+            utl::error FLW 44 "pep_eco: clock net $name went before its pins were moved"
+        }
+        set driver [pep_net_driver $net]
+        set xs {}
+        set ys {}
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+        set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+        set upper ""
+        if { $driver ne "" && [pep_is_clock_buffer [$driver getInst]] } {
+            set upper [pep_input_net [$driver getInst]]
+        }
+        if { $upper ne "" && [pep_net_driver $upper] ne "" && [pep_load_count $upper] < 8 } {
+            incr copies
+            set copy_name "clock_copy_$copies"
+            pep_feed_pin [lindex $pins 0] $upper $copy_name
+            set copy_net [$block findNet "${copy_name}_net"]
+            foreach iterm [lrange $pins 1 end] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            [$block findInst $copy_name] setLocation $x $y
+            set left [pep_load_count $net]
+            if { $left == 0 } {
+                pep_prune $net
+            }
+            puts "pep_eco: $name: [llength $pins] pins onto $copy_name beside them, fed from [$upper getName]; $left pins left on the net"
+        } else {
+            incr buffers
+            set units [[ord::get_db_tech] getDbUnitsPerMicron]
+            set loads [lmap iterm $pins { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+                -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+                -buffer_name clock_slew_$buffers -net_name clock_slew_net_$buffers
+            [[lindex $pins 0] getNet] setSigType CLOCK
+            puts "pep_eco: $name: [llength $pins] pins onto buffer clock_slew_$buffers beside them"
+        }
+    }
+    puts "pep_eco: $copies clock drivers copied, $buffers clock buffers added (typical corner, bar $bar ns)"
+    pep_repair_finish
+    pep_route_changed $step 0
+    orfs_write_db $::env(ECO_OUTPUT)
+    exit
 }
 
 # SRAM inputs whose driver sits on the far side of the macro: the FIFOs'
@@ -325,8 +447,8 @@ pep_macro_inputs 0
 
 # Slew, capacitance and fanout on the extracted wires. The resizer gives a
 # net that it creates no parasitics while the others come from the SPEF, so
-# its own new nets count as short; the two kinds of net that the extracted
-# wires showed long are therefore buffered first, above. (Estimates from the
+# its own new nets count as short; the SRAM inputs that the extracted wires
+# showed long are therefore buffered first, above. (Estimates from the
 # global route or the placement, tried for the new nets, stopped the
 # resizer inside the incremental global route with RSZ-0074 and GRT-0703,
 # as did a repair of slew after one of setup.) test_mode is held by case
@@ -349,7 +471,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
-pep_repair_report "func, slew repaired"
+pep_repair_report "$step, slew repaired"
 
 # Setup, then hold, on the extracted parasitics: placement and global-route
 # estimates both read the scan path into u_beam_a better than sign-off did.
@@ -376,41 +498,10 @@ puts "pep_eco: $restored hold buffers given back their cells"
 pep_macro_inputs 200
 pep_repair_finish
 
-# -----------------------------------------------------------------------------
-# Routing of the changed nets
-# -----------------------------------------------------------------------------
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The routing layers are those of set_routing_layers above.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-
-set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 3 } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# The final fillers are the widest that fit. Each 1 or 2 um filler adds a
-# tooth of Activ to the tie strip along its row, and the kit's Act.c rule
-# runs in time that grows with the square of such a strip's corners: with
-# only those two sizes it took over 8,000 s of the chip's DRC, against
-# 2,806 s on a copy tiled with the wider ones first (8 and 4 um fillers have
-# only the rails, like the 2 um one).
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-if { ![design_is_routed] } {
-    utl::error FLW 33 "pep_eco: the design has unrouted nets after the round"
-}
+pep_route_changed $step 1
 
 estimate_parasitics -placement
-pep_repair_report "func, after the round (placement estimates)"
+pep_repair_report "$step, after the round (placement estimates)"
 
 # Written before any extraction, which would drop the router's patches
 orfs_write_db $::env(ECO_OUTPUT)
