@@ -523,17 +523,22 @@ io-timing-check-fault:
 
 # Each proof compares a mutated module with release 1.1's own (and runs on
 # the current RTL with --rtl rtl); proofs-fault gives each proof a change
-# that shows at its outputs, which every proof must reject.
+# that shows at its outputs, which every proof must reject. The self-test
+# controller's proofs need release 1.2's RTL, so they run on it alone.
+PROOFS_1_2 := mbist_position mbist_pins
+PROOFS_1_1 := $(filter-out $(PROOFS_1_2),$(basename $(notdir $(wildcard tests/proofs/*.sby))))
+
 proofs:
 	rm -rf build/proofs/rtl-1.1 && mkdir -p build/proofs/rtl-1.1
 	set -o pipefail ; git archive df3e35e rtl | tar -x -C build/proofs/rtl-1.1
-	bash tests/proofs/run.sh --rtl build/proofs/rtl-1.1/rtl build/proofs/release-1.1
+	bash tests/proofs/run.sh --rtl build/proofs/rtl-1.1/rtl build/proofs/release-1.1 $(PROOFS_1_1)
 	bash tests/proofs/run.sh --rtl rtl build/proofs/current
 
 proofs-fault:
 	rm -rf build/proofs/rtl-1.1 && mkdir -p build/proofs/rtl-1.1
 	set -o pipefail ; git archive df3e35e rtl | tar -x -C build/proofs/rtl-1.1
-	bash tests/proofs/run.sh --bad --rtl build/proofs/rtl-1.1/rtl build/proofs/bad
+	bash tests/proofs/run.sh --bad --rtl build/proofs/rtl-1.1/rtl build/proofs/bad $(PROOFS_1_1)
+	bash tests/proofs/run.sh --bad --rtl rtl build/proofs/bad-current $(PROOFS_1_2)
 
 # -----------------------------------------------------------------------------
 # Spare cell clusters of both levels, by region

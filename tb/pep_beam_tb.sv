@@ -1076,6 +1076,22 @@ module pep_beam_tb;
         read_register(BEAM_STATUS, status);
         if (!status[2] || !frame_error)
             fail($sformatf("record overrun not flagged, status %h", status));
+
+        // the repeat window restarts at the overrun set: its last cycle, then
+        // a whole set just after it, which is a second overrun
+        write_register(BEAM_STATUS, 16'h0005);
+        while (cycle < open_cycle + REPEAT_CYCLES - 1)
+            @(negedge clk);
+        send_marker(0);
+        if (cycle != open_cycle + REPEAT_CYCLES)
+            fail($sformatf("repeat marker sent %0d cycles after the overrun set", cycle - open_cycle));
+        for (int channel = 0; channel < 4; channel++)
+            send_marker(channel);
+        idle(4);
+        read_register(BEAM_STATUS, status);
+        if (status != 5 || !frame_error)
+            fail($sformatf("markers %0d and %0d cycles after the overrun set give status %h",
+                           REPEAT_CYCLES, REPEAT_CYCLES + 1, status));
         apply_reset();
         closes_expected = closes_seen;
         ready_percent   = 100;
@@ -1200,7 +1216,23 @@ module pep_beam_tb;
         integer status;
         integer last_close;
 
+        // first cycle of the window, just after a set sent back to back
         check_register(BEAM_STATUS, 0);
+        send_surface(90, 2, 30, 1);
+        settle();
+        shot_tag = (shot_tag + 1) & 3;
+        for (int channel = 0; channel < 4; channel++)
+            send_marker(channel);
+        send_marker(pick(0, 3));
+        if (cycle != open_cycle + 1)
+            fail($sformatf("repeat marker sent %0d cycles after the opening set", cycle - open_cycle));
+        settle();
+        read_register(BEAM_STATUS, status);
+        if (status != 1 || !frame_error)
+            fail($sformatf("marker 1 cycle after the opening set gives status %h", status));
+        check_model_registers();
+        write_register(BEAM_STATUS, 16'h0001);
+
         send_surface(120, 2, 40, 1);
         while (cycle < open_cycle + REPEAT_CYCLES - 1)
             @(negedge clk);
