@@ -485,8 +485,14 @@ the next. At the close ``frame_close`` pulses, ``FRAME_COUNT`` increments and
 ``BACKGROUND`` and ``EVENTS`` are latched.
 
 A marker with the open frame's tag is ignored as a repeat if it arrives
-within 8,191 core cycles (58.5 us) of the set that opened the frame. A marker
-of the open frame's own shot always does, because it precedes the next
+within 8,191 core cycles (58.5 us) of the set that opened the frame. The
+count starts at the marker that completes that set. If the cycle in which
+that marker is on ``ev_`` is cycle 0, a marker of the same tag on ``ev_`` in
+cycles 1 to 8,191 is a repeat, and one in cycle 8,192 or later is collected
+as the first marker of a new set. A repeat leaves the count running. A set
+that completes while the finder is busy (an overrun, described below) starts
+it again, and the open frame then takes that set's tag. A marker of the
+open frame's own shot always does, because it precedes the next
 shot's markers, which reach the beam within about 42 us of the opening. A
 port that is held over 4k + 3 strobes returns with a marker set of the same
 tag, no sooner than about 83 us after the opening, and that set closes the
