@@ -12,8 +12,9 @@ are faults found later, R16 by the chip bench and R17 by reading the RTL
 against the specification. Rows R18 to R23 come from a second review of the
 plan by the same method. Rows P1 to P5 come from a review of the release
 1.1 job (power recovery by clock gating) by reading, before its work began,
-and rows B1 to B9 from a review of the release 1.2 job (memory self-test and
-spare cells) in the same way.
+rows B1 to B9 from a review of the release 1.2 job (memory self-test and
+spare cells) in the same way, and rows C1 to C9 from a review of release
+1.2's closure job, also by reading, before its work began.
 Each is fixed in the Kuantan-PEP specification, or
 held as designed where its row says so, and is covered by the bench run (by
 its plusargs) or flow run named in its row, or the row says that its
@@ -418,3 +419,104 @@ The findings, their fixes and their coverage are listed below.
      - The beam's results use offsets 12 to 15 (section 16.4).
      - Beam bench ``test=selftest`` and the planted-fault bench, which read
        every result field at offsets 12 to 15.
+   * - C1
+     - Global placement left the self-test's data muxes of some FIFOs on the
+       far side of their macro (A2's bit 20 in the channel below it, its pin
+       on the north edge), so the net crossed the macro, shorted to VDD on
+       Metal5 and 72 macro inputs took slew buffers after routing. Read-data
+       pins carry capture and compare, and one such net moved from 51.7 to
+       65.5 fF between two routes of one netlist.
+     - serious
+     - At placement, every cell that drives pins of one FIFO only is moved
+       onto the pin edge above its pin, and every FIFO output whose loads lie
+       more than 40 um away gets a buffer on the pin edge (specification,
+       section 11.4).
+     - Run 26: no short (``routing`` and ``lvs`` pass), every driven
+       FIFO input's driver on the pin side within 29 um, read-data wire at
+       most 12.2 fF and ``electrical`` passing. Still open: 56 address
+       inputs buffered for slew by the repair round (run 26's record,
+       section 2).
+   * - C2
+     - The gate that joins the core reset and the pointer clear drives four
+       FIFOs' pointer synchronizers through 218 fF, and recovery misses by
+       0.275 ns at the slow corner.
+     - serious
+     - Every reset net with more than 16 loads, most of them reset pins, is
+       built as a tree of buffers at placement (section 11.7); no RTL
+       change. Section 16.2 states that each FIFO reset is the AND of two
+       register outputs of which one is constant at every change, so it
+       cannot glitch.
+     - Run 26: recovery +1.723 ns at the slow corner (run 25:
+       -0.275 ns); ``make reset-xcheck`` passes.
+   * - C3
+     - The repair round buffers every clock pin over 0.15 ns at the slow
+       corner, stricter than sign-off's 150 ps at the typical corner, after
+       its hold repair and on unextracted nets; leaf 5's gated clock ends
+       0.7 ns late and hold misses by 0.178 ns.
+     - serious
+     - The cause was found in the tree step: the tree builder moves each
+       gate to the centre of its registers' box, which for four gates lay
+       inside a macro. Those gates get a copy a side at placement. The
+       slew repair runs in a session of the typical corner at 135 ps, copies
+       the net's driver beside the slow pins instead of buffering each pin,
+       and its nets are routed and extracted before hold is repaired
+       (section 11.7). Unlike run 20's gate landing, no gate is moved onto
+       another tree net in the tree step.
+     - Run 26: hold +0.059 ns at the fast corner in sign-off and in
+       flat timing, sign-off's ``clocks`` passing in both modes, 122 hold
+       buffers in the tree step (run 25: 1,174). Still open: ``make
+       clock-report`` at the slow corner, 0.598 ns of 0.50 ns, now on the
+       early side (run 26's record, section 4).
+   * - C4
+     - Release 1.1's +0.467 ns is its worst shift setup (``out_data[1]``),
+       not ``out_valid``'s own path.
+     - minor
+     - ``out_valid``'s path is launched by the falling edge of ``clk`` and
+       checked against the 10 ns output delay; it was +0.506 ns in run 22
+       and -0.077 ns in run 25, its register 179 um further west and its
+       load 96 fF against 56. No clock-slew buffer is on its branch. The
+       repair round now repairs shift setup as well as hold.
+     - Run 26: shift setup +0.140 ns at the slow corner on
+       ``out_valid``.
+   * - C5
+     - The record put the root path's loss down to the band between the
+       FIFO field and the blocks, which neither region table supports.
+     - serious
+     - Placed positions in runs 22 and 25: the path runs sideways (1,135 um,
+       about 77% along x), because node 6's queue A enable logic sits 465 um
+       west beside node 4, and the dispatch's beam A event registers reach
+       toward beam A's pins; the band's height is not the cause. No
+       floorplan change was made and the channels keep 90 um.
+     - Run 26: ``clk`` setup +0.074 ns at the slow corner; the path's
+       fix is open (run 26's record, section 5).
+   * - C6
+     - About 3,271 um2 of synthesized area is left at the chip and 777 um2 a
+       beam before one more row breaks a die goal.
+     - serious
+     - No RTL change in the closure: RTL freeze stays at 8e85293, and every
+       fix is in the flow's scripts.
+     - Run 26's synthesis gives the same netlists as run 25's (382 chip
+       rows, 108 beam rows); the die goals pass at sign-off.
+   * - C7
+     - ``signoff run`` at releases 1.0 and 1.1 fails ``lock`` once the
+       limits move.
+     - serious
+     - The README gives each older release's commands, names the run that
+       signed it off, and says that ``lock`` fails there for that reason
+       alone.
+     - README, Older releases; ``signoff run --only lock`` at df3e35e and
+       c6a2a5c fails on the two limits files alone.
+   * - C8
+     - Bench changes could break the power configurations.
+     - minor
+     - The workload and self-test power runs keep their names and their
+       stimulus up to the end of the power window; ``port_restart`` runs
+       after it.
+     - Self-test power window 275,603.1 to 310,174.2 ns before and after
+       the bench change (sign-off's bench figures).
+   * - C9
+     - The README was history, with a caption naming run 22 under run 25's
+       picture.
+     - minor
+     - A short README as the requirements ask; the history moved to runs/.
+     - README.
