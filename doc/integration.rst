@@ -375,12 +375,13 @@ show a failed FIFO test; the banks report in their own registers only. The
 FIFOs are empty and the banks hold zeros after a test, and the calibration,
 window and finder settings are kept.
 
-A test of all twelve memories draws more than normal operation. Run 25's
-sign-off gives 17.0 mW for each beam under test against 6.5 mW in the
-functional workload, with 0.073% of IR drop in the block, and 96.7 mW for
-the whole chip with all twelve memories under test, with 1.10% of static
-IR drop from the supply pads and the worst core rail segment at 88% of its
-current limit (Metal1, VSS). The figures are in the run record of run 25.
+A test of all twelve memories draws more than normal operation. Sign-off
+gives 17.0 mW for each beam under test against 6.5 mW in the functional
+workload, with 0.073% of IR drop in the block (run 25's block), and 96.8 mW
+for the whole chip of run 26 with all twelve memories under test, with
+1.10% of static IR drop from the supply pads and the worst core rail
+segment at 81% of its current limit (Metal1, VDD). The figures are in the
+run records of runs 25 and 26.
 
 10 Spare cells
 ==============

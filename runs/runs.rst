@@ -40,6 +40,7 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 24   pep_chip  02c984b  global rt.  0.000     \-        +0.072     850       \-   51.89% at floorplan
 25   pep_beam  a557953  signoff     +0.698    0         +0.106     0         0    55.81% at floorplan
 25   pep_chip  a557953  signoff     -0.275    -1.772    -0.178     14        DRC  51.91% at floorplan
+26   pep_chip  a1cc6d2  signoff     +0.074    0         +0.059     0         0    51.91% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -183,3 +184,14 @@ in detailed routing). It is release 1.2's first chip through GDS and
 ``signoff run``. Its WNS is a func recovery check at the slow corner (the
 clk group's setup is +0.113 ns), its hold the fast corner's, and its
 failing checks are listed in its record, section 5.2.
+
+Release 1.2, part 2
+===================
+
+Run 26 is the closure run of the chip, on run 25's block and with the same
+netlists, every fix in the flow's scripts (its record). Its sign-off timing,
+``electrical``, ``routing`` and ``lvs`` pass, with the chip's short, its
+recovery, hold and shift-output misses and its read-data loads fixed at
+their causes. It is not release 1.2: ``make clock-report`` still fails at
+the slow corner (0.598 ns of 0.50 ns), and no release run has recorded the
+figures.
