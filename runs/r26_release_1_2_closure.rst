@@ -117,9 +117,21 @@ near the gated registers::
     registers, rise                  6088    2.289    2.887    3.265    0.976    0.598  0.500
       of which behind gates, rise    4994    2.744    2.942    3.265    0.521
 
-The next fix is to bring the free-running leaves onto the gated registers'
-arrival in the tree step, or the gates onto the free-running one, judged by
-this report before routing.
+Only 15 registers lie more than 0.50 ns before the mean at the slow corner,
+all hung by the tree builder straight on 10 nets of its fifth level, one
+leaf stage ahead of their neighbours. A trial on a copy of run 26's routed
+chip moved each of them, in the repair round's clock session, onto a buffer
+of its own fed from the tree net that brings it nearest 0.25 ns before the
+mean (the same landing as the round's clock gates), and ran the round, the
+final stage and sign-off's ``timing`` group. The clock report then passed
+at every corner (0.479 ns at the slow one), but func setup failed by
+0.723 ns on the self-test's ``select_data_q`` into FIFO B1's ``B_MEN``: the
+round's hold repair had put a 0.645 ns delay cell on that path, and a
+``sg13g2_buf_1`` of the repair drove it with 1.38 ns of slew. Two of the
+moved registers had also landed on nets of the gate and macro tree
+(``core_clk``). The trial's script change was not kept. The next attempt
+keeps the landing on the register tree's leaf nets and finds what made the
+hold repair act on that path.
 
 5 Shift output and setup margin (review C4, C5)
 ===============================================

@@ -113,7 +113,7 @@ Open, each a row of signoff/pending or of run 26's record:
 
 | Item | Figure and cause |
 |---|---|
-| `clock-report` | `clk` registers 0.598 ns from their mean at the slow corner against 0.50 ns: the 1,094 free-running registers arrive up to 0.6 ns before the 4,994 behind gates, which set the mean |
+| `clock-report` | `clk` registers 0.598 ns from their mean at the slow corner against 0.50 ns: 15 registers hang on upper tree nets, a leaf stage ahead; a trial that moved them passed the report (0.479 ns) but broke setup by 0.723 ns through the repair round's hold cells (run 26's record, section 4) |
 | `record`, both levels | release 1.2's figures are not written: no release run from one clean clone, and the clock report fails |
 | FIFO address inputs | the repair round still buffers 56 address pins (0.401 to 0.605 ns of slew at the slow corner against its 0.40 ns bar); their drivers beside the pins are `sg13g2_o21ai_1` |
 | `clk` setup margin | +0.074 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; no fix made |
