@@ -40,9 +40,9 @@ runs/history.rst keeps the status text of earlier READMEs.
 ## 2 Targets and results
 
 The table holds the targets of the limits files in signoff/ and of the
-requirements against run 26 (release 1.2) and run 22 (release 1.1). The
-block's figures in the run 26 column are run 25's, since run 26 kept that
-block. Slack is sign-off's worst over its three corners unless a corner is
+requirements against run 26 (release 1.2) and run 22 (release 1.1). Run 26
+kept run 25's block and judged it again with the new limits and benches;
+its self-test figures are run 25's. Slack is sign-off's worst over its three corners unless a corner is
 named.
 
 | Target | Limit | Release 1.2, run 26 | Release 1.1, run 22 |
@@ -64,7 +64,7 @@ named.
 | Clock skew (specification, section 13.6) | `clk` 0.50 ns, TDC 0.40 ns, blocks 0.30 ns | `clk` 0.598 ns at the slow corner (fails; 0.388 typical, 0.265 fast); TDC 0.311 and 0.338 ns; blocks +0.109 and +0.099 ns | 0.383 ns; 0.270 and 0.182 ns; +0.131 and +0.294 ns |
 | Throughput, frame close to new window | >= 100 Mevent/s, <= 272 cycles | met by the benches (sign-off `bench`) | 100 Mevent/s, 163 cycles |
 | Scan shift, four-state reset check | every bit, no control output unknown | chains of 4,822 and 4,821 bits, 0 wrong; passed | 4,491 cycles, 0 wrong; passed |
-| Mutants, general and control | 85% and 70% | pep_chip passed (survivors 9 and 92, each with a proof); pep_beam 96.7% and 95.0% | pep_chip 90% and 85%, pep_beam 90% and 90% |
+| Mutants, general and control | 85% and 70% | pep_chip 96.7% and 80.0% (survivors 9 and 92, answered by the proofs `node_compare` and `finder_multiply`); pep_beam 96.7% and 95.0% | pep_chip 90% and 85%, pep_beam 90% and 90% |
 | Memory self-test | run time, every planted fault found, function unchanged while idle | 5,140 cycles (chip), 10,256 (beam); planted faults found on run 26's final netlist (16 chip cases); no unproved point against release 1.1 with the test idle (run 26's routed chip) | no self-test |
 
 ## 3 Build, check and release
