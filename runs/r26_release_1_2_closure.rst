@@ -30,6 +30,7 @@ c2417e4     Placement: FIFO input drivers onto their pin edge, far read data
             a closure session.
 95c2cfe     Proofs for pep_beam mutant 15; block bench at the repeat window's
             first cycle and after an overrun set.
+50c6d52     Specification, section 6.2: how the repeat window is counted.
 a1cc6d2     I/O timing table from run 26.
 =========== ===================================================================
 
