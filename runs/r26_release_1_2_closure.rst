@@ -9,8 +9,9 @@ at 8e85293, and run 26's chip synthesis gave a netlist identical to run
 25's (382 rows, as the die goal holds). The block is run 25's, kept as it
 was. The chip was built in /work/main at 8 threads in a build folder that
 started with a copy of run 25's block only. A first placement without the
-clock-gate copies of section 4 was routed and then stopped when the cause of
-section 4 was found; the run was taken up again from placement. The new
+clock-gate copies of section 4 went through the clock tree and global
+routing and was stopped in detailed routing when the cause of section 4 was
+found; the run was taken up again from placement. The new
 repair round was tried first on a copy of run 25's routed chip (4 threads),
 whose sign-off timing is given in section 5.
 
