@@ -72,10 +72,15 @@ specification states why each FIFO reset cannot glitch.
 A trial of the new repair round on run 25's routed chip, without the trees,
 showed that the round's timer read this recovery path 0.285 ns better than
 sign-off: +0.012 ns against -0.275 ns before its repair, and +0.147 ns
-against -0.138 ns after it. The round's extraction equals sign-off's on
-the nets of the path (0.217 pF and 793 ohm against 0.194 pF at 1.12 and
-792 ohm on the net after ``wire9217``), so the difference lies in the
-timing of the path, which was not found. It is a weakness of the round.
+against -0.138 ns after it. The round's extraction equals sign-off's: a fresh
+extraction of the final database by the round's own method times the path
+at sign-off's -0.138 ns, and sign-off's constraints and corners in a session
+of the round's kind time the func session's database with its extraction
+at the round's +0.012 ns. The difference therefore arose between those two
+databases, in the closure session's own edits and routing, and every stage
+of the path, the clock tree's from the pad on included, is a few ps slower
+after it. What made it so was not found. It is a weakness of the round: the
+closure session judges on wires that its own routing then changes.
 
 4 Gated clocks and hold (review C3)
 ===================================

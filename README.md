@@ -118,7 +118,7 @@ Open, each a row of signoff/pending or of run 26's record:
 | FIFO address inputs | the repair round still buffers 56 address pins (0.401 to 0.605 ns of slew at the slow corner against its 0.40 ns bar); their drivers beside the pins are `sg13g2_o21ai_1` |
 | `clk` setup margin | +0.074 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; no fix made |
 | Shift outputs | +0.140 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
-| Repair round | its timer read the reset recovery path 0.285 ns better than sign-off on the same extraction (trial on run 25's chip); cause not found |
+| Repair round | on a trial of run 25's chip its closure session read the reset recovery path 0.285 ns better than sign-off: its own edits and routing then slowed every stage of the path; cause not found |
 | `mutant-answers` | pep_beam 28 of release 1.1's draw can be neither killed nor proved equal; pep_chip 98 is killed only by `make mutant-faults` |
 | Benches | the chip bench's runs take 47 s at sign-off against the 40 s they aim at; the block's fault run, an extra bench, is left out of `gatesim` |
 | `current-density` | 'tool:' sign-off writes no current file for IOVDD and IOVSS; VDD and VSS pass |
