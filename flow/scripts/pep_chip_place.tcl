@@ -103,6 +103,48 @@ foreach fifo $fifos {
 puts "pep_chip_place: $moved FIFO input drivers moved onto their pin edge"
 
 # -----------------------------------------------------------------------------
+# Input buffers
+# -----------------------------------------------------------------------------
+
+# The self-test's address muxes end in an o21ai_1, which has no stronger
+# size in the library. On run 26, 56 FIFO address pins were reached with
+# 0.40 to 0.61 ns of slew after routing, though each driver sat beside its
+# pin, and the repair round buffered every one. An input pin whose driver
+# has no stronger size therefore gets a buf_2 on the pin edge now.
+set input_buffers 0
+set weak_masters {}
+foreach fifo $fifos {
+    set box [$fifo getBBox]
+    foreach iterm [$fifo getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+            continue
+        }
+        set drivers [pep_net_drivers $net]
+        if { [llength $drivers] != 1 } {
+            continue
+        }
+        set master [[[lindex $drivers 0] getInst] getMaster]
+        set name   [$master getName]
+        if { [$master getType] ne "CORE" || ![regexp {^(sg13g2_[a-z0-9]+)_1$} $name -> base]
+             || [string match "sg13g2_tie*" $name]
+             || [[ord::get_db] findMaster ${base}_2] ne "NULL" } {
+            continue
+        }
+        dict incr weak_masters $name
+        set pin_box [$iterm getBBox]
+        set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+        set north [expr { [$pin_box yMax] >= [$box yMax] - $units }]
+        set y [expr { $north ? [$box yMax] + 2 * $edge_gap : [$box yMin] - 2 * $edge_gap }]
+        incr input_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pep_sta_pin $iterm]] \
+            -location [list [expr { $pin_x / $units }] [expr { $y / $units }]] \
+            -buffer_name fifo_input_$input_buffers -net_name fifo_input_net_$input_buffers
+    }
+}
+puts "pep_chip_place: $input_buffers FIFO input pins buffered on their pin edge (drivers without a stronger size: $weak_masters)"
+
+# -----------------------------------------------------------------------------
 # Read data buffers
 # -----------------------------------------------------------------------------
 
