@@ -174,7 +174,7 @@ $(CHIP_DIR)/place.done: $(CHIP_DIR)/place.sha
 SHIFT_HOLD_SCRIPTS = $(PROJECT_DIR)/flow/scripts/pep_shift_hold.tcl $(REPAIR_LIB)
 
 $(CHIP_DIR)/cts.sha: $(CHIP_DIR)/place.done always
-	$(call content_hash,$(CHIP_DIR)/place.sha $(PROJECT_DIR)/flow/scripts/pep_cts.tcl $(CLOCK_LIB) $(SHIFT_HOLD_SCRIPTS) $(PROJECT_DIR)/flow/pep_chip_shift.sdc)
+	$(call content_hash,$(CHIP_DIR)/place.sha $(PROJECT_DIR)/flow/scripts/pep_cts_top.tcl $(PROJECT_DIR)/flow/scripts/pep_cts.tcl $(CLOCK_LIB) $(SHIFT_HOLD_SCRIPTS) $(PROJECT_DIR)/flow/pep_chip_shift.sdc)
 
 $(CHIP_DIR)/cts.done: $(CHIP_DIR)/cts.sha
 	$(call snapshot,pep_chip,cts)

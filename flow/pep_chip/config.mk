@@ -129,8 +129,10 @@ export CTS_BUF_DISTANCE = 100
 # Port budgets follow the built tree, so timing is repaired in the project's
 # own step after the tree, with the SDC read again. The FIFOs' clock pins are
 # moved 0.8 ns ahead of their registers for the read paths and input hold.
+# Registers that the tree builder hung on its upper nets are first moved onto
+# leaf nets (flow/scripts/pep_cts_top.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PEP_SCRIPTS)/pep_cts.tcl
+export POST_CTS_TCL           = $(PEP_SCRIPTS)/pep_cts_top.tcl
 export PEP_SDC                = $(SDC_FILE)
 export PEP_SRAM_CLOCK_PINS    = A_CLK B_CLK
 export PEP_SRAM_EARLY         = 0.8
