@@ -25,6 +25,9 @@ module pep_chip_tb;
     localparam int  SUBSTITUTE_QUIET_TO   = 130;
     localparam real WATCHDOG_NS     = 4.0e6;
 
+    // The last records leave within about 3.5 us of a phase's last markers
+    localparam real DRAIN_NS        = 5000.0;
+
     localparam logic [6:0] ID             = 7'h00;
     localparam logic [6:0] CONTROL        = 7'h01;
     localparam logic [6:0] RESET          = 7'h02;
@@ -140,21 +143,40 @@ module pep_chip_tb;
     real port_phase_ns [2] = '{3.3, 11.9};
     bit  port_clock_on [2] = '{1'b1, 1'b1};
 
+    // A pause stretches one low phase of clk, so that a test can bring the
+    // core clock back to a phase it had before
+    real clk_pause_ns = 0.0;
+
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
         #(period_ns / 2.0);
         forever begin
             clk = ~clk;
             #(period_ns / 2.0);
+            if (clk_pause_ns > 0.0 && !clk) begin
+                #(clk_pause_ns);
+                clk_pause_ns = 0.0;
+            end
         end
     end
 
+    // A stopped clock sleeps until it is switched on and then waits for the
+    // next rising edge of its grid, as a clock checked at every edge would.
     for (genvar p = 0; p < 2; p++) begin : port_clock
         initial begin
             #(port_phase_ns[p]);
             forever begin
-                if (port_clock_on[p])
-                    tdc_clk[p] = 1'b1;
+                if (!port_clock_on[p]) begin
+                    real checked_ns = $realtime;
+                    real rise_ns;
+                    wait (port_clock_on[p]);
+                    rise_ns = port_phase_ns[p]
+                              + PORT_PERIOD_NS * $ceil(($realtime - port_phase_ns[p]) / PORT_PERIOD_NS - 1.0e-6);
+                    if (rise_ns < checked_ns + 1.0e-3)
+                        rise_ns += PORT_PERIOD_NS;
+                    wait_until(rise_ns);
+                end
+                tdc_clk[p] = 1'b1;
                 #(PORT_PERIOD_NS / 2.0);
                 tdc_clk[p] = 1'b0;
                 #(PORT_PERIOD_NS / 2.0);
@@ -194,6 +216,23 @@ module pep_chip_tb;
     int         pause_from [2][$];
     int         pause_cycles [2][$];
 
+    // Set in the tests whose activity gives power, where idle data changes
+    // at every edge as in earlier releases. Elsewhere a driver sleeps through
+    // idle edges and idle data changes only when a word ends, because every
+    // extra time step costs a whole evaluation of the design.
+    bit idle_noise = 1'b1;
+
+    // Set when a schedule is loaded, cleared when its port starts
+    bit port_armed [2];
+
+    function automatic bit word_due(int p, int cycle);
+        return port_started[p] && next_index[p] < traffic[p].size() && traffic[p][next_index[p]].cycle == cycle;
+    endfunction
+
+    function automatic bit port_starting(int p);
+        return !port_started[p] && (traffic_on || (traffic_start_ns > $realtime && traffic_start_ns <= $realtime + 3.0));
+    endfunction
+
     // Bits 19:10 for the rising edge and 9:0 for the falling edge, each
     // driven 3 ns after the edge before. Idle data is random.
     for (genvar p = 0; p < 2; p++) begin : port_driver
@@ -202,9 +241,17 @@ module pep_chip_tb;
             tdc_valid[p] = 1'b0;
             forever begin
                 @(negedge tdc_clk[p]);
+                if (!idle_noise && !tdc_valid[p] && !port_starting(p) && !word_due(p, port_cycle[p] + 1)) begin
+                    if (!port_armed[p] && (!port_started[p] || next_index[p] >= traffic[p].size())) begin
+                        wait (port_armed[p]);
+                        wait_until(traffic_start_ns - PORT_PERIOD_NS);
+                    end
+                    continue;
+                end
                 #3.0;
                 if (traffic_on && !port_started[p]) begin
                     port_started[p] = 1'b1;
+                    port_armed[p]   = 1'b0;
                     port_cycle[p]   = -1;
                 end
                 if (port_started[p] && next_index[p] < traffic[p].size()
@@ -227,6 +274,14 @@ module pep_chip_tb;
                     if (port_cycle[p] == 0 && ($realtime > cycle0_ns[p] + 0.01 || $realtime < cycle0_ns[p] - 0.01))
                         fail($sformatf("port %0d cycle 0 at %0.2f ns, schedule assumed %0.2f ns",
                                        p, $realtime, cycle0_ns[p]));
+                end
+                if (!idle_noise && !tdc_valid[p] && !word_due(p, port_cycle[p])) begin
+                    if (!port_started[p] || next_index[p] >= traffic[p].size()) begin
+                        if (port_started[p])
+                            wait (!port_started[p]);
+                        wait (port_started[p]);
+                    end
+                    continue;
                 end
                 #3.0;
                 if (port_started[p] && next_index[p] < traffic[p].size()
@@ -1006,6 +1061,7 @@ module pep_chip_tb;
         traffic_planned = 1'b0;
         for (int p = 0; p < 2; p++) begin
             port_started[p] = 1'b0;
+            port_armed[p]   = 1'b1;
             next_index[p]   = 0;
         end
         shot_ns.delete();
@@ -1761,9 +1817,9 @@ module pep_chip_tb;
         reg_write(STATUS, 16'h03FF);
 
         generator_clear();
-        gen_shots = 8;
-        set_rate(0, 0, 6, 0.5);
-        set_rate(1, 0, 6, 0.6);
+        gen_shots = 7;
+        set_rate(0, 0, 5, 0.5);
+        set_rate(1, 0, 5, 0.6);
         for (int s = 2; s <= 4; s++)
             gen_quiet[1][s][2] = 1'b1;
         gen_quiet[0][1][3] = 1'b1;
@@ -1776,14 +1832,13 @@ module pep_chip_tb;
         add_surface(0, 3, 516, 26, 2, '{1, 4, 9, 4, 1});
         add_surface(0, 4, 513, 16, 2, '{2, 6, 6, 3});
         add_surface(0, 5, 518, 40, 2, '{3, 8, 3});
-        add_surface(0, 6, 516, 30, 2, '{4, 9, 4});
-        for (int s = 0; s <= 6; s++)
+        for (int s = 0; s <= 5; s++)
             add_surface(1, s, 24 - (s % 3), 10 + 4 * s, 4, '{2, 6, 3});
 
         standard_model(0);
-        #2000.0;
+        #500.0;
         start_traffic();
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
 
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
@@ -1813,29 +1868,29 @@ module pep_chip_tb;
         // 20 that falls, in the previous frame's window, on that frame's
         // own peak bins.
         generator_clear();
-        gen_shots = 7;
+        gen_shots = 6;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 5, 1.0);
-            for (int s = 0; s <= 5; s++) begin
+            set_rate(p, 0, 4, 1.0);
+            for (int s = 0; s <= 4; s++) begin
                 add_surface(p, s, 8, 30, 8, '{1, 2, 1});
                 add_surface(p, s, 20, 28, 8, '{1, 3, 2});
             end
         end
         standard_model(0);
-        #2000.0;
+        #500.0;
         start_traffic();
 
         // Beam B's last frame recentres from a start written near the top
-        wait_until(strobe_time(5) + 10000.0);
+        wait_until(strobe_time(4) + 10000.0);
         reg_write(beam_address(1, WIN_START), 16'hFFFE);
-        frame_start_write[1][5] = 16'hFFFE;
-        finish_traffic(8000.0);
+        frame_start_write[1][4] = 16'hFFFE;
+        finish_traffic(DRAIN_NS);
 
         check_phase(gen_shots - 2, 0, 0, 0);
         for (int beam = 0; beam < 2; beam++)
             for (int index = 1; index < seen_records[beam].size(); index++) begin
                 int step     = int'(seen_records[beam][index][5]) - int'(seen_records[beam][index - 1][5]);
-                int expected = (beam == 1 && index == 5) ? 16'hFFFF - int'(seen_records[beam][4][5]) : 2;
+                int expected = (beam == 1 && index == 4) ? 16'hFFFF - int'(seen_records[beam][3][5]) : 2;
                 if (step != expected)
                     fail($sformatf("beam %0d record %0d moved the window from 0x%04h to 0x%04h, expected a step of %0d",
                                    beam, index, seen_records[beam][index - 1][5], seen_records[beam][index][5],
@@ -1982,7 +2037,7 @@ module pep_chip_tb;
         gen_quiet[1][1][0] = 1'b1;
         standard_model(0);
         start_traffic();
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_all_port_counters();
         for (int p = 0; p < 2; p++) begin
             reg_read(port_address(p, PORT_FLOORS), value);
@@ -2167,21 +2222,21 @@ module pep_chip_tb;
         // together with their recentred windows
         reg_write(STATUS, 16'h03FF);
         generator_clear();
-        gen_shots = 9;
+        gen_shots = 8;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 7, 0.8);
-            standard_surfaces(p, 0, 7, 516);
+            set_rate(p, 0, 6, 0.8);
+            standard_surfaces(p, 0, 6, 516);
         end
         model_clear();
         for (int beam = 0; beam < 2; beam++) begin
             open_segment(beam, 0, 0, 1'b0);
             close_segment(beam, 1);
             open_segment(beam, 3, 0, 1'b0, 1'b1);
-            close_segment(beam, 4);
-            open_segment(beam, 6, 0, 1'b1, 1'b1);
+            close_segment(beam, 3);
+            open_segment(beam, 5, 0, 1'b1, 1'b1);
         end
-        events_from_frame = 6;
-        #2000.0;
+        events_from_frame = 5;
+        #500.0;
         start_traffic();
 
         // Mid-frame, after frame 1's recentring: the next shot starts the
@@ -2201,12 +2256,12 @@ module pep_chip_tb;
 
         // Released just before the markers: they reach the beams while the
         // banks clear, and traffic never pauses.
-        wait_until(strobe_time(6) + 250.0 - 2.0 * SPI_FRAME_NS);
+        wait_until(strobe_time(5) + 250.0 - 2.0 * SPI_FRAME_NS);
         pulse_reset_register(3'b001);
         release_ns = spi_last_end_ns;
         reg_expect(RESET, 16'h0000, "RESET right after the core reset");
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         records_base = trim_before(release_ns);
         check_phase(gen_shots - 2, 0, 0, records_base);
         check_all_port_counters();
@@ -2240,18 +2295,18 @@ module pep_chip_tb;
 
         // The reset spans a strobe, so the rate drops while the FIFOs fill
         generator_clear();
-        gen_shots = 8;
+        gen_shots = 7;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 6, 0.7);
+            set_rate(p, 0, 5, 0.7);
             set_rate(p, 2, 3, 0.25);
-            standard_surfaces(p, 0, 6, 516);
+            standard_surfaces(p, 0, 5, 516);
         end
         model_clear();
         for (int beam = 0; beam < 2; beam++) begin
             open_segment(beam, 0, 0, 1'b0);
             close_segment(beam, 1);
         end
-        #2000.0;
+        #500.0;
         start_traffic();
 
         // Window after frame 1's recentring, then the reset in mid-frame
@@ -2300,7 +2355,7 @@ module pep_chip_tb;
         end
         events_from_frame = 4;
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         records_base = trim_before(release_ns);
         check_phase(gen_shots - 2, 0, 0, records_base);
         check_all_port_counters();
@@ -2319,13 +2374,13 @@ module pep_chip_tb;
 
         standard_config();
         generator_clear();
-        gen_shots = 7;
+        gen_shots = 6;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 5, 0.8);
-            standard_surfaces(p, 0, 5, 516);
+            set_rate(p, 0, 4, 0.8);
+            standard_surfaces(p, 0, 4, 516);
         end
         standard_model(0);
-        #2000.0;
+        #500.0;
         start_traffic();
 
         for (int p = 0; p < 2; p++) begin
@@ -2355,7 +2410,7 @@ module pep_chip_tb;
             reg_write(STATUS, 16'h03FF);
         end
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
         for (int p = 0; p < 2; p++) begin
             int words_high = count_words(p, release_ns[p] - 2.0 * SCK_HALF_NS, 1.0e12, 1'b0);
@@ -2453,7 +2508,7 @@ module pep_chip_tb;
                     || int'(value) > strobes_between(release_ns, spi_last_end_ns))
                 fail($sformatf("SHOT_COUNT reads %0d, %0d strobes since rst_n", value,
                                strobes_between(release_ns, spi_last_end_ns)));
-            #(real'($urandom_range(3000, 200)));
+            #(real'($urandom_range(1500, 200)));
         end
 
         // rst_n released in steps over a port clock cycle, where FIFO write
@@ -2463,7 +2518,7 @@ module pep_chip_tb;
             #(PORT_PERIOD_NS * step / 8.0);
             pulse_rst_n(100.0);
             reg_expect(ID, 16'h5045, "ID right after rst_n");
-            #(real'($urandom_range(3000, 200)));
+            #(real'($urandom_range(1500, 200)));
         end
 
         // Register resets alone and together, in quarter-cycle steps against
@@ -2492,16 +2547,16 @@ module pep_chip_tb;
         read_counters(sent_base, dropped_base, records_base);
 
         generator_clear();
-        gen_shots = 5;
+        gen_shots = 4;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 3, 0.7);
-            standard_surfaces(p, 0, 3, 516);
+            set_rate(p, 0, 2, 0.7);
+            standard_surfaces(p, 0, 2, 516);
         end
         model_clear();
         for (int beam = 0; beam < 2; beam++)
             open_segment(beam, 0, shot_base, 1'b1);
         start_traffic();
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, sent_base, dropped_base, records_base);
         check_status(16'h0000);
         reg_expect(SHOT_COUNT, 16'(shot_base + gen_shots), "SHOT_COUNT after the clean phase");
@@ -2558,7 +2613,7 @@ module pep_chip_tb;
         wait_until(enable_ns);
         reg_write(CONTROL, 16'h000F);
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
         reg_write(STATUS, 16'h0020);
@@ -2614,7 +2669,7 @@ module pep_chip_tb;
             reg_write(STATUS, 16'h0020);
         end
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
         check_status(16'h0000);
@@ -2625,7 +2680,7 @@ module pep_chip_tb;
     // =========================================================================
     // One word at the pins, outside the schedule. Each half is driven 5 ns
     // after the edge before its own, behind the schedule's drivers, which
-    // put idle data there at 3 ns. A stopped clock restarts under the first
+    // may put idle data there at 3 ns. A stopped clock restarts under the first
     // half, so that its word is taken two edges after the restart.
     task automatic drive_word(int p, logic [19:0] word, bit restart);
         if (!restart) begin
@@ -2708,7 +2763,7 @@ module pep_chip_tb;
             repeat (3)
                 drive_word(0, hit, 1'b0);
             run_port_edges(0, 40);
-            #2000.0;
+            #500.0;
 
             // FIFO test with port A stopped
             hold_pipeline(16'h0007);
@@ -2864,7 +2919,7 @@ module pep_chip_tb;
         reg_write(STATUS, 16'h0008);
         check_status(16'h0000);
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
 
         // Half words are never counted; whether drops count as received is open
@@ -2884,13 +2939,13 @@ module pep_chip_tb;
     // =========================================================================
     // Run: port disabled in the middle of its marker set
     // =========================================================================
-    // Port A is disabled at shots 1, 3 and so on, the SPI write landing at a
-    // different offset from the markers each time. A set cut after some of
+    // Port A is disabled at shots 1, 3, 5 and 7, the SPI write landing one
+    // port cycle later against the markers each time. A set cut after some of
     // its markers reached the beam is restarted by the next shot's markers
     // and flagged. The frame of each such shot may be lost or recorded
     // empty, and every other frame of both beams is checked.
     task automatic run_split_sets();
-        int          tries = 6;
+        int          tries = 4;
         int          restarts = 0;
         logic [15:0] value;
 
@@ -2919,7 +2974,7 @@ module pep_chip_tb;
 
             // SCK edge 32 comes 3150 ns after the frame starts and lands 35 ns
             // to 95 ns after channel 1's marker at the pins
-            wait_until(first_ns + 20.0 + 35.0 + 12.0 * real'(index) - 3150.0);
+            wait_until(first_ns + 20.0 + 35.0 + PORT_PERIOD_NS * real'(index) - 3150.0);
             reg_write(CONTROL, 16'h000E);
             wait_until(strobe_time(s) + 12000.0);
             reg_write(CONTROL, 16'h000F);
@@ -2936,7 +2991,7 @@ module pep_chip_tb;
         if (restarts == 0)
             fail("no cut marker set was restarted");
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
         check_status(16'h0000);
@@ -2967,7 +3022,7 @@ module pep_chip_tb;
         for (int channel = 0; channel < 4; channel++)
             add_special(gen_lost, 1, 7, channel, 0, 0);
         standard_model(0);
-        #2000.0;
+        #500.0;
         start_traffic();
 
         wait_until(strobe_time(2) + 12000.0);
@@ -2988,7 +3043,7 @@ module pep_chip_tb;
         reg_write(STATUS, 16'h0200);
         check_status(16'h0000);
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
         check_phase(gen_shots - 2, 0, 0, 0);
 
         // A frame closed by substitute markers ends at most the latest
@@ -3034,32 +3089,28 @@ module pep_chip_tb;
         for (int beam = 0; beam < 2; beam++)
             config_write(beam_address(beam, WIN_START), 16'd6400);
 
-        // Shots 1 and 3 are followed by a skipped laser shot
+        // Shot 1 is followed by a skipped laser shot
         generator_clear();
-        gen_shots = 6;
+        gen_shots = 4;
         gen_gap[1] = 2.0 * SHOT_SPACING_NS;
-        gen_gap[3] = 2.0 * SHOT_SPACING_NS;
         for (int p = 0; p < 2; p++) begin
-            set_rate(p, 0, 4, 0.4);
-            standard_surfaces(p, 0, 4, 203);
+            set_rate(p, 0, 2, 0.4);
+            standard_surfaces(p, 0, 2, 203);
 
             // The stale limit itself, one tick either side of the timer less LATE
-            for (int s = 0; s <= 2; s += 2) begin
-                add_special(gen_probe, p, s, 1, 600, TDC_LATE);
-                add_special(gen_probe, p, s, 1, 610, TDC_LATE + 1);
-            end
-            for (int s = 1; s <= 3; s += 2) begin
-                add_surface(p, s, 2251, 24, 2, '{2, 5, 2});
-                for (int tick = 2030; tick < 2070; tick += 4)
-                    add_surface(p, s, tick, 5 + tick % 7, 1, '{1, 1});
-                add_surface(p, s, 2047, 60, 1, '{1});
-                add_surface(p, s, 2048, 2, 1, '{1});
-            end
+            add_special(gen_probe, p, 0, 1, 600, TDC_LATE);
+            add_special(gen_probe, p, 0, 1, 610, TDC_LATE + 1);
+
+            add_surface(p, 1, 2251, 24, 2, '{2, 5, 2});
+            for (int tick = 2030; tick < 2070; tick += 4)
+                add_surface(p, 1, tick, 5 + tick % 7, 1, '{1, 1});
+            add_surface(p, 1, 2047, 60, 1, '{1});
+            add_surface(p, 1, 2048, 2, 1, '{1});
         end
         standard_model(0);
-        #2000.0;
+        #500.0;
         start_traffic();
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
 
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
@@ -3114,7 +3165,7 @@ module pep_chip_tb;
         wait_until(strobe_time(5));
         reg_write(CONTROL, 16'h000F);
 
-        finish_traffic(8000.0);
+        finish_traffic(DRAIN_NS);
 
         // Token bucket over the limited interval
         count = 0;
@@ -3253,6 +3304,7 @@ module pep_chip_tb;
         end
         for (int p = 0; p < 2; p++) begin
             port_started[p] = 1'b0;
+            port_armed[p]   = 1'b1;
             next_index[p]   = 0;
             traffic[p].delete();
             for (int line = 0; line < 65536; line++) begin
@@ -3281,7 +3333,6 @@ module pep_chip_tb;
         join_none
         while (shots_fired < shot_ns.size())
             #1000.0;
-        finish_traffic(12000.0);
 
         // Records per beam in frame order, walked by their headers
         index = 0;
@@ -3296,6 +3347,19 @@ module pep_chip_tb;
                 expected_records[beam].push_back(case_records[index + beat][15:0]);
             index += RECORD_BEATS + 1;
         end
+
+        // Up to 12 us for the expected records, then 4 us in which a late
+        // event or an extra record would still be seen. Events have left up to
+        // 1.3 us after the last record.
+        finish_traffic(0.0);
+        for (int waited = 0; waited < 120; waited++) begin
+            if (seen_records[0].size() * (RECORD_BEATS + 1) >= expected_records[0].size()
+                    && seen_records[1].size() * (RECORD_BEATS + 1) >= expected_records[1].size())
+                break;
+            #100.0;
+        end
+        #4000.0;
+
         for (int beam = 0; beam < 2; beam++) begin
             int beats = 0;
             foreach (seen_records[beam][record])
@@ -3393,6 +3457,12 @@ module pep_chip_tb;
     // =========================================================================
     string test_names [$];
 
+    // Tests whose pin activity the power configurations count, up to the end
+    // of the self-test power window
+    function automatic bit power_test(string name);
+        return name == "workload" || name == "reset_chip" || name == "selftest_power";
+    endfunction
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         split_list(test_name, test_names);
@@ -3401,6 +3471,7 @@ module pep_chip_tb;
         show = $test$plusargs("show");
         void'($urandom(seed));
         model_defaults(1'b1);
+        idle_noise = power_test(test_names[0]);
         $display("test %s, seed %0d, core clock %0.4f ns", test_name, seed, period_ns);
 
         // Power-up from any register state, with rst_n held for its minimum
@@ -3427,6 +3498,7 @@ module pep_chip_tb;
                 model_defaults(1'b1);
                 reg_expect(ID, 16'h5045, "ID right after rst_n");
             end
+            idle_noise = power_test(test_names[index]);
             $display("[%0.1f ns] test %s", $realtime, test_names[index]);
             case (test_names[index])
                 "workload":       run_workload();

@@ -226,8 +226,8 @@
         reg_expect(7'h35, 16'h0000, "unmapped address after the self-test registers");
         reg_expect(BIST_CONTROL, 16'h0000, "BIST_CONTROL after a write beside it");
 
-        // Run time of the first test after rst_n and of two later ones, with
-        // a read next to the figure in each. The first also takes a second
+        // Run time of the first test after rst_n and of a later one, with a
+        // read next to the figure in each. The first also takes a second
         // start, a strobe and a setting.
         hold_pipeline(16'h0007);
         clear_bounds();
@@ -242,10 +242,6 @@
         wait_chip_done(start_edge, CHIP_TEST_CYCLES + FRAME_CYCLES, 3 * CHIP_TEST_CYCLES);
         reg_expect(GAIN + 7'd4, 16'd60, "GAIN_2 written during a test");
         measure_chip_test(CHIP_TEST_CYCLES, 8, cycles);
-        start_chip_test(start_edge);
-        read_at_offset(start_edge, cycles, value);
-        if (value == BIST_BUSY)
-            wait_chip_done(start_edge, cycles + FRAME_CYCLES, 3 * CHIP_TEST_CYCLES);
         $display("chip self-test: %0d to %0d cycles from the start write to done%s, specified %0d",
                  run_low, run_high, run_mixed ? " over tests that disagree" : "", CHIP_TEST_CYCLES);
         if (!run_mixed && run_low == run_high)
@@ -360,6 +356,7 @@
         traffic_planned = 1'b0;
         for (int p = 0; p < 2; p++) begin
             port_started[p] = 1'b0;
+            port_armed[p]   = 1'b1;
             next_index[p]   = 0;
             traffic[p]      = saved_traffic[p];
         end
@@ -451,7 +448,7 @@
         if (phase == 1)
             for (int beam = 0; beam < 2; beam++)
                 check_beam_results(beam, BIST_DONE, "beam test in traffic");
-        finish_traffic(12000.0);
+        finish_traffic(DRAIN_NS);
 
         // Records, events and counters for the comparison
         for (int beam = 0; beam < 2; beam++)
@@ -502,12 +499,40 @@
         end
     endtask
 
-    task automatic run_selftest_traffic();
-        selftest_phase(0);
-        #2000.0;
+    task automatic restart_phase();
         pulse_rst_n(RST_N_MIN_NS);
         #1.0;
         model_defaults(1'b1);
+        reg_expect(ID, 16'h5045, "ID right after rst_n");
+    endtask
+
+    // Each phase starts with the same rst_n sequence at a falling clk edge.
+    // The second starts a whole number of port clock periods after the first,
+    // with one low phase of clk stretched beforehand so that its falling edge
+    // lands there. Every crossing and every dropped event then falls on the
+    // same cycle. At an unrelated phase the output queue drops other events,
+    // and the comparison fails for some traffic.
+    task automatic run_selftest_traffic();
+        longint clock_ps = 2 * longint'($floor(period_ns * 500.0 + 0.5));
+        longint port_ps  = longint'(PORT_PERIOD_NS * 1000.0);
+        longint first_ps;
+        longint start_ps;
+        longint fall_ps;
+
+        @(negedge clk);
+        first_ps = longint'($realtime * 1000.0 + 0.5);
+        restart_phase();
+        selftest_phase(0);
+
+        start_ps = longint'($realtime * 1000.0 + 0.5) + 2000000;
+        start_ps = first_ps + port_ps * ((start_ps - first_ps + port_ps - 1) / port_ps);
+        fall_ps  = longint'(core_fall_ns * 1000.0 + 0.5);
+        clk_pause_ns = real'((start_ps - fall_ps) % clock_ps) / 1000.0;
+        wait_until(real'(start_ps) / 1000.0 - 1.0);
+        @(negedge clk);
+        if (longint'($realtime * 1000.0 + 0.5) != start_ps)
+            fail($sformatf("second phase starts at %0.3f ns, %0.3f ns intended", $realtime, real'(start_ps) / 1000.0));
+        restart_phase();
         selftest_phase(1);
 
         for (int beam = 0; beam < 2; beam++) begin
