@@ -1056,7 +1056,12 @@ up to 390 um away, and their routes crossed the macro. A FIFO output whose
 loads lie more than 40 um from the pin gets a ``sg13g2_buf_2`` on the pin
 edge, so that the pin's load is one short wire and one buffer input,
 whatever the route (limit 64 fF). The read paths have more than 1.3 ns of
-setup slack at the slow corner, which pays for the buffer.
+setup slack at the slow corner, which pays for the buffer. A FIFO input
+whose driver has no stronger size in the library also gets a
+``sg13g2_buf_2`` on the pin edge. These are the address pins behind the
+self-test's address muxes, whose last stage is an ``sg13g2_o21ai_1``: in run
+26, 56 of them reached their pin with 0.40 to 0.61 ns of slew after routing,
+though the driver sat beside the pin.
 
 11.5 Beam partition
 -------------------
@@ -1215,6 +1220,16 @@ placement the registers of such a gate are split by the side of the macro
 they lie on, and each side but the largest gets a copy of the gate, fed
 like it (five copies for four gates on run 26's placement, among them leaf
 5's item gate, whose registers lay 12 below FIFO B2 and 12 above it).
+
+The tree builder also hangs a register that its clustering leaves alone
+straight on an upper level's net, one or more buffer stages ahead of the
+registers round it. In run 26, 15 ``clk`` registers on fifth-level nets came
+up to 0.598 ns before the registers' mean at the slow corner, over the
+budget of section 13.6. After the tree, each register on a net that also
+drives tree buffers is therefore moved onto a leaf net of the same tree
+within 200 um, directly or through a ``sg13g2_buf_2`` of its own, or onto a
+buffer of its own from its first net, whichever lands it nearest its
+clock's mean arrival.
 
 Where the upper segments of a small tree are short, the tree builder puts
 no buffer on them, and one buffer can drive every buffer of a lower level.
