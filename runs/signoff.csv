@@ -1,29 +1,36 @@
 name,figure,value
 pep_beam,bench_recenter_cycles,163
-pep_beam,cell_area_um2,135244
-pep_beam,core_area_um2,373948
-pep_beam,die_area_um2,391860
+pep_beam,bench_selftest_cycles_beam,10256
+pep_beam,bench_selftest_power_from_ns,10898.8
+pep_beam,bench_selftest_power_to_ns,82012.5
+pep_beam,cell_area_um2,156084
+pep_beam,core_area_um2,403864
+pep_beam,die_area_um2,420840
 pep_beam,excepted_endpoints,0
 pep_beam,exceptions,4
-pep_beam,hold_slack_ns,0.108835
+pep_beam,hold_slack_ns,0.106061
 pep_beam,period_ns,7.1428
-pep_beam,power_mw,6.24568
-pep_beam,setup_slack_ns,0.995293
-pep_beam,synth_cells,6515
-pep_beam,timed_endpoints,4886
-pep_beam,wire_length_um,311920
+pep_beam,power_mw,6.53398
+pep_beam,setup_slack_ns,0.697699
+pep_beam,synth_cells,7671
+pep_beam,timed_endpoints,5474
+pep_beam,wire_length_um,373308
+pep_chip,bench_selftest_cycles_chip,5140
+pep_chip,bench_selftest_cycles_chip_stopped,5200
+pep_chip,bench_selftest_power_from_ns,275603
+pep_chip,bench_selftest_power_to_ns,310174
 pep_chip,bench_throughput_mevents,100
-pep_chip,cell_area_um2,973554
-pep_chip,core_area_um2,3.45779e+06
-pep_chip,die_area_um2,6.79078e+06
-pep_chip,excepted_endpoints,1174
+pep_chip,cell_area_um2,1.05237e+06
+pep_chip,core_area_um2,3.63878e+06
+pep_chip,die_area_um2,7.02056e+06
+pep_chip,excepted_endpoints,3160
 pep_chip,exceptions,24
-pep_chip,hold_slack_ns,0.015093
+pep_chip,hold_slack_ns,0.053073
 pep_chip,max_delays_ns,7
 pep_chip,multicycles,10
 pep_chip,period_ns,7.1428
-pep_chip,power_mw,57.2566
-pep_chip,setup_slack_ns,0.059192
-pep_chip,synth_cells,37087
-pep_chip,timed_endpoints,32110
-pep_chip,wire_length_um,2.71205e+06
+pep_chip,power_mw,58.9597
+pep_chip,setup_slack_ns,-0.026343
+pep_chip,synth_cells,40027
+pep_chip,timed_endpoints,34068
+pep_chip,wire_length_um,3.14972e+06
