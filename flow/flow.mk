@@ -207,8 +207,10 @@ $(CHIP_DIR)/route.done: $(CHIP_DIR)/route.sha
 # targets, clock-pin slew at the typical corner with its nets routed and
 # extracted again, hold in shift, then slew, fanout and timing in func with
 # the changed nets routed again. Its routing moves other wires, so a
-# closure session repeats shift and func on that result's own extraction.
-# It writes 6_1_fill.odb, from which the flow's final report and GDS follow.
+# closure session repeats shift and func on that result's own extraction,
+# and a last session resizes cells on setup paths on the closure's own
+# extraction. It writes 6_1_fill.odb, from which the flow's final report and
+# GDS follow. The stage's steps live here, so this file is among its inputs.
 CHIP_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -217,11 +219,11 @@ CHIP_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
 eco_step = $(call orfs,pep_chip,eco) run RUN_SCRIPT=$(call snapshot_dir,pep_chip,eco)/pep_eco.tcl RUN_LOG_NAME_STEM=eco_$(1) ECO_STEP=$(2) \
   ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SPEF=$(CHIP_DIR)/objects/$(5).spef $(6)
 
-ECO_OBJECTS = eco_route.spef* eco_tree.spef* eco_closure.spef* eco_clock.odb eco_clock_slew.odb eco_shift.odb \
-              eco_func.odb eco_closure_shift.odb
+ECO_OBJECTS = eco_route.spef* eco_tree.spef* eco_closure.spef* eco_final.spef* eco_clock.odb eco_clock_slew.odb \
+              eco_shift.odb eco_func.odb eco_closure_shift.odb eco_closure.odb
 
 $(CHIP_DIR)/eco.sha: $(CHIP_DIR)/route.done always
-	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(CLOCK_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc))
+	$(call content_hash,$(CHIP_DIR)/route.sha $(ECO_SCRIPT) $(REPAIR_LIB) $(CLOCK_LIB) $(wildcard $(PROJECT_DIR)/flow/pep_chip_*.sdc) $(PROJECT_DIR)/flow/flow.mk)
 
 $(CHIP_DIR)/eco.done: $(CHIP_DIR)/eco.sha
 	$(call snapshot,pep_chip,eco)
@@ -242,7 +244,11 @@ $(CHIP_DIR)/eco.done: $(CHIP_DIR)/eco.sha
 	test -s $(CHIP_DIR)/objects/eco_closure.spef.typ
 	$(call eco_step,closure_shift,shift,$(CHIP_DIR)/objects/eco_func.odb,$(CHIP_DIR)/objects/eco_closure_shift.odb,eco_closure)
 	test -s $(CHIP_DIR)/objects/eco_closure_shift.odb
-	$(call eco_step,closure,closure,$(CHIP_DIR)/objects/eco_closure_shift.odb,$(CHIP_DIR)/results/6_1_fill.odb,eco_closure)
+	$(call eco_step,closure,closure,$(CHIP_DIR)/objects/eco_closure_shift.odb,$(CHIP_DIR)/objects/eco_closure.odb,eco_closure)
+	test -s $(CHIP_DIR)/objects/eco_closure.odb
+	$(call eco_step,extract_final,extract,$(CHIP_DIR)/objects/eco_closure.odb,,eco_final)
+	test -s $(CHIP_DIR)/objects/eco_final.spef.typ
+	$(call eco_step,fix,fix,$(CHIP_DIR)/objects/eco_closure.odb,$(CHIP_DIR)/results/6_1_fill.odb,eco_final)
 	test -s $(CHIP_DIR)/results/6_1_fill.odb
 	cp $(CHIP_DIR)/results/5_route.sdc $(CHIP_DIR)/results/6_1_fill.sdc
 	touch $@

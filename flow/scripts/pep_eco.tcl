@@ -46,18 +46,21 @@ if { $step eq "extract" } {
     # The rules are nominal only; sign-off takes the slow corner's wires at
     # 1.12 times their capacitance and the fast corner's at 0.88, and so do
     # the SPEFs written here (every capacitance of the *CAP sections and
-    # each net's total).
+    # each net's total). The patterns are braced: in quotes Tcl drops the
+    # backslash, "\**" then matched every line, and up to run 27 only the
+    # totals were scaled, so that the round timed the slow corner's wires
+    # 12% light (the dispatch's root path 0.26 ns better than sign-off).
     foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
         set in  [open $::env(ECO_SPEF).nominal r]
         set out [open $::env(ECO_SPEF).$corner w]
         set in_cap 0
         while { [gets $in line] >= 0 } {
-            if { [string match "\*D_NET *" $line] } {
+            if { [string match {\*D_NET *} $line] } {
                 set words [split $line]
                 set line [join [lreplace $words end end [expr { [lindex $words end] * $factor }]]]
-            } elseif { [string match "\*CAP*" $line] } {
+            } elseif { [string match {\*CAP*} $line] } {
                 set in_cap 1
-            } elseif { [string match "\**" $line] } {
+            } elseif { [string match {\**} $line] } {
                 set in_cap 0
             } elseif { $in_cap && [string trim $line] ne "" } {
                 set words [split [string trim $line]]
@@ -71,8 +74,8 @@ if { $step eq "extract" } {
     file delete $::env(ECO_SPEF).nominal
     exit
 }
-if { $step ni {clock clock_slew shift func closure} } {
-    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, clock, clock_slew, shift, func or closure, not $step"
+if { $step ni {clock clock_slew shift func closure fix} } {
+    utl::error FLW 31 "pep_eco: ECO_STEP must be extract, clock, clock_slew, shift, func, closure or fix, not $step"
 }
 pep_require {ECO_OUTPUT PEP_SDC PEP_SHIFT_SDC CORNERS}
 
@@ -377,6 +380,28 @@ if { $step eq "clock_slew" } {
     puts "pep_eco: $copies clock drivers copied, $buffers clock buffers added (typical corner, bar $bar ns)"
     pep_repair_finish
     pep_route_changed $step 0
+    orfs_write_db $::env(ECO_OUTPUT)
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Last setup fix
+# -----------------------------------------------------------------------------
+
+# Each session above judges on wires that its own edits and routing then
+# move, so the round ends with a session on a fresh extraction of the
+# closure's result. It only resizes cells on setup paths under the margin,
+# so that its own changes to the wires stay small, and routes the changed
+# nets.
+if { $step eq "fix" } {
+    if { [sta::worst_slack -max] < $setup_margin } {
+        report_checks -path_delay max -format full_clock_expanded -digits 3
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -repair_tns 100 -verbose
+    }
+    pep_repair_finish
+    pep_route_changed $step 1
+    pep_repair_report "$step, after the fix (placement estimates for the changed nets)"
     orfs_write_db $::env(ECO_OUTPUT)
     exit
 }
