@@ -1265,7 +1265,11 @@ resized cells are legalized with the logic cells near them free to move;
 every other cell stays where it was. That routing moves other wires too
 (on run 25 a clock net's capacitance grew by a third), so the result is
 extracted once more and a closure session repeats the shift and func
-repairs on it, with the same margins, before the final report.
+repairs on it, with the same margins. The closure's result is extracted
+once more, and a last session only resizes cells on setup paths under the
+margin and routes their nets, before the final report. Each extraction
+takes the slow corner's wire capacitance at 1.12 times nominal and the fast
+corner's at 0.88, as sign-off does.
 
 Every reset net with more than 16 loads, most of them asynchronous reset
 pins, is built as a tree at placement, before the resizer's own fanout

@@ -20,17 +20,17 @@ pep_chip,bench_selftest_cycles_chip_stopped,5200
 pep_chip,bench_selftest_power_from_ns,275603
 pep_chip,bench_selftest_power_to_ns,310174
 pep_chip,bench_throughput_mevents,100
-pep_chip,cell_area_um2,1.05237e+06
+pep_chip,cell_area_um2,1.05292e+06
 pep_chip,core_area_um2,3.63878e+06
 pep_chip,die_area_um2,7.02056e+06
 pep_chip,excepted_endpoints,3160
 pep_chip,exceptions,24
-pep_chip,hold_slack_ns,0.053073
+pep_chip,hold_slack_ns,0.049586
 pep_chip,max_delays_ns,7
 pep_chip,multicycles,10
 pep_chip,period_ns,7.1428
-pep_chip,power_mw,58.9597
-pep_chip,setup_slack_ns,-0.026343
+pep_chip,power_mw,58.9601
+pep_chip,setup_slack_ns,0.182718
 pep_chip,synth_cells,40027
 pep_chip,timed_endpoints,34068
-pep_chip,wire_length_um,3.14972e+06
+pep_chip,wire_length_um,3.15854e+06
