@@ -433,9 +433,10 @@ The findings, their fixes and their coverage are listed below.
        section 11.4).
      - Run 26: no short (``routing`` and ``lvs`` pass), every driven
        FIFO input's driver on the pin side within 29 um, read-data wire at
-       most 12.2 fF and ``electrical`` passing. Still open: 56 address
-       inputs buffered for slew by the repair round (run 26's record,
-       section 2).
+       most 12.2 fF and ``electrical`` passing. Run 27: a FIFO input whose
+       driver has no stronger size gets a buffer on the pin edge at
+       placement (144 address pins), and neither of its repair rounds
+       buffered a macro input for slew (run 27's record, section 2).
    * - C2
      - The gate that joins the core reset and the pointer clear drives four
        FIFOs' pointer synchronizers through 218 fF, and recovery misses by
@@ -464,9 +465,13 @@ The findings, their fixes and their coverage are listed below.
        another tree net in the tree step.
      - Run 26: hold +0.059 ns at the fast corner in sign-off and in
        flat timing, sign-off's ``clocks`` passing in both modes, 122 hold
-       buffers in the tree step (run 25: 1,174). Still open: ``make
-       clock-report`` at the slow corner, 0.598 ns of 0.50 ns, now on the
-       early side (run 26's record, section 4).
+       buffers in the tree step (run 25: 1,174), but ``make
+       clock-report`` at 0.598 ns of 0.50 ns on the early side: 15
+       registers hung on upper tree nets. Run 27: the tree step moves such
+       registers onto a leaf net or a buffer of their own (46), and the
+       clock report passes at every corner (``clk`` 0.415 ns at the slow
+       one); hold +0.050 ns at sign-off's fast corner and +0.041 ns in flat
+       timing (run 27's record, section 3).
    * - C4
      - Release 1.1's +0.467 ns is its worst shift setup (``out_data[1]``),
        not ``out_valid``'s own path.
@@ -477,7 +482,7 @@ The findings, their fixes and their coverage are listed below.
        load 96 fF against 56. No clock-slew buffer is on its branch. The
        repair round now repairs shift setup as well as hold.
      - Run 26: shift setup +0.140 ns at the slow corner on
-       ``out_valid``.
+       ``out_valid``; run 27: +0.210 ns on the same path.
    * - C5
      - The record put the root path's loss down to the band between the
        FIFO field and the blocks, which neither region table supports.
@@ -487,8 +492,12 @@ The findings, their fixes and their coverage are listed below.
        west beside node 4, and the dispatch's beam A event registers reach
        toward beam A's pins; the band's height is not the cause. No
        floorplan change was made and the channels keep 90 um.
-     - Run 26: ``clk`` setup +0.074 ns at the slow corner; the path's
-       fix is open (run 26's record, section 5).
+     - Run 26: ``clk`` setup +0.074 ns at the slow corner. Run 27 found
+       that the repair round had timed the slow corner's wires 12% light
+       (its SPEF scaling left every capacitance entry nominal) and read this
+       path 0.26 ns better than sign-off; with the scaling fixed the path
+       is +0.183 ns at sign-off (run 27's record, section 4). The
+       placement of the path's logic is not changed.
    * - C6
      - About 3,271 um2 of synthesized area is left at the chip and 777 um2 a
        beam before one more row breaks a die goal.
@@ -513,7 +522,11 @@ The findings, their fixes and their coverage are listed below.
        stimulus up to the end of the power window; ``port_restart`` runs
        after it.
      - Self-test power window 275,603.1 to 310,174.2 ns before and after
-       the bench change (sign-off's bench figures).
+       the bench change (sign-off's bench figures). Run 27's faster bench
+       (d2d8970) leaves the ``workload`` run and the ``selftest_power``
+       test as they were: their pins' value changes hash identically to
+       the old bench's up to the window's end, and run 27's release run
+       gives the same window.
    * - C9
      - The README was history, with a caption naming run 22 under run 25's
        picture.

@@ -377,11 +377,11 @@ window and finder settings are kept.
 
 A test of all twelve memories draws more than normal operation. Sign-off
 gives 17.0 mW for each beam under test against 6.5 mW in the functional
-workload, with 0.073% of IR drop in the block (run 25's block), and 96.8 mW
-for the whole chip of run 26 with all twelve memories under test, with
-1.10% of static IR drop from the supply pads and the worst core rail
-segment at 81% of its current limit (Metal1, VDD). The figures are in the
-run records of runs 25 and 26.
+workload, with 0.073% of IR drop in the block (run 25's block, judged again
+in run 27), and 97.0 mW for the whole chip of run 27 (release 1.2) with all
+twelve memories under test, with 1.10% of static IR drop from the supply
+pads and the worst core rail segment at 70% of its current limit (Metal1,
+VDD). The figures are in the run records of runs 25 and 27.
 
 10 Spare cells
 ==============

@@ -41,6 +41,9 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 25   pep_beam  a557953  signoff     +0.698    0         +0.106     0         0    55.81% at floorplan
 25   pep_chip  a557953  signoff     -0.275    -1.772    -0.178     14        DRC  51.91% at floorplan
 26   pep_chip  a1cc6d2  signoff     +0.074    0         +0.059     0         0    51.91% at floorplan
+27   pep_chip  f16d181  record      -0.026    -0.049    +0.053     46        0    51.91% at floorplan
+27   pep_chip  98fc25c  release     +0.183    0         +0.050     46        0    51.91% at floorplan
+27   pep_beam  98fc25c  release     +0.698    0         +0.106     0         0    55.81% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -195,3 +198,15 @@ recovery, hold and shift-output misses and its read-data loads fixed at
 their causes. It is not release 1.2: ``make clock-report`` still fails at
 the slow corner (0.598 ns of 0.50 ns), and no release run has recorded the
 figures.
+
+Run 27 is release 1.2 (r27_release_1_2.rst): run 26's chip placed again
+with buffers at the FIFO inputs whose driver has no stronger size, the
+tree builder's registers on upper nets moved in the tree step, and the
+repair round's extraction scaled as sign-off's. Its first repair round
+still timed the slow corner's wires 12% light and left the root path at
+-0.026 ns at sign-off (the ``record`` row, only the figure checks run); the
+round run again with the scaling fixed gave +0.183 ns, and both levels
+gave SIGNOFF PASS under ``--release`` at 98fc25c (the block on run 25's
+layout). Its overflow is global routing's (46 tracks), cleared in detailed
+routing.
+
