@@ -160,7 +160,8 @@ Run                             Result
                                 planted-fault bench does not count at a release
 ``pep_chip --release``          SIGNOFF PASS at 98fc25c, 33 checks, ``frozen``
                                 not applicable (16:19 to 16:39)
-``pep_chip --only drc``         @@XDRC@@
+``pep_chip --only drc``         started 16:42 with the kit's extra rules; still
+                                running when this table was written
 =============================== ==================================================
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out
