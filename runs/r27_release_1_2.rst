@@ -205,6 +205,8 @@ release 1.1 with the self-test idle. ``signoff/pep_beam_selftest.toml --only
 power,ir`` gives 16.98 mW and 0.073% on the block, and
 ``signoff/pep_chip_selftest.toml`` 97.02 mW and 1.10% on the chip with each
 block at 16.983 mW. ``make selftest-faults`` on sign-off's final netlists finds all 13 block and 16 chip cases.
+``make proofs`` passes all 20 proofs, and ``make views`` writes the 23
+hand-off files from the final databases.
 
 6 Margins beside release 1.1
 ============================
