@@ -160,12 +160,13 @@ Run                             Result
                                 planted-fault bench does not count at a release
 ``pep_chip --release``          SIGNOFF PASS at 98fc25c, 33 checks, ``frozen``
                                 not applicable (16:19 to 16:39)
-``pep_chip --only drc``         started 16:42 with the kit's extra rules; still
-                                running when this table was written
+``pep_chip --only drc``         passes with the kit's extra rules: 863 rules and
+                                density in 3,750 s (16:42 to 17:49)
 =============================== ==================================================
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out
-(sign-off's note), so they were run apart on the same chip. The chip's
+(sign-off's note: the release run's deck ran 591 rules), so they were run
+apart on the same chip and passed. The chip's
 ``levels`` check read the block's release run at daff497, whose inputs are
 those of 98fc25c (the commits between change only the chip's record, its
 I/O table, the specification and the picture). The chip's figures against

@@ -47,7 +47,7 @@ sign-off's worst over its three corners unless a corner is named.
 | pep_chip shift setup | >= 0 | +0.210 ns (`out_valid`) | +0.467 ns |
 | pep_beam setup and hold | >= 0 | +0.698 ns (slow), +0.106 ns (fast) | +0.995 ns (slow) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, 0 pins over (worst fanout 8 of 8) | met |
-| Routing, DRC, LVS | clean | clean: no short or open, DRC, LVS | clean, extra DRC rules under `make signoff` |
+| Routing, DRC, LVS | clean | clean: no short or open, LVS, DRC in the release run (591 rules) and with the kit's extra rules apart (863 rules and density) | clean, extra DRC rules under `make signoff` |
 | Power, sustained workload, typical corner | <= 70 mW | 58.96 mW (pep_beam 6.534 mW) | 57.26 mW (pep_beam 6.2457 mW) |
 | Static IR drop | chip <= 2.0%, beam <= 1.0% | chip 0.59%; under self-test chip 1.10% at 97.02 mW, beam 0.073% at 16.98 mW | chip 0.60%, beam 0.18% |
 | DC current density, Metal1 | within the LEF limits | VDD 42.8%, VSS 42.8%; under self-test 70.2% and 69.8%; IO supplies 'tool:', `make io-supply-current` at most 9.7% | VDD 40.9%, VSS 45.3% |
