@@ -76,8 +76,20 @@ from 0.596 ns to 0.342 ns before the mean (38 registers to none more than
 0.45 ns before it). The resizer's summary reports 1,116 hold buffers
 inserted in the tree step against run 26's 122, but the tree step's
 database holds 880 cells named as hold buffers against run 26's 980, most of
-them on scan data inputs in both runs; the summary's count is not
-comparable between the runs and is not taken as the figure.
+them on scan data inputs in both runs. The summary counts every insertion,
+including those that its journal takes back when a buffer worsens setup or
+slew, and in run 26 the count also fell from 754 to 8 within one pass. The
+buffers' names, numbered in the order made, give the real counts (read from
+each run's ``4_1_cts.odb`` and ``4_cts.odb``) in the table below.
+
+======= ============ ================ ============ =========
+Run     Step         Names made       Kept in db   Summary
+======= ============ ================ ============ =========
+26      tree         16692 to 17893   980 of 1202  122
+26      shift hold   17895 to 18129   211 of 235   235
+27      tree         16836 to 17951   880 of 1116  1116
+27      shift hold   17952 to 18183   208 of 232   232
+======= ============ ================ ============ =========
 
 ``make clock-report`` on run 27's final chip, with sign-off's extraction
 of each level, passes every budget. Registers of each group about their
@@ -306,13 +318,15 @@ its 24 items on run 26's netlists.
 - The repair round of the first pass had its logs overwritten by the
   second; the first pass's figures here come from its sign-off runs and
   from this record's probes.
-- The tree step's hold repair: the resizer's count (1,116 against 122) and
-  the database's (880 against 980) disagree; the cause was not looked into.
-- The chip bench's runs took 42 s at this run's sign-off against 40 s.
+- The chip bench's runs took 39.07 s together in the release run and
+  43.75 s in the record run (``rtl_simulation_s`` in each report), against
+  40 s, on the same commit and a loaded machine.
 - The block's own bench catches 26 of 30 mutants at a release, exactly the
-  bar; pep_beam mutant 28 of release 1.1's draw has neither a killing test
-  nor a proof, and chip mutants 95 and 99 survive without a test (within
-  the bar).
+  bar, and pep_beam mutant 28 of release 1.1's draw has neither a killing
+  test nor a proof. The chip's survivors 95 and 99 are the same changes as
+  release 1.1's chip mutants 95 and 98, and the proofs ``node_later`` and
+  ``leaf_marker`` show them equal on the current RTL (``make proofs`` on
+  this run's checkout, 20 of 20).
 - The output registers still sit about 1,050 um above their pads, and the
   root path's logic where global placement put it.
 - The tree step's register buffer repeats the shape of the clock library's

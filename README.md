@@ -56,7 +56,7 @@ sign-off's worst over its three corners unless a corner is named.
 | Clock skew (specification, section 13.6) | `clk` 0.50 ns, TDC 0.40 ns, blocks 0.30 ns | `clk` 0.415 ns at the slow corner (0.286 typical, 0.223 fast); TDC 0.315 and 0.308 ns; blocks +0.081 and +0.091 ns | 0.383 ns; 0.270 and 0.182 ns; +0.131 and +0.294 ns |
 | Throughput, frame close to new window | >= 100 Mevent/s, <= 272 cycles | met by the benches (sign-off `bench`) | 100 Mevent/s, 163 cycles |
 | Scan shift, four-state reset check | every bit, no control output unknown | chains of 4,822 and 4,821 bits, 0 wrong; passed | 4,491 cycles, 0 wrong; passed |
-| Mutants, general and control | 85% and 70% | pep_chip 96.7% and 80.0% (survivors 9 and 92 answered by the proofs `node_compare` and `finder_multiply`, 98 by `make mutant-faults`, 95 and 99 without a test); pep_beam 86.7% and 90.0% at the release (26 of 30, 18 of 20) | pep_chip 90% and 85%, pep_beam 90% and 90% |
+| Mutants, general and control | 85% and 70% | pep_chip 96.7% and 80.0% (survivors 9, 92, 95 and 99 answered by the proofs `node_compare`, `finder_multiply`, `node_later` and `leaf_marker`, 98 by `make mutant-faults`); pep_beam 86.7% and 90.0% at the release (26 of 30, 18 of 20) | pep_chip 90% and 85%, pep_beam 90% and 90% |
 | Memory self-test | run time, every planted fault found, function unchanged while idle | 5,140 cycles (chip), 10,256 (beam); every planted fault found on the final netlists (13 block and 16 chip cases); no unproved point against release 1.1 with the test idle at either level | no self-test |
 
 ## 3 Build, check and release
@@ -115,7 +115,7 @@ Open, each a row of signoff/pending or of run 27's record:
 |---|---|
 | `make signoff` from a clean clone | not run for 98fc25c: it rebuilds both levels from the RTL and took 343 minutes for release 1.0, more than was left of the session after the release run |
 | `mutant-answers` | pep_beam 28 of release 1.1's draw can be neither killed nor proved equal; pep_chip 98 is killed only by `make mutant-faults`; the block's own bench catches 26 of 30, exactly the bar, since its planted-fault bench does not count at a release |
-| Benches | the chip bench's runs took 42 s at run 27's sign-off against the 40 s they aim at (about 38 s on a quiet machine); the block's fault run, an extra bench, is left out of `gatesim` |
+| Benches | the chip bench's runs took 39.07 s together in run 27's release run and 43.75 s in its record run, against the 40 s they aim at, so the margin is the machine's load; the block's fault run, an extra bench, is left out of `gatesim` |
 | `clk` setup margin | +0.183 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; the placement is not changed |
 | Shift outputs | +0.210 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
 | Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed, and the FIFO input buffers repeat the pin walk of the driver moves (`duplicates`); merging them reruns both levels' tree steps |
