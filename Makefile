@@ -48,6 +48,7 @@ include flow/flow.mk
 include flow/release.mk
 include flow/selftest.mk
 include flow/mutants.mk
+include flow/record_xcheck.mk
 
 # -----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill, from the flow's GDS

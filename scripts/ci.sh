@@ -39,6 +39,12 @@ step "four-state reset check" \
 step "reset check rejects a missing reset" \
     make reset-xcheck-fault
 
+# Four-state record beats, and their rejection of pep_beam mutant 28
+step "four-state record check" \
+    make record-xcheck
+step "record check rejects the out-of-range candidate mutant" \
+    make record-xcheck-fault
+
 # Flow of the block through global placement
 step "pep_beam flow through placement" \
     make beam-place

@@ -46,6 +46,8 @@ step "scan shift through both chains" \
     make scan-shift SCAN_CHIP_NETLIST=build/pep_chip/results/6_final.v SCAN_BEAM_NETLIST=build/pep_beam/results/6_final.v
 step "four-state reset check" \
     make reset-xcheck
+step "four-state record check" \
+    make record-xcheck
 step "flat timing with pads" \
     make flat-timing
 step "utilization at the floorplan" \

@@ -8,7 +8,8 @@ Each mutant is one that sign-off drew, written back into the RTL text: the
 module is renamed with the suffix _mutant and each edit must match exactly
 once, so a change in the RTL stops the script. With --apply the mutants of
 BENCH_MUTANTS are written in place into a copy of rtl/ instead, for the
-planted-fault bench (scripts/mutant_faults.sh).
+planted-fault bench (scripts/mutant_faults.sh), and with --four-state those
+of FOUR_STATE_MUTANTS, for the record check (scripts/record_xcheck.sh).
 """
 import argparse
 import os
@@ -170,8 +171,21 @@ BENCH_MUTANTS = {
 }
 
 
-def apply(name, rtl):
-    _, files = BENCH_MUTANTS[name]
+# Mutants that Verilator cannot show, because it folds an out-of-range select
+# back into range. Each is applied to a copy of rtl/ for a four-state check in
+# Icarus, named here with its level.
+FOUR_STATE_MUTANTS = {
+    # pep_beam 28 of release 1.1: bit 1 of the record's candidate step
+    # inverted, so candidate 0 is followed by 3, outside CANDIDATES = 2
+    "record_candidate": ("beam", [("rtl/pep_record.v", [
+        ("                        candidate <= candidate + 3'd1;\n",
+         "                        candidate <= (candidate + 3'd1) ^ 3'd2;\n"),
+    ])]),
+}
+
+
+def apply(name, rtl, table=BENCH_MUTANTS):
+    _, files = table[name]
     texts = {}
     for path, edits in files:
         target = os.path.join(rtl, os.path.basename(path))
@@ -213,6 +227,7 @@ if __name__ == "__main__":
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--apply", metavar="NAME", choices=sorted(BENCH_MUTANTS))
     parser.add_argument("--bench-list", action="store_true")
+    parser.add_argument("--four-state", metavar="NAME", choices=sorted(FOUR_STATE_MUTANTS))
     args = parser.parse_args()
 
     if args.bench_list:
@@ -221,6 +236,9 @@ if __name__ == "__main__":
         sys.exit(0)
     if args.apply:
         apply(args.apply, args.rtl)
+        sys.exit(0)
+    if args.four_state:
+        apply(args.four_state, args.rtl, FOUR_STATE_MUTANTS)
         sys.exit(0)
 
     if not args.out:

@@ -56,7 +56,7 @@ sign-off's worst over its three corners unless a corner is named.
 | Clock skew (specification, section 13.6) | `clk` 0.50 ns, TDC 0.40 ns, blocks 0.30 ns | `clk` 0.415 ns at the slow corner (0.286 typical, 0.223 fast); TDC 0.315 and 0.308 ns; blocks +0.081 and +0.091 ns | 0.383 ns; 0.270 and 0.182 ns; +0.131 and +0.294 ns |
 | Throughput, frame close to new window | >= 100 Mevent/s, <= 272 cycles | met by the benches (sign-off `bench`) | 100 Mevent/s, 163 cycles |
 | Scan shift, four-state reset check | every bit, no control output unknown | chains of 4,822 and 4,821 bits, 0 wrong; passed | 4,491 cycles, 0 wrong; passed |
-| Mutants, general and control | 85% and 70% | pep_chip 96.7% and 80.0% (survivors 9, 92, 95 and 99 answered by the proofs `node_compare`, `finder_multiply`, `node_later` and `leaf_marker`, 98 by `make mutant-faults`); pep_beam 86.7% and 90.0% at the release (26 of 30, 18 of 20) | pep_chip 90% and 85%, pep_beam 90% and 90% |
+| Mutants, general and control | 85% and 70% | pep_chip 96.7% and 80.0% (survivors 9, 92, 95 and 99 answered by the proofs `node_compare`, `finder_multiply`, `node_later` and `leaf_marker`, 98 by `make mutant-faults`); pep_beam 86.7% and 90.0% at the release (26 of 30, 18 of 20), and release 1.1's beam mutant 28 killed by `make record-xcheck` | pep_chip 90% and 85%, pep_beam 90% and 90% |
 | Memory self-test | run time, every planted fault found, function unchanged while idle | 5,140 cycles (chip), 10,256 (beam); every planted fault found on the final netlists (13 block and 16 chip cases); no unproved point against release 1.1 with the test idle at either level | no self-test |
 
 ## 3 Build, check and release
@@ -66,12 +66,12 @@ and redo a stage only when the content of its inputs changes.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: benches, coverage and mutants of both levels, pep_beam through placement with its early sign-off and floorplan and scan check, pep_chip synthesis with its early sign-off, the four-state reset check |
+| `bash .ci/run` | the test command: benches, coverage and mutants of both levels, pep_beam through placement with its early sign-off and floorplan and scan check, pep_chip synthesis with its early sign-off, the four-state reset and record checks |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, the I/O timing table, every project check below and the hand-off views; hours |
 | `make beam-synth`, `beam-place`, `beam-final`, `beam-abstract` | pep_beam by stage to GDS, and its views |
 | `make chip-synth`, `chip-place`, `chip-cts`, `chip-grt`, `chip-route`, `chip-eco`, `chip-final`, `chip-gds` | pep_chip by stage; `chip-eco` is the repair round on the routed chip with its closure session, `chip-gds` adds seal ring, fill and the bond pads' exit metal |
 | `make views`, `pad-list`, `io-timing` | the hand-off views in build/views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), the pad list and bond plan, and the I/O timing table |
-| `make flat-timing`, `clock-report`, `scan-shift`, `reset-xcheck` | the whole chip in OpenSTA with pads and 10 pF, clock skew and insertion, both scan chains in Verilator, and the four-state reset simulation in Icarus |
+| `make flat-timing`, `clock-report`, `scan-shift`, `reset-xcheck`, `record-xcheck` | the whole chip in OpenSTA with pads and 10 pF, clock skew and insertion, both scan chains in Verilator, the four-state reset simulation and the block's record beats in Icarus |
 | `make utilization`, `current-density`, `io-supply-current`, `block-gds-check` | utilization at the floorplan, DC current density, the IO supplies' current, and each `pep_beam` copy in the chip GDS against the block's GDS |
 | `make beam-check`, `chip-check`, `pad-list-check`, `io-timing-check` | a placed level against its floorplan, spare-cell and scan targets, and the committed pad list and I/O timing table against the built ones |
 | `make selftest-faults`, `mutant-faults`, `proofs` | the self-test against planted SRAM faults, that bench on mutated RTL, and proofs for mutants that change nothing at a pin or register |
@@ -114,7 +114,7 @@ Open, each a row of signoff/pending or of run 27's record:
 | Item | Figure and cause |
 |---|---|
 | `make signoff` from a clean clone | not run for 98fc25c: it rebuilds both levels from the RTL and took 343 minutes for release 1.0, more than was left of the session after the release run |
-| `mutant-answers` | pep_beam 28 of release 1.1's draw can be neither killed nor proved equal; pep_chip 98 is killed only by `make mutant-faults`; the block's own bench catches 26 of 30, exactly the bar, since its planted-fault bench does not count at a release |
+| Mutants | the block's own bench catches 26 of 30 at a release, exactly the bar, since its planted-fault bench does not count there; pep_chip 98 and release 1.1's pep_beam 28 are killed only by the project's own runs (`make mutant-faults`, and the four-state `make record-xcheck`, since Verilator folds 28's out-of-range select back into range) |
 | Benches | the chip bench's runs took 39.07 s together in run 27's release run and 43.75 s in its record run, against the 40 s they aim at, so the margin is the machine's load; the block's fault run, an extra bench, is left out of `gatesim` |
 | `clk` setup margin | +0.183 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; the placement is not changed |
 | Shift outputs | +0.210 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
