@@ -44,6 +44,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 27   pep_chip  f16d181  record      -0.026    -0.049    +0.053     46        0    51.91% at floorplan
 27   pep_chip  98fc25c  release     +0.183    0         +0.050     46        0    51.91% at floorplan
 27   pep_beam  98fc25c  release     +0.698    0         +0.106     0         0    55.81% at floorplan
+28   pep_chip  98fc25c  signed off  +0.183    0         +0.050     46        0    51.91% at floorplan
+28   pep_beam  98fc25c  signed off  +0.698    0         +0.106     0         0    55.81% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -73,6 +75,9 @@ The records of the runs that changed the design are:
 * runs 21 and 22: r21_release_1_1.rst
 * runs 23 and 24: r24_release_1_2_first_pass.rst
 * run 25: r25_release_1_2_chip_pass.rst
+* run 26: r26_release_1_2_closure.rst
+* run 27: r27_release_1_2.rst
+* run 28: r28_release_1_2_rebuild.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -210,3 +215,8 @@ gave SIGNOFF PASS under ``--release`` at 98fc25c (the block on run 25's
 layout). Its overflow is global routing's (46 tracks), cleared in detailed
 routing.
 
+Run 28 is ``make signoff`` of 98fc25c in a fresh clone with an empty build
+folder (r28_release_1_2_rebuild.rst). Both levels were rebuilt from the RTL,
+every chip database equals run 27's byte for byte, and both levels gave
+SIGNOFF PASS with the extra DRC rules; the script ended with exit status 2
+on the IO supplies' current-density row alone ('tool:').

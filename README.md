@@ -24,17 +24,37 @@ the spare cells (specification, sections 16 and 11.8) to release 1.1. It
 is commit 98fc25c, built as run 27 (runs/r27_release_1_2.rst) from RTL
 frozen at 8e85293, and `signoff run --release` at that commit gave SIGNOFF
 PASS for `pep_beam` (30 checks) and `pep_chip` (33 checks), with the
-chip's figures recorded from run 27's final chip in the same commit. Not
-done: `make signoff` from a clean clone of 98fc25c with an empty build
-folder, so the release's rebuild from the committed files alone has not
-been seen yet (section 4). Release 1.1 (df3e35e, run 22) is the release
-before it. runs/history.rst keeps the status text of earlier READMEs.
+chip's figures recorded from run 27's final chip in the same commit.
+`make signoff` from a clean clone of 98fc25c with an empty build folder
+(run 28, runs/r28_release_1_2_rebuild.rst) ran from 18:05:16 to 21:21:21
+UTC on 2026-12-26 and gave SIGNOFF PASS for both levels, with every
+database of the chip's flow byte for byte run 27's. It ended with exit
+status 2 because `make current-density` fails on the IO supplies, the one
+'tool:' row (section 4); its other 17 steps passed. `signoff run
+--release` on the same build then gave SIGNOFF PASS for both levels, with
+every figure run 27's but the bench times. Release 1.1 (df3e35e,
+run 22) is the release before it. runs/history.rst keeps the status text of
+earlier READMEs.
+
+Run 28's `make signoff` printed these verdicts, in its order:
+
+| Step | Verdict |
+|---|---|
+| pep_beam to GDS and its views; pep_chip to GDS, seal ring and fill; pad list | PASS |
+| `signoff run` pep_beam | PASS: SIGNOFF PASS, 30 checks passed, `frozen`, `rebuilt`, `levels` and `faults` not applicable |
+| pep_chip netlist and extraction (`--only parasitics`); I/O timing table | PASS |
+| `signoff run` pep_chip | PASS: SIGNOFF PASS, 33 checks passed (DRC with the kit's extra rules, 863 rules and density), `frozen` not applicable |
+| scan shift, four-state reset check, flat timing, utilization, clock report | PASS |
+| DC current density | FAIL: no current files for IOVDD and IOVSS ('tool:'); VDD and VSS of both levels pass |
+| IO supply current, pep_beam geometry in the chip GDS, committed pad list, committed I/O timing table, hand-off views | PASS |
 
 ## 2 Targets and results
 
 The table holds the targets of the limits files in signoff/ and of the
 requirements against run 27 (release 1.2) and run 22 (release 1.1). Run 27
-keeps run 25's block, which its release run judged again. Slack is
+keeps run 25's block, which its release run judged again, and run 28
+rebuilt both levels from a clean clone with every figure equal but the
+bench times. Slack is
 sign-off's worst over its three corners unless a corner is named.
 
 | Target | Limit | Release 1.2, run 27 | Release 1.1, run 22 |
@@ -109,13 +129,12 @@ takes a slew buffer after routing, no register hangs on an upper tree net
 (`make clock-report` passes), and the repair round's extraction now weighs
 the wires as sign-off does, so its last view equals sign-off's.
 
-Open, each a row of signoff/pending or of run 27's record:
+Open, each a row of signoff/pending or of the records of runs 27 and 28:
 
 | Item | Figure and cause |
 |---|---|
-| `make signoff` from a clean clone | not run for 98fc25c: it rebuilds both levels from the RTL and took 343 minutes for release 1.0, more than was left of the session after the release run |
 | Mutants | the block's own bench catches 26 of 30 at a release, exactly the bar, since its planted-fault bench does not count there; pep_chip 98 and release 1.1's pep_beam 28 are killed only by the project's own runs (`make mutant-faults`, and the four-state `make record-xcheck`, since Verilator folds 28's out-of-range select back into range) |
-| Benches | the chip bench's runs took 39.07 s together in run 27's release run and 43.75 s in its record run, against the 40 s they aim at, so the margin is the machine's load; the block's fault run, an extra bench, is left out of `gatesim` |
+| Benches | the chip bench's runs took 39.07 s together in run 27's release run, 43.75 s in its record run, 39.52 s in run 28's `make signoff` and 50.42 s in its release run beside other runs, against the 40 s they aim at; 95% of the simulated time is SPI frames at 10 MHz and TDC shots 25 us apart (run 28's record, section 3); the block's fault run, an extra bench, is left out of `gatesim` |
 | `clk` setup margin | +0.183 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; the placement is not changed |
 | Shift outputs | +0.210 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
 | Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed, and the FIFO input buffers repeat the pin walk of the driver moves (`duplicates`); merging them reruns both levels' tree steps |
