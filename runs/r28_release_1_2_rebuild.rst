@@ -154,7 +154,8 @@ IOVDD, IOVSS', and it wrote current files for VDD and VSS only, so the
   signoff`` ends with exit status 2, as in release 1.1's clean run.
 - The chip bench's runs are about 38 to 40 s together beside one flow
   run, against 40 s, and took 50.42 s in run 28's chip release run on a
-  busier machine (section 3).
+  busier machine (section 3); the row ``bench-time`` of signoff/pending
+  keeps these figures.
 - The block's own bench catches 26 of 30 mutants at a release, exactly the
   bar.
 - The clk root path (+0.183 ns), the output registers' distance from their
