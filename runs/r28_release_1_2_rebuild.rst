@@ -147,6 +147,19 @@ Its notes still read 'not analysed, since they feed no logic cell or macro:
 IOVDD, IOVSS', and it wrote current files for VDD and VSS only, so the
 'tool:' row stays and ``make io-supply-current`` stands in.
 
+Placement script
+----------------
+
+The two loops of the chip's placement script that walk the FIFO input pins
+(the driver moves and the input buffers) and its two net-pin procedures
+are now one procedure each. With the script changed, placement and the
+tree step were run again in a copy of run 28's build folder at 8 threads:
+``3_place.odb``, ``4_1_cts.odb`` and ``4_cts.odb`` equal run 28's byte for
+byte, and the script printed the same counts (312 drivers moved, 144 input
+and 153 output pins buffered). The later stages were not run again. Since
+the stages hash their inputs, ``make`` at a commit with this script
+redoes the chip from placement on.
+
 4 Not run or open
 =================
 
@@ -159,5 +172,5 @@ IOVDD, IOVSS', and it wrote current files for VDD and VSS only, so the
 - The block's own bench catches 26 of 30 mutants at a release, exactly the
   bar.
 - The clk root path (+0.183 ns), the output registers' distance from their
-  pads and the repeated code of the tree step and placement scripts stay as
+  pads and the repeated code of the tree step's register buffer stay as
   run 27's record gives them.

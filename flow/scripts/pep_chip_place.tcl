@@ -19,24 +19,48 @@ proc ::pep_sta_pin { iterm } {
     return $pin
 }
 
-proc ::pep_net_loads { net } {
-    set loads {}
+proc ::pep_net_pins { net output } {
+    set pins {}
     foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-            lappend loads $iterm
+        if { $output ? [$iterm isOutputSignal] : [$iterm isInputSignal] } {
+            lappend pins $iterm
         }
     }
-    return $loads
+    return $pins
+}
+
+proc ::pep_net_loads { net } {
+    return [pep_net_pins $net 0]
 }
 
 proc ::pep_net_drivers { net } {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-            lappend drivers $iterm
+    return [pep_net_pins $net 1]
+}
+
+# FIFO input pins on a signal net of one driver, as {fifo pin driver}
+proc ::pep_fifo_inputs { fifos } {
+    set inputs {}
+    foreach fifo $fifos {
+        foreach iterm [$fifo getITerms] {
+            set net [$iterm getNet]
+            if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+                continue
+            }
+            set drivers [pep_net_drivers $net]
+            if { [llength $drivers] == 1 } {
+                lappend inputs [list $fifo $iterm [lindex $drivers 0]]
+            }
         }
     }
-    return $drivers
+    return $inputs
+}
+
+# Pin centre in x, and whether the pin lies on the macro's north edge
+proc ::pep_pin_edge { iterm box units } {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set north [expr { [$pin_box yMax] >= [$box yMax] - $units }]
+    return [list $pin_x $north]
 }
 
 set fifos {}
@@ -61,44 +85,33 @@ if { [llength $fifos] != 8 } {
 # that macro's pin edge, above its pin, before the cells are legalized.
 set edge_gap [expr { round(1.0 * $units) }]
 set moved 0
-foreach fifo $fifos {
-    set box [$fifo getBBox]
-    foreach iterm [$fifo getITerms] {
-        set net [$iterm getNet]
-        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-            continue
-        }
-        set drivers [pep_net_drivers $net]
-        if { [llength $drivers] != 1 } {
-            continue
-        }
-        set driver [[lindex $drivers 0] getInst]
-        set master [$driver getMaster]
-        if { [$master isBlock] || [$master isPad] || [string match "sg13g2_tie*" [$master getName]]
-             || [$driver getPlacementStatus] ne "PLACED" } {
-            continue
-        }
-        set only_this 1
-        foreach load [pep_net_loads $net] {
-            if { [$load getInst] ne $fifo } {
-                set only_this 0
-            }
-        }
-        if { !$only_this } {
-            continue
-        }
-        set pin_box [$iterm getBBox]
-        set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-        set north [expr { [$pin_box yMax] >= [$box yMax] - $units }]
-        set x [expr { $pin_x - [$master getWidth] / 2 }]
-        set y [expr { $north ? [$box yMax] + $edge_gap : [$box yMin] - $edge_gap - [$master getHeight] }]
-        lassign [$driver getLocation] old_x old_y
-        if { abs($old_x - $x) + abs($old_y - $y) < 10 * $units } {
-            continue
-        }
-        $driver setLocation [expr { round($x) }] [expr { round($y) }]
-        incr moved
+foreach input [pep_fifo_inputs $fifos] {
+    lassign $input fifo iterm driver_pin
+    set driver [$driver_pin getInst]
+    set master [$driver getMaster]
+    if { [$master isBlock] || [$master isPad] || [string match "sg13g2_tie*" [$master getName]]
+         || [$driver getPlacementStatus] ne "PLACED" } {
+        continue
     }
+    set only_this 1
+    foreach load [pep_net_loads [$iterm getNet]] {
+        if { [$load getInst] ne $fifo } {
+            set only_this 0
+        }
+    }
+    if { !$only_this } {
+        continue
+    }
+    set box [$fifo getBBox]
+    lassign [pep_pin_edge $iterm $box $units] pin_x north
+    set x [expr { $pin_x - [$master getWidth] / 2 }]
+    set y [expr { $north ? [$box yMax] + $edge_gap : [$box yMin] - $edge_gap - [$master getHeight] }]
+    lassign [$driver getLocation] old_x old_y
+    if { abs($old_x - $x) + abs($old_y - $y) < 10 * $units } {
+        continue
+    }
+    $driver setLocation [expr { round($x) }] [expr { round($y) }]
+    incr moved
 }
 puts "pep_chip_place: $moved FIFO input drivers moved onto their pin edge"
 
@@ -113,34 +126,23 @@ puts "pep_chip_place: $moved FIFO input drivers moved onto their pin edge"
 # has no stronger size therefore gets a buf_2 on the pin edge now.
 set input_buffers 0
 set weak_masters {}
-foreach fifo $fifos {
-    set box [$fifo getBBox]
-    foreach iterm [$fifo getITerms] {
-        set net [$iterm getNet]
-        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-            continue
-        }
-        set drivers [pep_net_drivers $net]
-        if { [llength $drivers] != 1 } {
-            continue
-        }
-        set master [[[lindex $drivers 0] getInst] getMaster]
-        set name   [$master getName]
-        if { [$master getType] ne "CORE" || ![regexp {^(sg13g2_[a-z0-9]+)_1$} $name -> base]
-             || [string match "sg13g2_tie*" $name]
-             || [[ord::get_db] findMaster ${base}_2] ne "NULL" } {
-            continue
-        }
-        dict incr weak_masters $name
-        set pin_box [$iterm getBBox]
-        set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-        set north [expr { [$pin_box yMax] >= [$box yMax] - $units }]
-        set y [expr { $north ? [$box yMax] + 2 * $edge_gap : [$box yMin] - 2 * $edge_gap }]
-        incr input_buffers
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pep_sta_pin $iterm]] \
-            -location [list [expr { $pin_x / $units }] [expr { $y / $units }]] \
-            -buffer_name fifo_input_$input_buffers -net_name fifo_input_net_$input_buffers
+foreach input [pep_fifo_inputs $fifos] {
+    lassign $input fifo iterm driver_pin
+    set master [[$driver_pin getInst] getMaster]
+    set name   [$master getName]
+    if { [$master getType] ne "CORE" || ![regexp {^(sg13g2_[a-z0-9]+)_1$} $name -> base]
+         || [string match "sg13g2_tie*" $name]
+         || [[ord::get_db] findMaster ${base}_2] ne "NULL" } {
+        continue
     }
+    dict incr weak_masters $name
+    set box [$fifo getBBox]
+    lassign [pep_pin_edge $iterm $box $units] pin_x north
+    set y [expr { $north ? [$box yMax] + 2 * $edge_gap : [$box yMin] - 2 * $edge_gap }]
+    incr input_buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pep_sta_pin $iterm]] \
+        -location [list [expr { $pin_x / $units }] [expr { $y / $units }]] \
+        -buffer_name fifo_input_$input_buffers -net_name fifo_input_net_$input_buffers
 }
 puts "pep_chip_place: $input_buffers FIFO input pins buffered on their pin edge (drivers without a stronger size: $weak_masters)"
 

@@ -137,7 +137,7 @@ Open, each a row of signoff/pending or of the records of runs 27 and 28:
 | `bench-time` | the chip bench's runs took 39.07 s together in run 27's release run, 43.75 s in its record run, 39.52 s in run 28's `make signoff` and 50.42 s in its release run beside other runs, against the 40 s they aim at; 95% of the simulated time is SPI frames at 10 MHz and TDC shots 25 us apart (run 28's record, section 3); the block's fault run, an extra bench, is left out of `gatesim` |
 | `clk` setup margin | +0.183 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; the placement is not changed |
 | Shift outputs | +0.210 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
-| Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed, and the FIFO input buffers repeat the pin walk of the driver moves (`duplicates`); merging them reruns both levels' tree steps |
+| Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed (`duplicates`); merging them reruns both levels' tree steps. The placement script's FIFO pin walk is one procedure now, and its placement and tree-step databases equal run 28's byte for byte (run 28's record, section 3) |
 | `current-density` | 'tool:' sign-off writes no current file for IOVDD and IOVSS; VDD and VSS pass, `make io-supply-current` stands in |
 
 ## 5 Older releases
