@@ -49,10 +49,6 @@ include flow/release.mk
 include flow/selftest.mk
 include flow/mutants.mk
 include flow/record_xcheck.mk
-include flow/eco.mk
-include flow/eco_checks.mk
-include flow/eco_layers.mk
-include flow/eco_scan.mk
 
 # -----------------------------------------------------------------------------
 # Chip GDS with seal ring and fill, from the flow's GDS
@@ -529,9 +525,11 @@ io-timing-check-fault:
 # Each proof compares a mutated module with release 1.1's own (and runs on
 # the current RTL with --rtl rtl); proofs-fault gives each proof a change
 # that shows at its outputs, which every proof must reject. The self-test
-# controller's proofs need release 1.2's RTL, so they run on it alone.
+# controller's proofs need release 1.2's RTL and the hub's status mask
+# proof release 1.3's, so they run on the current RTL alone.
 PROOFS_1_2 := mbist_position mbist_pins
-PROOFS_1_1 := $(filter-out $(PROOFS_1_2),$(basename $(notdir $(wildcard tests/proofs/*.sby))))
+PROOFS_1_3 := hub_status_mask
+PROOFS_1_1 := $(filter-out $(PROOFS_1_2) $(PROOFS_1_3),$(basename $(notdir $(wildcard tests/proofs/*.sby))))
 
 proofs:
 	rm -rf build/proofs/rtl-1.1 && mkdir -p build/proofs/rtl-1.1
@@ -544,6 +542,30 @@ proofs-fault:
 	set -o pipefail ; git archive df3e35e rtl | tar -x -C build/proofs/rtl-1.1
 	bash tests/proofs/run.sh --bad --rtl build/proofs/rtl-1.1/rtl build/proofs/bad $(PROOFS_1_1)
 	bash tests/proofs/run.sh --bad --rtl rtl build/proofs/bad-current $(PROOFS_1_2)
+
+# The CONTROL[4] status mask proof beside the hub's mutant proof, on the
+# current RTL alone
+.PHONY: hub-proof
+
+hub-proof:
+	TMPDIR=/tmp bash tests/proofs/run.sh --rtl rtl build/proofs/hub hub_status_mask hub_select
+
+# The status mask proof must fail on a hub that takes STATUS[10] or
+# STATUS[2] off the pin as well, on one that takes nothing off it, and on
+# one that keeps STATUS[10] or STATUS[2] clear while CONTROL[4] is set.
+.PHONY: hub-proof-fault
+
+hub-proof-fault:
+	@status=0 ; \
+	for hub in $$($(PYTHON) scripts/eco_bad_hub.py --list) ; do \
+	    out=build/proofs/bad_hub_$$hub ; \
+	    rm -rf $$out && mkdir -p $$out && cp -r rtl $$out/rtl ; \
+	    $(PYTHON) scripts/eco_bad_hub.py $$hub $$out/rtl || { status=1 ; continue ; } ; \
+	    echo "=== hub $$hub" ; \
+	    TMPDIR=/tmp bash tests/proofs/run.sh --bad --rtl $$out/rtl $$out hub_status_mask || status=1 ; \
+	    grep -m 1 "failed assertion" $$out/hub_status_mask.log | sed 's/.*summary: *//' ; \
+	done ; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Spare cell clusters of both levels, by region

@@ -186,8 +186,9 @@ set_false_path -hold -from [get_clocks tdc_b_clk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tdc_b_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tdc_b_clk]
 
-# SPI: the access toggle with its held address and data, and spi_cs_n, into
-# the core through synchronizers, bounded for the same reason.
+# SPI: the access toggle with its held address and data into the core
+# through synchronizers, bounded for the same reason. spi_cs_n only resets
+# the SCK shifter and reaches no core register.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 

@@ -50,3 +50,26 @@ selftest-faults-fault:
 	    fi ; \
 	done ; \
 	exit $$status
+
+# With CONTROL[4] set, the bench must reject a hub that takes STATUS[10]
+# off the pin or keeps it clear, and on the pin check rather than on a build
+# or a report.
+.PHONY: selftest-faults-hub-fault
+
+selftest-faults-hub-fault:
+	@status=0 ; \
+	for hub in pin_bist store_bist ; do \
+	    out=$(SELFTEST_DIR)_bad_hub/$$hub ; \
+	    rm -rf $$out && mkdir -p $$out && cp -r rtl $$out/rtl ; \
+	    $(PYTHON) scripts/eco_bad_hub.py $$hub $$out/rtl || { status=1 ; continue ; } ; \
+	    log=$$out/fifo_stuck0.log ; \
+	    if SELFTEST_WORK_DIR=$$out bash scripts/selftest_faults.sh \
+	            --level chip --view rtl --rtl $$out/rtl fifo_stuck0 > $$log 2>&1 ; then \
+	        echo "self-test bench passed hub $$hub" ; status=1 ; \
+	    elif grep "error: status pin 0 with CONTROL\[4\] set after a failed FIFO test" $$log ; then \
+	        echo "self-test bench rejected hub $$hub, as it must" ; \
+	    else \
+	        cat $$log ; echo "self-test bench failed hub $$hub, but not on the status pin" ; status=1 ; \
+	    fi ; \
+	done ; \
+	exit $$status

@@ -31,6 +31,12 @@ CHIP_RESET = {
     0x08: 16,
 }
 
+# Global registers narrower than 16 bits. CONTROL[4] takes the marker-missing
+# bits off the status pin.
+CHIP_WIDTH = {
+    0x01: 0x001F,
+}
+
 BEAM_RESET = {
     0: 0x4000,
     1: 4,
@@ -186,8 +192,10 @@ class Beam:
     def marker(self, tag, channel):
         """A frame closes on one marker from each channel with one tag.
 
-        A marker of the open frame's tag, or one whose tag differs from the set
-        being gathered, is a tag error; the latter restarts the set. The beam
+        A marker of the open frame's tag, one whose tag differs from the set
+        being gathered, or a second marker of a channel already in that set, is
+        a tag error while a frame is open; the second restarts the set and the
+        others are ignored. The beam
         takes a same-tag marker as a repeat only within 58.5 us of the frame's
         opening. The model keeps no time, and the generated cases hold no port
         over the 4k + 3 strobes that would bring a same-tag set back later.
@@ -195,7 +203,8 @@ class Beam:
         bit      = 1 << channel
         repeated = self.started and tag == self.open_tag
         restart  = self.pending_mask != 0 and tag != self.pending_tag
-        if self.started and (repeated or restart):
+        duplicate = not restart and self.pending_mask & bit != 0
+        if self.started and (repeated or restart or duplicate):
             self.registers[BEAM_STATUS] |= 0x1
         if repeated:
             return
@@ -326,12 +335,19 @@ class Chip:
         elif 0x20 <= address < 0x30 and address % 2 == 0:
             self.registers[address] = value & 0x1FF
         else:
-            self.registers[address] = value & 0xFFFF
+            self.registers[address] = value & CHIP_WIDTH.get(address, 0xFFFF)
 
     def read(self, address):
         if 0x40 <= address < 0x60:
             return self.beams[(address >> 4) - 4].registers.get(address & 0xF, 0)
         return self.registers.get(address, 0)
+
+    def status_pin(self):
+        """Level of the status pin: any STATUS bit, but STATUS[9:8] while CONTROL[4] is set."""
+        bits = self.registers[0x03] & 0x7FF
+        if self.registers[0x01] & 0x10:
+            bits &= ~0x300
+        return int(bits != 0)
 
     def substitutes(self, words, shots):
         """Substitute markers of one port as (send time in ns, word, True)."""

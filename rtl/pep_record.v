@@ -67,9 +67,7 @@ module pep_record #(
     // is low from the start sees no reset edge.
     wire        sequence_clk;
     wire        divider_clk;
-    wire        step_clk;
     wire        divider_enable;
-    wire        step_enable;
 
     pep_clock_gate u_sequence_gate (
         .clk         (clk),
@@ -83,13 +81,6 @@ module pep_record #(
         .enable      (divider_enable),
         .test_enable (test_mode),
         .gated_clk   (divider_clk)
-    );
-
-    pep_clock_gate u_step_gate (
-        .clk         (clk),
-        .enable      (step_enable),
-        .test_enable (test_mode),
-        .gated_clk   (step_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -167,47 +158,34 @@ module pep_record #(
     // ------------------------------------------------------------------------
     // Recentring step
     // ------------------------------------------------------------------------
-    // Three register stages settle while the divider runs.
+    // The step is combinational from the best bin and the registers, so the
+    // update takes WIN_START, WIN_SHIFT and STEP_LIMIT as they are at its
+    // own edge, and a write one to three edges before it is not lost.
     wire [8:0]  best_offset = {1'b0, list_bin[7:0]} - 9'd128;
     wire [23:0] best_scaled = {{15{best_offset[8]}}, best_offset} << win_shift;
 
-    reg  [19:0] step_raw;
-    reg  [17:0] step;
-    reg  [17:0] step_next;
-    reg  [15:0] start_next;
-
     wire [20:0] limit      = {5'b00000, step_limit};
-    wire [20:0] raw_wide   = {step_raw[19], step_raw};
+    wire [20:0] raw_wide   = {best_scaled[23], best_scaled[23:4]};
     wire        above      = ~raw_wide[20] & (raw_wide > limit);
     wire        beneath    = raw_wide[20] & ((21'd0 - raw_wide) > limit);
+
+    reg  [17:0] step;
     wire [17:0] target     = {2'b00, win_start} + step;
 
     always @(*) begin
         if (above)
-            step_next = limit[17:0];
+            step = limit[17:0];
         else if (beneath)
-            step_next = 18'd0 - limit[17:0];
+            step = 18'd0 - limit[17:0];
         else
-            step_next = raw_wide[17:0];
+            step = raw_wide[17:0];
 
         if (target[17])
-            start_next = 16'd0;
+            recenter_start = 16'd0;
         else if (target[16])
-            start_next = 16'hFFFF;
+            recenter_start = 16'hFFFF;
         else
-            start_next = target[15:0];
-    end
-
-    // The stages follow the list and the registers, which change once a
-    // frame, so the clock runs only while a stage would take a new value.
-    assign step_enable = (step_raw != best_scaled[23:4])
-                       | (step != step_next)
-                       | (recenter_start != start_next);
-
-    always @(posedge step_clk) begin
-        step_raw       <= best_scaled[23:4];
-        step           <= step_next;
-        recenter_start <= start_next;
+            recenter_start = target[15:0];
     end
 
     // ------------------------------------------------------------------------

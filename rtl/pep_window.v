@@ -82,6 +82,9 @@ module pep_window (
     wire        frame_recent = frame_age != REPEAT_WINDOW;
     wire        repeated     = frame_open & frame_recent & (in_tag == open_tag);
     wire        restart     = (pending_mask != 4'd0) & (in_tag != pending_tag);
+    // A second marker of a channel already in the set being collected
+    // leaves the set as it is; while a frame is open it is a tag error.
+    wire        duplicate   = ~restart & ((pending_mask & channel_bit) != 4'd0);
     wire [3:0]  next_mask   = pending_mask | channel_bit;
     wire        complete    = marker & ~repeated & ~restart & (next_mask == 4'hF);
     wire        first_open  = complete & ~frame_open;
@@ -127,7 +130,7 @@ module pep_window (
             record_overrun <= 1'b0;
         end else begin
             frame_close    <= close;
-            tag_error      <= marker & frame_open & (repeated | restart);
+            tag_error      <= marker & frame_open & (repeated | restart | duplicate);
             record_overrun <= overrun;
 
             // The finder's busy rises two cycles after the close decision,

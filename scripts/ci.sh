@@ -33,15 +33,11 @@ step "pep_beam lock, design, bench, coverage, mutants" \
 step "pep_chip lock, design, bench, coverage, mutants" \
     signoff run signoff/pep_chip.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/pep_chip.ci
 
-# ECO 1's patched RTL and bench, its mutants, and the register hub proof
-step "ECO 1 patched sources" \
-    make eco-src
-step "pep_chip_eco lock, design, bench, coverage, mutants" \
-    signoff run signoff/pep_chip_eco.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/pep_chip_eco.ci
-step "ECO 1 register hub proof" \
-    make eco-proofs
+# CONTROL[4] status mask proof, and its rejection of wrong masks
+step "register hub status mask proof" \
+    make hub-proof
 step "hub proof rejects wrong status masks" \
-    make eco-proofs-fault
+    make hub-proof-fault
 
 # Four-state reset check, and its rejection of a missing reset
 step "four-state reset check" \

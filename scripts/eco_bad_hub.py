@@ -4,9 +4,9 @@
 # =============================================================================
 """Edits pep_reg_hub.v of a patched rtl/ copy in place with one wrong mask.
 
-make eco-proofs-fault runs the status mask proof on each of these hubs, and
+make hub-proof-fault runs the status mask proof on each of these hubs, and
 the proof must fail on every one. Each edit must match exactly once, so a
-change of ECO 1's RTL patch stops the script rather than leaving a hub as
+change of the hub's status mask stops the script rather than leaving a hub as
 it is.
 """
 import argparse

@@ -69,52 +69,6 @@ step "committed I/O timing table" \
 step "hand-off views" \
     make views
 
-# ECO 1 on release 1.2's chip: the patched sources and their synthesis, the
-# metal-only change, sign-off of the changed chip and the checks that read
-# it. pep_beam is release 1.2's block, signed off above.
-step "ECO 1 patched sources and synthesis" \
-    make eco-src eco-synth
-step "ECO 1 on release 1.2's routed chip, seal ring and fill" \
-    make eco-chip eco-gds
-step "ECO 1 pad list" \
-    make eco-pad-list
-step "pep_chip_eco netlist and extraction" \
-    signoff run signoff/pep_chip_eco.toml -j "$jobs" --only parasitics --out build/signoff/pep_chip_eco.rc
-step "ECO 1 I/O timing table" \
-    make eco-io-timing
-step "signoff pep_chip_eco" \
-    signoff run signoff/pep_chip_eco.toml -j "$jobs" --out build/signoff/pep_chip_eco
-step "ECO 1 against release 1.2, CONTROL[4] in reset" \
-    make eco-equiv-1-2
-step "ECO 1 layers against release 1.2's GDS" \
-    make eco-layer-compare
-step "ECO 1 scan shift through both chains" \
-    make eco-scan-shift
-step "ECO 1 floorplan, spare and scan check" \
-    make eco-chip-check
-step "ECO 1 four-state reset check" \
-    make eco-reset-xcheck
-step "ECO 1 flat timing with pads" \
-    make eco-flat-timing
-step "ECO 1 clock skew and insertion delay" \
-    make eco-clock-report
-step "ECO 1 DC current density" \
-    make eco-current-density
-step "ECO 1 IO supply current" \
-    make eco-io-supply-current
-step "ECO 1 pep_beam geometry in the chip GDS" \
-    make eco-block-gds-check
-step "ECO 1 committed pad list" \
-    make eco-pad-list-check
-step "ECO 1 committed I/O timing table" \
-    make eco-io-timing-check
-step "ECO 1 planted-fault bench" \
-    make eco-selftest-faults
-step "ECO 1 register hub proof" \
-    make eco-proofs
-step "ECO 1 hand-off views" \
-    make eco-views
-
 for line in "${results[@]}" ; do
     echo "$line"
 done
