@@ -10,14 +10,15 @@ photon-counting altimeter, one chip per beam pair. It takes the event words
 of two TDC chips on two 50 MHz DDR ports, merges them in time order,
 histograms each beam over each laser shot and sends surface records and a
 rate-limited event stream on a 35 MHz DDR output port. SPI holds the
-configuration. The die is IHP SG13G2, 3,240 x 2,095.92 um with 58 pads, and
-the core runs at 140 MHz.
+configuration. The die is IHP SG13G2, 3,240 x 2,166.84 um with 58 pads
+(run 27), and the core runs at 140 MHz.
 
 The pins, formats and registers are those of the Kuantan-PEP specification,
 sections 2 to 10, and the behaviour at the pins is that of the Kuantan-PEP
-interface description. No figure in these notes has been measured on
-silicon. They come from sign-off analyses and simulation of the routed
-design, and run numbers are those of the Kuantan-PEP run table.
+interface description. The figures in these notes are those of release 1.2,
+the signed-off release, unless a release is named. No figure has been
+measured on silicon. They come from sign-off analyses and simulation of the
+routed design, and run numbers are those of the Kuantan-PEP run table.
 
 2 Supplies and pads
 ===================
@@ -61,8 +62,8 @@ is an ``sg13g2_IOPadOut30mA`` (specification, section 14.5). Each pad has a
 70 x 70 um bond pad outside its cell, joined to it by 4 um of exit metal
 (specification, section 11.1). The bond pad centres are listed in the pad
 list. The pin budgets are those of the specification, section 14, and
-every one of them is met in flat timing with the pads and 10 pF loads (run
-16, the I/O timing table of the interface description, section 9).
+every one of them is met in flat timing with the pads and 10 pF loads (runs
+27 and 28, the I/O timing table of the interface description, section 9).
 
 3 Clocks
 ========
@@ -158,7 +159,7 @@ Step Event                                           Requirement or time
 While ``rst_n`` is low, ``out_clk``, ``out_valid``, ``out_data``,
 ``spi_miso`` and ``status`` are low, TDC words are ignored and not counted,
 and SPI frames are ignored. The four-state reset simulation finds no control
-output unknown after reset (run 15).
+output unknown after reset (runs 27 and 28).
 
 After a core pipeline or port receiver reset, the shot that is current at
 the release is lost as well as the shots during the reset. The core pipeline
@@ -188,9 +189,9 @@ Step Access Register         Address      Data
 3    write  LATE             0x04         TDC latency bound in coarse ticks
                                           (reset 16)
 4    write  FLOOR_IDLE       0x05         port cycles before a floor (reset 16)
-5    write  STOP_TIMEOUT,    0x06 to 0x08 stop timeout and token bucket
-            EVENT_RATE,
-            EVENT_BURST
+5    write  STOP_TIMEOUT,    0x06 to 0x08 stop timeout, in the range of the
+            EVENT_RATE,                   specification, section 5.4, and
+            EVENT_BURST                   token bucket
 6    write  GAIN_i,          0x20 to 0x2F calibration of leaf i, ``GAIN`` at most 65
             OFFSET_i
 7    write  beam A settings  0x40 to 0x45 WIN_START, WIN_SHIFT, THR_SCALE,
@@ -208,13 +209,14 @@ lost.
 
 Merging starts with the first ``shot`` strobe after step 9. The four markers
 of that shot on each port open the first frame of the port's beam, which
-sends no record. The markers of the next shot close that frame, and each beam sends its first
-record within 272 core cycles (1.943 us) of the frame's last marker leaving
-the merge root. The ``pep_beam`` testbench measured 163 cycles at most. With
-``CANDIDATES`` = 2 a record packet is a header and 11 beats, beam A's first,
-and its ``FRAME_COUNT`` beat reads 1. RECORDS_SENT (0x0C) counts the
-packets. In-window events of an open frame leave as event packets within the
-rate limit of the specification, section 7.3.
+sends no record. The markers of the next shot close that frame, and each
+beam sends its first record within 272 core cycles (1.943 us) of the
+frame's last marker leaving the merge root. The ``pep_beam`` testbench
+measured 163 cycles at most (run 27). With ``CANDIDATES`` = 2 a record
+packet is a header and 11 beats, beam A's first, and its ``FRAME_COUNT``
+beat reads 1. RECORDS_SENT (0x0C) counts the packets. In-window events of
+an open frame leave as event packets within the rate limit of the
+specification, section 7.3.
 
 Release 1.3 adds CONTROL[4], which takes the marker-missing bits STATUS[9:8]
 off the ``status`` pin (specification, section 9). Under high background the
@@ -230,55 +232,33 @@ them there.
 6 Power
 =======
 
-Release 1.1 (run 22) gates the clocks of the register groups that hold their
-value in most cycles (specification, section 12.2). Its sign-off power
-figure for the sustained workload is 57.26 mW, against release 1.0's
-99.72 mW (run 18). It is the power of the routed chip in ``func`` at the
-typical corner (1.20 V, 3.3 V, 25 C) with extracted parasitics, using the
-activity of the chip testbench's workload run (``test=workload``) on the
-chip's netlist, averaged over the whole 303.0 us of that run (17.35 uJ). In
-that run ``clk`` runs at 140 MHz throughout, and both TDC ports send at the
-full 50 M words/s without a break from 20.04 us to 145.12 us, over five
-shots 25 us apart (``tdc_x_valid`` high 41.3% of the run). The workload,
-the corner and the counting of each ``pep_beam`` are those of release 1.0,
-so the two releases compare.
+Release 1.2's sign-off power for the sustained workload is 58.96 mW (run 27,
+the same in run 28), against a goal of 70 mW. It is the power of the routed
+chip in ``func`` at the typical corner (1.20 V, 3.3 V, 25 C) with extracted
+parasitics, using the activity of the chip testbench's workload run
+(``test=workload``) on the chip's netlist, averaged over the whole 303.0 us
+of that run. In that run ``clk`` runs at 140 MHz throughout, and both TDC
+ports send at the full 50 M words/s without a break from 20.04 us to
+145.12 us, over five shots 25 us apart (``tdc_x_valid`` high 41.3% of the
+run). The self-test stays idle.
 
-The figure divides into sign-off's groups as listed below. The traffic
-window is the interval in which the ports send, measured by the same check
-on that interval alone. The rest of the run is the whole run's energy less
-the traffic window's, over the remaining 177.9 us.
+The two ``pep_beam`` blocks count with 6.534 mW each, the figure of the
+block's own sign-off on its own testbench's workload (run 25's block, judged
+again in run 27), not with the chip run's activity. Glitch power is left
+out, because the activity comes from a simulation without cell delays. The
+workload, the corner and this counting are those of releases 1.0 and 1.1,
+which drew 99.72 mW (run 18) and 57.26 mW (run 22). Release 1.1 added the
+clock gating of the specification, section 12.2. The record of run 22
+splits that run's figure by sign-off's groups, and there the clock network
+and the registers' clock pins take 36.5 mW.
 
-========================================================= ======== ======== ========
-Group (mW), release 1.1, run 22                           Whole    Traffic  Rest
-========================================================= ======== ======== ========
-clock network                                             23.86    24.99    23.07
-sequential cells                                          13.63    15.23    12.51
-combinational cells                                       2.04     3.50     1.01
-macros (two ``pep_beam`` at 6.246 each, eight FIFOs)      12.99    13.84    12.39
-pad cells                                                 4.74     5.10     4.49
-total                                                     57.26    62.65    53.46
-release 1.0 (run 18), total                               99.72    102.83   97.53
-========================================================= ======== ======== ========
-
-The clock network and the registers' clock pins (12.60 mW of the
-sequential group) take 36.5 mW of the whole figure, against 71.6 mW in
-release 1.0. The split by unit and register group, with each group's load
-rate, is in the specification's power section for release 1.0 and in the
-run record of release 1.1 for both.
-
-The two ``pep_beam`` blocks count with 6.246 mW each, the figure of the
-block's own sign-off on its own testbench's workload, not with the chip
-run's activity. Nearly all the pad power is in the nine 16 mA output pads.
-Glitch power is left out, because the activity comes from a simulation
-without cell delays.
-
-Run 22's static IR drop is 0.60% on the worse of VDD and VSS, against the
-2.0% share of ``pep_chip``, with ideal supplies at the pads. IOVDD and
-IOVSS were not analysed.
+Static IR drop is 0.59% (run 27) against the 2.0% share of ``pep_chip``,
+with ideal supplies at the pads. Sign-off does not analyse IOVDD and IOVSS
+(section 8).
 
 Not measured: power at the slow and fast corners, peak power within a shot,
-the current of each supply and the split of the pad power between VDD and
-IOVDD.
+the current of each supply, the split of the pad power between VDD and
+IOVDD, and the split of release 1.2's figure by group.
 
 7 Scan test
 ===========
@@ -316,8 +296,9 @@ pattern through both chains of release 1.3 at once, with no bit wrong.
 The scan inputs may change up to 10 ns after a rising edge of ``clk`` at its
 pin, and ``scan_out`` is valid from 10 ns before the next rising edge until
 that edge. The board thus has 25% of the 40 ns period on each side
-(specification, section 14.5). Run 22's sign-off met ``shift`` with
-+0.467 ns of setup (slow) and +0.015 ns of hold (fast).
+(specification, section 14.5). Run 27's sign-off met ``shift`` with
++0.210 ns of setup at the slow corner and +0.050 ns of hold at the fast
+corner.
 
 Only ``shift`` is constrained. A capture cycle (``test_mode`` high,
 ``scan_en`` low) is not timed, no test patterns or fault coverage exist for
@@ -328,29 +309,55 @@ self-test of section 9 instead.
 8 Known limits of this release
 ==============================
 
-Release 1.1 is run 22. Both ``pep_beam`` and ``pep_chip`` pass sign-off as
-a release. One item stays open, listed below.
+Release 1.2 is commit 98fc25c, signed off by run 27. There ``signoff run
+--release`` gave SIGNOFF PASS for ``pep_beam`` (30 checks) and for
+``pep_chip`` (33 checks), and the kit's extra DRC rules, run apart on the
+same chip, passed. Run 28 rebuilt both levels from a clean clone with
+``make signoff``, which gave SIGNOFF PASS at both levels and databases
+equal to run 27's byte for byte.
 
-=============================== ======================================== ============= ======
-Check                           Result                                   Target        Run
-=============================== ======================================== ============= ======
-current density, IOVDD, IOVSS   not computed by sign-off; the project's  LEF limits    22
-                                own estimate from the output loads is
-                                at most 9.7% of the IO rails' limit
-=============================== ======================================== ============= ======
+Sign-off's worst setup slack in ``func`` is +0.183 ns at the slow corner,
+and its worst hold slack +0.050 ns at the fast corner (run 27). Flat timing
+of the whole chip with pads and 10 pF passes at the slow, typical and fast
+corners in both modes, and every pin budget is met (runs 27 and 28, the
+interface description, section 9). The TDC inputs' rising-edge setup time
+is 4.63 ns (port A) against the 5.50 ns budget (run 27). The clock report
+passes against the specification's budgets (section 13.6). The current
+density of VDD (at most 42.8% of the limit, Metal1, run 28) and VSS (42.8%,
+run 27) passes.
 
-Flat timing of the whole chip with pads and 10 pF passes at the slow,
-typical and fast corners in both modes, and every pin budget is met (the
-interface description, section 9); the TDC inputs' rising-edge setup time
-is 5.44 ns (port A) against the 5.50 ns budget, where release 1.0 needed
-4.17 ns. The clock report passes against the specification's budgets
-(section 13.6). The current density of VDD (at most 40.9% of the limit,
-Metal1) and VSS (45.3%) passes.
+The items that stay open are listed below.
 
-In release 1.1 the SRAMs' test inputs are tied inactive, so the memories
-cannot be tested through scan or BIST, and no scan capture patterns exist.
-Release 1.2 adds the self-test of section 9. Figures rest on sign-off
-analyses and simulation of the routed design, not on silicon.
+==================== ============================================== ========== ======
+Item                 Result                                         Target     Run
+==================== ============================================== ========== ======
+current density,     Not computed by sign-off, which writes no      LEF limits 27, 28
+IOVDD and IOVSS      current file for these supplies. The project's
+                     own estimate is 7.75 mA at 3.6 V, at most 9.7%
+                     of the IO rails' limit.
+block mutants at a   26 of 30 killed by the block's own bench,      85%        27, 28
+release              exactly the bar. Mutant 28 of release 1.1's
+                     draw has neither a killing test nor a proof in
+                     this release. The later ``make record-xcheck``
+                     finds it.
+chip bench time      39.07 s in run 27's release run and 43.75 s in 40 s       27, 28
+                     its record run, 39.52 s in run 28's
+                     ``make signoff`` and 50.42 s in its release
+                     run on a busier machine.
+``clk`` setup margin +0.183 ns on the dispatch's root path into     >= 0       27
+                     node 6's queue A, whose enable logic global
+                     placement puts beside node 4.
+shift output margin  +0.210 ns on ``out_valid``, whose register     >= 0       27
+                     sits about 1,050 um above its pad, outside the
+                     port band.
+repeated code        The tree step's register buffer repeats the    \-         27
+                     shape of the clock library's pin feed.
+==================== ============================================== ========== ======
+
+The SRAMs' BIST inputs are tied inactive and no scan capture patterns
+exist, so the memories are tested by the self-test of section 9, not
+through scan. Figures rest on sign-off analyses and simulation of the
+routed design, not on silicon.
 
 9 Memory self-test
 ==================

@@ -109,7 +109,8 @@ current at the release is lost (specification, section 5.4).
 --------------
 
 ``out_clk`` runs at 35 MHz (28.571 ns) whenever ``rst_n`` is high and no core
-pipeline reset is held. One nibble is sent on each of its edges, and the
+pipeline reset is held, and it stops low at a reset as the specification,
+section 10, states. One nibble is sent on each of its edges, and the
 receiver samples at both edges. ``out_data`` and ``out_valid`` change
 3.571 ns after each ``out_clk`` edge (specification, section 7.1). At the
 pins they meet 6.5 ns of setup and 1.5 ns of hold at the receiver, with the
@@ -276,7 +277,8 @@ in one port cycle
 substitute marker at a full FIFO            dropped, counted in ``x_DROPS`` and
                                             ``x_SUBSTITUTED``, overflow set
 marker sent after its channel's substitute  written as an extra marker, STATUS[3] set at the
-marker                                      leaf, ignored by the beam (BEAM_STATUS[0])
+marker                                      leaf, ignored by the beam, BEAM_STATUS[0] set while a
+                                            frame is open
 hit below the shot timer less ``LATE``      dropped as stale, counted in ``x_WORDS`` and
                                             ``x_STALE``, no overflow, no effect on floors
 marker with the open frame's tag            ignored with BEAM_STATUS[0] set if it arrives within
@@ -288,8 +290,9 @@ frame close while the finder is busy        BEAM_STATUS[2] set, the frame merges
 SPI write to ``WIN_START`` or ``WIN_SHIFT`` takes effect at the next frame close, which opens
 while a frame is open                       the next frame, or at the window load after
                                             recentring, whichever comes first
-SPI write to ``WIN_START`` or ``WIN_SHIFT`` the recentring step uses the written value
-before the recentring update
+SPI write to ``WIN_START``, ``WIN_SHIFT``   the recentring step uses the written value
+or ``STEP_LIMIT`` before the recentring
+update
 events of a new frame before the recentred  binned with the window loaded at the close
 window takes effect
 SPI write to ``WIN_START`` in the cycle of  the SPI write wins and is the value in record beat 4

@@ -322,7 +322,9 @@ count is reset by ``rst_n`` only, and a strobe that is already high when the
 reset ends is counted once. The frame tag of a marker is this count, modulo
 4, in the cycle in which the leaf reads the marker. Hits and floors behind it
 carry the same tag. A leaf that accepts a marker whose tag is not one more
-than that of its previous marker sets the tag error bit (STATUS[3]).
+than that of its previous marker sets the tag error bit (STATUS[3]). The
+first marker that a leaf merges after a hold or a reset (section 5.4) sets
+no tag error.
 
 5.4 Held ports
 --------------
@@ -331,10 +333,28 @@ A port is held while its receiver reset bit (RESET[1] or RESET[2]) is set,
 while its enable bit in CONTROL is clear, and while it is stopped. A core
 pipeline reset holds every leaf until it ends. A port is stopped when all
 four of its FIFOs have been empty for ``STOP_TIMEOUT`` core cycles while it
-is enabled and out of reset. Floors keep the FIFOs of a live port from
-staying empty that long, so this happens when the port's clock stops. The stop
-ends when one of its FIFOs holds a word again. Only the stop is reported, in
-STATUS[4] for port A and STATUS[5] for port B.
+is enabled and its receiver reset bit is clear. A port whose clock has not
+run since ``rst_n`` is reported stopped in the same way. Floors keep the
+FIFOs of a live port from staying empty that long, so this happens when the
+port's clock stops. The stop ends when one of its FIFOs holds a word again.
+A core pipeline reset ends a stop, and the timeout starts again at its
+release. Only the stop is reported, in STATUS[4] for port A and STATUS[5]
+for port B.
+
+``STOP_TIMEOUT`` must be at least 2.8 x (``FLOOR_IDLE`` + 6) and at most
+1,100 core cycles (7.86 us), with a ``FLOOR_IDLE`` of 0 counted as 1. Other
+values are not allowed. At the reset ``FLOOR_IDLE`` of 16 the range is 62 to
+1,100, and at 255 it is 731 to 1,100, so the reset value of 1,024 suits
+every ``FLOOR_IDLE``.
+
+The lower bound is the longest time for which the FIFOs of a live port can
+all be empty: one floor interval of ``FLOOR_IDLE`` port cycles at 2.8 core
+cycles each, the 3 port cycles by which the write-side empty flag trails a
+read (section 5.1), and 3 more in which the next floor is written and
+reaches the read side. With a shorter timeout a port whose clock runs but
+which sends only markers is declared stopped between floors, and the
+resynchronization after each stop loses a shot. The upper bound keeps every
+marker within one shot period of its strobe (section 13.5).
 
 Under a mod-4 tag there is no absolute largest key. The leaves of a held port
 therefore send the end-of-frame floor ``{tag, 1, 0xFFFFF}`` of the current
@@ -457,7 +477,9 @@ scan_out         out   1     scan chain output
 ================ ===== ===== ===================================================
 
 A record beat is transferred in a cycle in which ``rec_valid`` and
-``rec_ready`` are both high.
+``rec_ready`` are both high. A register request is ``reg_valid`` high for
+one cycle. A write takes effect at that edge, and the read data is on
+``reg_rdata`` from the next cycle until the next read.
 
 The two resets divide the block. ``rst_n`` resets the event pipeline, the
 banks' control, the finder, the record and the status registers
@@ -499,17 +521,21 @@ shot's markers, which reach the beam within about 42 us of the opening. A
 port that is held over 4k + 3 strobes returns with a marker set of the same
 tag, no sooner than about 83 us after the opening, and that set closes the
 open frame as any other. A marker whose tag differs from that of a set being
-collected restarts the set with itself. A repeat or a restart sets
-BEAM_STATUS[0] (tag error) while a frame is open. Events are binned whatever
-their tag.
+collected restarts the set with itself. A repeat is ignored and does not
+restart a set being collected. A repeat or a restart sets BEAM_STATUS[0]
+(tag error) while a frame is open. A marker of a channel already in the set
+being collected is ignored and sets BEAM_STATUS[0] while a frame is open.
+Events are binned whatever their tag.
 
 The finder is busy from a close until the bank clear has ended and the last
 record beat has been taken. A set that completes while the finder is busy
 sets BEAM_STATUS[2] (overrun). The frame then stays open and merges with the
 next one, with no ``frame_close`` and no count. ``frame_busy`` rises 2 cycles
 after the completing marker is on ``ev_`` and falls one cycle after the finder
-is idle, and the dispatch's hold (section 5.6) keeps overrun out of reach in
-the chip.
+is idle. With the completing marker on ``ev_`` in cycle 0, ``frame_busy`` is
+low again from cycle 262, or from the second cycle after the last record beat
+is transferred if that is later. The dispatch's hold (section 5.6) keeps
+overrun out of reach in the chip.
 
 6.3 Window and histogram
 ------------------------
@@ -564,8 +590,9 @@ because bin 0 has no lower and bin 255 no upper neighbour.
 -------------------------
 
 If BEAM_CONTROL[0] is set and the best candidate passed, the window start
-moves toward it. The step uses the current values of the ``WIN_SHIFT`` and
-``WIN_START`` registers:
+moves toward it. ``WIN_START`` is updated at the edge before the one that
+raises the first ``rec_valid``, and the step uses the values that
+``WIN_START``, ``WIN_SHIFT`` and ``STEP_LIMIT`` hold at that update edge:
 
     step = clamp( ((best_bin - 128) << WIN_SHIFT) >>> 4, -STEP_LIMIT, STEP_LIMIT )
     WIN_START = clamp( WIN_START + step, 0, 65535 )
@@ -577,7 +604,8 @@ The shifted offset is held in 24 bits, so the step is exact for every
 window moves, and ``BEST[7:0]`` reads 0 when no candidate passed. An SPI
 write to ``WIN_START`` in the same cycle as the update wins. On the next edge
 the active window is loaded from the registers and the first record beat is
-offered on ``rec_``.
+offered on ``rec_``. An event on ``ev_`` in the cycle before the first
+``rec_valid``, or later, is binned with the recentred window.
 A record has ``5 + 3 * CANDIDATES`` beats, listed below.
 
 ==================== =================================================
@@ -610,7 +638,8 @@ frame's last marker leaving the merge root. The count is derived in section
 rising-edge register. One nibble is sent on each edge of ``out_clk``. Data and
 ``out_valid`` are launched by falling-edge core clock registers and change
 half a core clock period (3.571 ns) after each ``out_clk`` edge. The margins
-at the pins are derived in section 14.3.
+at the pins are derived in section 14.3. How ``out_clk`` stops at a reset is
+given in section 10.
 
 7.2 Packets
 -----------
@@ -721,7 +750,8 @@ Address   Name            Type  Reset     Function
                                           [10] FIFO self-test failed
 0x04      LATE            RW    16        latency bound in coarse ticks (11 bits)
 0x05      FLOOR_IDLE      RW    16        port cycles before a floor (8 bits)
-0x06      STOP_TIMEOUT    RW    1024      empty core cycles before a port is stopped
+0x06      STOP_TIMEOUT    RW    1024      empty core cycles before a port is stopped,
+                                          within the range of section 5.4
 0x07      EVENT_RATE      RW    0x1000    token bucket gain per core cycle, 1/65536 tokens
 0x08      EVENT_BURST     RW    16        token bucket depth in events (8 bits)
 0x09      SHOT_COUNT      RO    0         rising edges of ``shot``, wraps
@@ -871,12 +901,12 @@ Reset            TDC ports                  Output port                  SPI
 ================ ========================== ============================ ==========================
 ``rst_n``        words ignored, not counted ``out_clk``, ``out_valid``   frames ignored, MISO 0
                                             and ``out_data`` low
-core pipeline    words written into the     ``out_clk`` stops low,       every access served,
-                 FIFOs and counted, then    ``out_valid`` low, a packet  writes to beam settings
-                 dropped once they fill     in progress is cut short     take effect, the beam
-                                                                         status and ``pep_out``
-                                                                         registers read their
-                                                                         reset values
+core pipeline    words written into the     ``out_clk`` stops low at the every access served,
+                 FIFOs and counted, then    edge that asserts the reset, writes to beam settings
+                 dropped once they fill     so its last high phase can   take effect, the beam
+                                            be one core cycle (7.1 ns),  status and ``pep_out``
+                                            ``out_valid`` low, a packet  registers read their
+                                            in progress is cut short     reset values
 port receiver    that port's words ignored  normal                       served
                  and not counted
 ================ ========================== ============================ ==========================
@@ -1614,7 +1644,6 @@ frame state and window              1     80    marker, window load or bin close
 ``background``, ``events``          1     32    bin close or a counted bin           exact
 record sequence and ``centroid``    1     70    list done, record busy or beat valid exact
 divider                             1     45    divide state or a step still moving  exact
-step chain                          1     52    a stage's next value differs         exact
 finder sequence                     1     28    scan busy, start or frame close      exact
 finder multiplier                   1     76    scan start or a step still moving    exact
 candidate list (release 1.0)        1     209   finder not idle                      exact
@@ -1848,10 +1877,30 @@ costs it one cycle. With all eight leaves at peak, 1,608 items leave the root
 in 1,614 cycles. Floor words are written only into empty FIFOs and never
 compete with words at peak.
 
-A marker reaches its leaf at most 2.14 us (the latest substitute marker)
-plus 8 x 256 words x 7.1428 ns = 14.6 us (the drain of all eight FIFOs) after
-its strobe, 16.8 us in all. This is less than the 25 us between shots, so every marker is tagged
-with the count of its own shot.
+A marker is written at most 2.14 us after its strobe (the latest substitute
+marker). A port whose clock has stopped can then hold the other port for
+``STOP_TIMEOUT`` core cycles until it is declared stopped, and at most the
+8 x 256 words of all eight FIFOs lie ahead of the marker, which drain in
+8 x 256 x 7.1428 ns = 14.63 us. With the largest ``STOP_TIMEOUT`` that
+section 5.4 allows, the marker reaches its leaf within::
+
+    2.14 + 1,100 x 7.1428 ns + 14.63 = 2.14 + 7.86 + 14.63 = 24.63 us
+
+This is less than the 25 us between shots, and the 0.37 us left covers the
+synchronizers and the few register stages between the stop decision and
+the leaves. Every marker is therefore tagged with the count of its own shot,
+and the items of every leaf reach their node within one shot period
+(section 5.3).
+
+At ``FLOOR_IDLE`` 255 a live port gets floors 255 x 2.8 = 714 core cycles
+apart, so a ``STOP_TIMEOUT`` of 300 declares it stopped between floors,
+while 1,024 does not. With 5,000 (35.7 us), a port whose clock stops 16 us
+after a strobe is declared stopped 16 + 35.7 = 51.7 us after it, past the
+second strobe that follows, and the other port's markers of the shot between
+take the wrong tag. With 3,000 (21.4 us) the same stop is declared 37.4 us
+after the strobe, early enough for the other port's four FIFOs to drain
+before the second strobe. A value of 3,000 is still not allowed, because the
+bound above then gives 2.14 + 21.4 + 14.63 = 38.2 us.
 
 An SPI read hands its request over on SCK rising edge 8. The hub sees the
 synchronized toggle, raises the client's request 2 cycles later and samples
@@ -1929,13 +1978,13 @@ delay. On run 14 the tree builder's placement estimates had left the pins
 14.1 Pad cells
 --------------
 
-All signal inputs use ``sg13g2_IOPadIn`` and all outputs
-``sg13g2_IOPadOut16mA`` into 10 pF. Their delays are taken from the kit's I/O
-Liberty at the slow corner (1.08 V core, 3.0 V I/O, 125 C) and the fast corner
-(1.32 V core, 3.6 V I/O, -40 C). Input pads are read at a pad slew of 0.36 ns
-(slow) and 0.15 ns (fast), as from a ``sg13g2_buf_4`` driving the pad's
-0.22 pF, and 24 fF on the core side. Output pads are read at 0.17 ns input
-slew into 10 pF.
+All signal inputs use ``sg13g2_IOPadIn``. ``status`` uses
+``sg13g2_IOPadOut30mA`` and every other output ``sg13g2_IOPadOut16mA``, into
+10 pF. Their delays are taken from the kit's I/O Liberty at the slow corner
+(1.08 V core, 3.0 V I/O, 125 C) and the fast corner (1.32 V core, 3.6 V I/O,
+-40 C). Input pads are read at a pad slew of 0.36 ns (slow) and 0.15 ns
+(fast), as from a ``sg13g2_buf_4`` driving the pad's 0.22 pF, and 24 fF on
+the core side. Output pads are read at 0.17 ns input slew into 10 pF.
 
 ======================== ============ =========== ===========
 Pad and edge             Arc          Slow (ns)   Fast (ns)
@@ -2181,8 +2230,10 @@ chip, eight FIFOs at once 1            5,120      5,140 cycles (36.7 us) with bo
 ========================= ============ ========== ==================================
 
 The figures count core clock edges from the one that takes the start write
-into the controller to the one that sets ``done``. The benches measure
-them (section 16.7).
+into the controller to the one that sets ``done``. This is the edge that
+writes the register for the chip (section 13.4), and for ``pep_beam`` the
+edge after the one that samples the write on its register bus. The benches
+measure them (section 16.7).
 
 16.2 Path into the memories
 ---------------------------
