@@ -602,7 +602,9 @@ The shifted offset is held in 24 bits, so the step is exact for every
 
 ``THRESHOLD`` and ``BEST`` are updated on that edge whether or not the
 window moves, and ``BEST[7:0]`` reads 0 when no candidate passed. An SPI
-write to ``WIN_START`` in the same cycle as the update wins. On the next edge
+write to ``WIN_START`` in the same cycle as the update wins. A write to
+``WIN_SHIFT`` or ``STEP_LIMIT`` in that cycle takes effect after the update,
+which uses the earlier value. On the next edge
 the active window is loaded from the registers and the first record beat is
 offered on ``rec_``. An event on ``ev_`` in the cycle before the first
 ``rec_valid``, or later, is binned with the recentred window.

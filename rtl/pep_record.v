@@ -160,32 +160,33 @@ module pep_record #(
     // ------------------------------------------------------------------------
     // The step is combinational from the best bin and the registers, so the
     // update takes WIN_START, WIN_SHIFT and STEP_LIMIT as they are at its
-    // own edge, and a write one to three edges before it is not lost.
+    // own edge. The three clamped sums are formed beside the limit compares
+    // rather than after them, which keeps the path within one cycle.
     wire [8:0]  best_offset = {1'b0, list_bin[7:0]} - 9'd128;
     wire [23:0] best_scaled = {{15{best_offset[8]}}, best_offset} << win_shift;
 
-    wire [20:0] limit      = {5'b00000, step_limit};
-    wire [20:0] raw_wide   = {best_scaled[23], best_scaled[23:4]};
-    wire        above      = ~raw_wide[20] & (raw_wide > limit);
-    wire        beneath    = raw_wide[20] & ((21'd0 - raw_wide) > limit);
+    wire [21:0] raw        = {{2{best_scaled[23]}}, best_scaled[23:4]};
+    wire [21:0] limit      = {6'd0, step_limit};
+    wire [21:0] over       = limit - raw;
+    wire [21:0] under      = raw + limit;
+    wire        above      = over[21];
+    wire        beneath    = under[21];
 
-    reg  [17:0] step;
-    wire [17:0] target     = {2'b00, win_start} + step;
+    wire [21:0] moved      = {6'd0, win_start} + raw;
+    wire [16:0] raised     = {1'b0, win_start} + {1'b0, step_limit};
+    wire [16:0] lowered    = {1'b0, win_start} - {1'b0, step_limit};
 
     always @(*) begin
         if (above)
-            step = limit[17:0];
+            recenter_start = raised[16] ? 16'hFFFF : raised[15:0];
         else if (beneath)
-            step = 18'd0 - limit[17:0];
-        else
-            step = raw_wide[17:0];
-
-        if (target[17])
+            recenter_start = lowered[16] ? 16'd0 : lowered[15:0];
+        else if (moved[21])
             recenter_start = 16'd0;
-        else if (target[16])
+        else if (moved[20:16] != 5'd0)
             recenter_start = 16'hFFFF;
         else
-            recenter_start = target[15:0];
+            recenter_start = moved[15:0];
     end
 
     // ------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module pep_beam_tb;
     localparam integer BUSY_CYCLES   = 262;   // closing marker to frame_busy low when the bank clear ends last
     localparam integer UPDATE_CYCLES = 140;   // closing marker to WIN_START update, at least
     localparam integer REPEAT_CYCLES = 8191;  // repeat window after a completing marker
+    localparam integer RECORD_CYCLES = 141 + CANDIDATES + 9;  // completing marker to first rec_valid, one candidate passed
 
     localparam integer WIN_START    = 0;
     localparam integer WIN_SHIFT    = 1;
@@ -257,6 +258,23 @@ module pep_beam_tb;
         end
     endtask
 
+    function automatic integer recentred_start(input integer start, input integer shift, input integer limit,
+                                               input integer best_bin);
+        integer step;
+        integer moved;
+        step = ((best_bin - 128) * (1 << shift)) >>> 4;
+        if (step > limit)
+            step = limit;
+        if (step < -limit)
+            step = -limit;
+        moved = start + step;
+        if (moved < 0)
+            moved = 0;
+        if (moved > 65535)
+            moved = 65535;
+        return moved;
+    endfunction
+
     task automatic model_close(input integer closing_tag);
         integer threshold;
         integer found;
@@ -264,7 +282,6 @@ module pep_beam_tb;
         integer upper;
         integer count;
         integer slot;
-        integer step;
         integer total;
         integer centroid;
         integer list_bin   [0:CANDIDATES-1];
@@ -300,18 +317,9 @@ module pep_beam_tb;
         // recentring
         old_start = model_register[WIN_START];
         old_shift = model_register[WIN_SHIFT];
-        if (found > 0 && model_register[BEAM_CONTROL][0]) begin
-            step = ((list_bin[0] - 128) * (1 << model_register[WIN_SHIFT])) >>> 4;
-            if (step > model_register[STEP_LIMIT])
-                step = model_register[STEP_LIMIT];
-            if (step < -model_register[STEP_LIMIT])
-                step = -model_register[STEP_LIMIT];
-            model_register[WIN_START] = model_register[WIN_START] + step;
-            if (model_register[WIN_START] < 0)
-                model_register[WIN_START] = 0;
-            if (model_register[WIN_START] > 65535)
-                model_register[WIN_START] = 65535;
-        end
+        if (found > 0 && model_register[BEAM_CONTROL][0])
+            model_register[WIN_START] = recentred_start(model_register[WIN_START], model_register[WIN_SHIFT],
+                                                        model_register[STEP_LIMIT], list_bin[0]);
 
         // result registers
         model_register[FRAME_COUNT] = (model_register[FRAME_COUNT] + 1) & 16'hFFFF;
@@ -364,14 +372,20 @@ module pep_beam_tb;
     endtask
 
     // A marker of the open frame's tag is ignored up to REPEAT_CYCLES after
-    // the set that opened it, and one whose tag differs from the set being
-    // gathered restarts the set. Both are tag errors while a frame is open.
+    // the set that opened it, a second marker of a channel already in the
+    // set being gathered is ignored, and one whose tag differs from that set
+    // restarts it. All three are tag errors while a frame is open.
     task automatic model_marker(input integer tag, input integer channel);
         // Markers that meet the bank clear after a reset do not count.
         if (cycle < release_cycle + CLEAR_CYCLES)
             return;
         if (started && tag == open_tag && cycle - open_cycle <= REPEAT_CYCLES) begin
             model_register[BEAM_STATUS] = model_register[BEAM_STATUS] | 1;
+            return;
+        end
+        if (pending_mask[channel] && tag == pending_tag) begin
+            if (started)
+                model_register[BEAM_STATUS] = model_register[BEAM_STATUS] | 1;
             return;
         end
         if (pending_mask != 0 && tag != pending_tag) begin
@@ -508,6 +522,12 @@ module pep_beam_tb;
     reg [15:0] held_data  = 16'd0;
     bit     last_close    = 1'b0;
     integer reset_edges   = 0;
+    integer taken_record [0:BEATS-1];
+    integer first_record_cycle = -1;
+
+    always @(negedge clk)
+        if (rec_valid === 1'b1 && first_record_cycle < 0)
+            first_record_cycle = cycle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -557,6 +577,7 @@ module pep_beam_tb;
                     fail($sformatf("record offered %0d cycles after the last marker", cycle - marker_cycle + 2));
             end
             if (rec_valid && rec_ready) begin
+                taken_record[beat_index] <= rec_data;
                 if (expected_beats.size() == 0) begin
                     fail($sformatf("unexpected record beat %h", rec_data));
                 end else begin
@@ -1341,6 +1362,173 @@ module pep_beam_tb;
         end
     endtask
 
+    // One write at the update edge plus edge_offset, into a frame of two
+    // events in one bin. The update takes WIN_START, WIN_SHIFT and STEP_LIMIT
+    // as they stand at that edge, and a WIN_START write on the edge wins.
+    task automatic update_case(input integer target, input integer edge_offset, input integer start,
+                               input integer shift, input integer limit, input integer best_bin,
+                               input integer value);
+        integer expected;
+        integer write_cycle;
+        integer value_read;
+        string  label;
+
+        case (target)
+            WIN_START: label = "WIN_START";
+            WIN_SHIFT: label = "WIN_SHIFT";
+            default:   label = "STEP_LIMIT";
+        endcase
+        label = $sformatf("%s = 0x%04h written at update edge %0d", label, value, edge_offset);
+
+        // settings in force from the next frame, which a set without peaks opens
+        write_register(THR_OFFSET, 16'hFFFF);
+        write_register(WIN_START, start);
+        write_register(WIN_SHIFT, shift);
+        write_register(STEP_LIMIT, limit);
+        close_and_check(1'b0);
+        write_register(THR_OFFSET, 1);
+
+        // frame, close, and the write
+        send_event(in_bin(best_bin));
+        send_event(in_bin(best_bin));
+        settle();
+        first_record_cycle = -1;
+        send_markers(1'b0);
+        write_cycle = marker_cycle + RECORD_CYCLES - 2 + edge_offset;
+        while (cycle < write_cycle - 1)
+            @(negedge clk);
+        write_register(target, value);
+        if (cycle != write_cycle + 1)
+            fail($sformatf("%s: testbench wrote %0d cycles after the marker, %0d intended", label,
+                           cycle - 1 - marker_cycle, write_cycle - marker_cycle));
+
+        case (target)
+            WIN_START: expected = (edge_offset < 0) ? recentred_start(value, shift, limit, best_bin) : value;
+            WIN_SHIFT: expected = recentred_start(start, (edge_offset < 0) ? value : shift, limit, best_bin);
+            default:   expected = recentred_start(start, shift, (edge_offset < 0) ? value : limit, best_bin);
+        endcase
+        expected_beats[4]         = expected;
+        model_register[WIN_START] = expected;
+        window_start              = expected;
+        window_shift              = model_register[WIN_SHIFT];
+
+        // record latency and the register after the record
+        settle();
+        if (first_record_cycle - marker_cycle != RECORD_CYCLES)
+            fail($sformatf("%s: first rec_valid %0d cycles after the completing marker, expected %0d", label,
+                           first_record_cycle - marker_cycle, RECORD_CYCLES));
+        read_register(WIN_START, value_read);
+        $display("%s: WIN_START 0x%04h, expected 0x%04h, first rec_valid after %0d cycles", label, value_read,
+                 expected, first_record_cycle - marker_cycle);
+        // After a miss the model takes the value read, so that the next
+        // cases are judged on their own.
+        if (value_read != expected) begin
+            fail($sformatf("%s: WIN_START reads 0x%04h after the record, expected 0x%04h", label, value_read,
+                           expected));
+            model_register[WIN_START] = value_read;
+            window_start              = value_read;
+        end
+        check_model_registers();
+
+        // hits binned in the window loaded after the update
+        send_event(in_bin(2));
+        send_event(in_bin(2));
+    endtask
+
+    // WIN_START, WIN_SHIFT and STEP_LIMIT written from four edges before the
+    // recentring update to the update itself
+    task automatic run_update_writes();
+        write_register(THR_SCALE, 0);
+        write_register(BEAM_CONTROL, 1);
+
+        update_case(WIN_START,  -4, 16'h1000, 4, 16'hFFFF, 160, 16'h2345);
+        update_case(WIN_START,  -3, 16'h5000, 5, 16'hFFFF, 100, 16'h0777);
+        update_case(WIN_START,  -2, 16'h0800, 4, 16'hFFFF,  20, 16'h0005);
+        update_case(WIN_START,  -1, 16'hB2EE, 4, 16'hFFFF, 130, 16'h29BC);
+        update_case(WIN_START,   0, 16'h3000, 6, 16'hFFFF, 200, 16'h1234);
+
+        update_case(WIN_SHIFT,  -4, 16'h2000, 3, 16'hFFFF, 180, 9);
+        update_case(WIN_SHIFT,  -3, 16'h3EDC, 7, 16'hFFFF, 188, 11);
+        update_case(WIN_SHIFT,  -2, 16'h6000, 6, 16'hFFFF,  60, 2);
+        update_case(WIN_SHIFT,  -1, 16'h1800, 2, 16'hFFFF, 250, 8);
+        update_case(WIN_SHIFT,   0, 16'h4400, 5, 16'hFFFF,  90, 0);
+
+        update_case(STEP_LIMIT, -4, 16'h2800, 4, 16'hFFFF, 228, 40);
+        update_case(STEP_LIMIT, -3, 16'h3800, 8, 16'h0010,  30, 16'h0500);
+        update_case(STEP_LIMIT, -2, 16'h0400, 4, 50,       250, 16'hFFFF);
+        update_case(STEP_LIMIT, -1, 16'h5555, 5, 16'hFFFF,  70, 7);
+        update_case(STEP_LIMIT,  0, 16'h0100, 4, 20,       140, 3);
+    endtask
+
+    // Second marker of a channel already in the set being gathered. Each set
+    // is sent once without and once with the duplicate, over the same events.
+    task automatic run_duplicate_markers();
+        integer     status;
+        integer     closes_before;
+        integer     mask;
+        integer     plain [0:BEATS-1];
+        bit [19:0]  orders [0:3];
+
+        // no frame open yet, so no error
+        apply_chip_reset();
+        repeat (CLEAR_CYCLES + 20) @(negedge clk);
+        write_register(THR_SCALE, 0);
+        write_register(BEAM_CONTROL, 0);
+        shot_tag = (shot_tag + 1) & 3;
+        send_marker(2);
+        send_marker(2);
+        send_marker(0);
+        send_marker(1);
+        send_marker(3);
+        idle(1);
+        settle();
+        check_model_registers();
+
+        // five markers a set, channel first in bits 19:16
+        orders = '{20'h00312, 20'h21203, 20'h13032, 20'h20113};
+        for (int pattern = 0; pattern < 4; pattern++) begin
+            for (int duplicate = 0; duplicate < 2; duplicate++) begin
+                send_shape(30 + 40 * pattern, 3, {8'd2, 8'd7, 8'd3});
+                send_shape(200 - 20 * pattern, 2, {8'd4, 8'd5});
+                send_background(20 + pattern, 0);
+                settle();
+                closes_before = closes_expected;
+                shot_tag = (shot_tag + 1) & 3;
+                mask = 0;
+                for (int position = 0; position < 5; position++) begin
+                    integer channel;
+                    channel = orders[pattern][4 * (4 - position) +: 4];
+                    if (duplicate == 1 || !mask[channel])
+                        send_marker(channel);
+                    mask[channel] = 1'b1;
+                    if (pattern % 2 == 1)
+                        idle(pick(1, 6));
+                end
+                idle(1);
+                if (closes_expected != closes_before + 1)
+                    fail("testbench model did not close the frame");
+                settle();
+
+                read_register(BEAM_STATUS, status);
+                if (duplicate == 1 && (status != 1 || !frame_error))
+                    fail($sformatf("marker set %05h with a duplicate gives BEAM_STATUS %h and frame_error %b, expected 1 and 1",
+                                   orders[pattern], status, frame_error));
+                if (duplicate == 0 && status != 0)
+                    fail($sformatf("marker set %05h without its duplicate gives BEAM_STATUS %h", orders[pattern],
+                                   status));
+                check_model_registers();
+                for (int beat = 2; beat < BEATS; beat++) begin
+                    if (duplicate == 0)
+                        plain[beat] = taken_record[beat];
+                    else if (taken_record[beat] != plain[beat])
+                        fail($sformatf("marker set %05h: record beat %0d is %h with the duplicate, %h without",
+                                       orders[pattern], beat, taken_record[beat], plain[beat]));
+                end
+                write_register(BEAM_STATUS, 16'h0001);
+            end
+        end
+    endtask
+
     `include "pep_beam_tb_selftest.svh"
 
     // -------------------------------------------------------------------------
@@ -1373,8 +1561,14 @@ module pep_beam_tb;
             "forward":   run_forward();
             "reset":     run_reset();
             "saturate":  run_saturate();
-            "spi_wins":  run_spi_wins();
-            "markers":   run_markers();
+            "spi_wins":  begin
+                run_spi_wins();
+                run_update_writes();
+            end
+            "markers":   begin
+                run_markers();
+                run_duplicate_markers();
+            end
             "selftest":        run_selftest();
             "selftest_resets": run_selftest_resets();
             "selftest_fault":  run_selftest_fault();

@@ -1815,6 +1815,7 @@ module pep_chip_tb;
     task automatic run_frames();
         int gains [4]   = '{56, 64, 70, 72};
         int offsets [4] = '{40, -4096, 0, 100};
+        int late [3]    = '{0, 1, 3};
 
         // Port B leaves calibrate differently; leaf B1 clamps early hits to 0
         for (int leaf = 4; leaf < 8; leaf++) begin
@@ -1854,13 +1855,34 @@ module pep_chip_tb;
         for (int s = 0; s <= 5; s++)
             add_surface(1, s, 24 - (s % 3), 10 + 4 * s, 4, '{2, 6, 3});
 
+        // Channels A0, A1 and A3 send their markers of shots 1, 3 and 5 in
+        // port cycle 108 after the strobe (2.16 us), after their substitutes
+        for (int index = 0; index < 3; index++) begin
+            add_special(gen_lost, 0, 1 + 2 * index, late[index], 0, 0);
+            add_special(gen_extra, 0, 1 + 2 * index, late[index], 108, 1);
+        end
+
         standard_model(0);
         #500.0;
         start_traffic();
+
+        // Each late marker is an extra marker, flagged at the leaf and in beam A
+        for (int index = 0; index < 3; index++) begin
+            int s = 1 + 2 * index;
+            wait_until(strobe_time(s) + 15000.0);
+            $display("shot %0d: channel A%0d marker sent %0.1f ns after the strobe", s, late[index],
+                     cycle_time(0, cycle_at(0, strobe_time(s)) + 108) - strobe_time(s));
+            reg_expect(beam_address(0, BEAM_STATUS), 16'h0001,
+                       $sformatf("beam 0 BEAM_STATUS after channel A%0d's marker at 2.16 us", late[index]));
+            check_status(16'h0148);
+            reg_write(beam_address(0, BEAM_STATUS), 16'h0001);
+            reg_write(STATUS, 16'h0108);
+        end
         finish_traffic(DRAIN_NS);
 
         check_phase(gen_shots - 2, 0, 0, 0);
         check_all_port_counters();
+        reg_expect(receiver_address(0, SUBSTITUTED), 16'd3, "port 0 SUBSTITUTED after three late markers");
         check_status(16'h0000);
     endtask
 
