@@ -407,8 +407,9 @@ Both levels carry spare-cell clusters for metal-only changes
 (specification, section 11.8). Each cluster holds a scan flop with reset,
 a mux2, a nand2, a nor2, an a21oi, an o21ai, an xnor2, two inverters and a
 buffer, named ``spare_<cluster>_<kind>_<n>``, with every input on a tie
-cell of its cluster and every output open, but for the seven cells that
-release 1.3 uses (ECO 1, listed in eco/spares.txt). The clusters of the
-final databases are listed below by region.
+cell of its cluster and every output open. Release 1.3 used seven of
+release 1.2's spare cells for ECO 1 (eco/spares.txt); release 1.4 is a new
+layout with CONTROL[4] in its RTL and uses none. The clusters of the final
+databases are listed below by region.
 
 .. include:: spare_cells.rst

@@ -1433,6 +1433,11 @@ land. The wiring changes on Metal1 to Metal4 and Via1 to Via3 only. Via4, Metal5
 fill, every layer below Metal1 and the seal ring are those of release 1.2,
 and ``pep_beam`` is release 1.2's block.
 
+Release 1.4 is a new layout of both levels, because its ``pep_beam``
+changes (sections 6.2 and 6.5) need more logic than the spare cells hold.
+CONTROL[4] is part of its RTL, and every spare cell of both levels is
+unused again.
+
 12 Power
 ========
 

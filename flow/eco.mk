@@ -2,6 +2,9 @@
 # eco.mk : ECO 1 sources, synthesis and metal-only change
 # =============================================================================
 
+# Release 1.3 only. Release 1.4 has CONTROL[4] in rtl/, so the Makefile no
+# longer includes this file; it runs at commit ba9af3f, as the README says.
+
 # -----------------------------------------------------------------------------
 # Patched sources
 # -----------------------------------------------------------------------------

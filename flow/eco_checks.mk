@@ -2,6 +2,9 @@
 # eco_checks.mk : ECO 1 status mask proof and planted-fault bench
 # =============================================================================
 
+# Release 1.3 only. Release 1.4 has CONTROL[4] in rtl/, so the Makefile no
+# longer includes this file; it runs at commit ba9af3f, as the README says.
+
 # -----------------------------------------------------------------------------
 # Status mask proof
 # -----------------------------------------------------------------------------

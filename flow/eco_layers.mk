@@ -2,6 +2,9 @@
 # eco_layers.mk : mask comparison of release 1.2 and the ECO
 # =============================================================================
 
+# Release 1.3 only. Release 1.4 has CONTROL[4] in rtl/, so the Makefile no
+# longer includes this file; it runs at commit ba9af3f, as the README says.
+
 .PHONY: eco-layer-compare eco-layer-compare-fault
 
 ECO_GDS_BEFORE         ?= build/pep_chip/results/pep_chip.gds

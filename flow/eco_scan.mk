@@ -2,6 +2,9 @@
 # eco_scan.mk : floorplan, scan and spare checks of the changed chip
 # =============================================================================
 
+# Release 1.3 only. Release 1.4 has CONTROL[4] in rtl/, so the Makefile no
+# longer includes this file; it runs at commit ba9af3f, as the README says.
+
 # The changed chip keeps release 1.2's synthesis, spare plan and pep_beam,
 # so the checks read those from build/pep_chip and build/pep_beam, and the
 # database, netlist and chain file from the ECO stage.

@@ -2,6 +2,9 @@
 # pep_chip_eco.toml : ECO 1 on release 1.2's routed chip
 # =============================================================================
 
+# Release 1.3 only. Its inputs are built by the ECO stages, which run at
+# commit ba9af3f (README, section 5).
+
 # The ECO's chip has its own netlist, layout and patched RTL, and an included
 # value cannot be replaced, so the limits are included and release 1.2's
 # settings are repeated here, unchanged but for files, design and goals.

@@ -2,6 +2,9 @@
 # pep_chip_vs_1_2.toml : changed chip against release 1.2's final netlist
 # =============================================================================
 
+# Release 1.3 only. Its inputs are built by the ECO stages, which run at
+# commit ba9af3f (README, section 5).
+
 # Run for equiv alone. The ECO's chip is compared with release 1.2's own
 # final netlist, so with CONTROL[4] held at its reset value the two must be
 # equal. Only the limits are included and the settings that equiv reads are

@@ -97,11 +97,10 @@ and redo a stage only when the content of its inputs changes.
 | `make flat-timing`, `clock-report`, `scan-shift`, `reset-xcheck`, `record-xcheck` | the whole chip in OpenSTA with pads and 10 pF, clock skew and insertion, both scan chains in Verilator, the four-state reset simulation and the block's record beats in Icarus |
 | `make utilization`, `current-density`, `io-supply-current`, `block-gds-check` | utilization at the floorplan, DC current density, the IO supplies' current, and each `pep_beam` copy in the chip GDS against the block's GDS |
 | `make beam-check`, `chip-check`, `pad-list-check`, `io-timing-check` | a placed level against its floorplan, spare-cell and scan targets, and the committed pad list and I/O timing table against the built ones |
-| `make selftest-faults`, `mutant-faults`, `proofs` | the self-test against planted SRAM faults, that bench on mutated RTL, and proofs for mutants that change nothing at a pin or register |
+| `make selftest-faults`, `mutant-faults`, `proofs` | the self-test against planted SRAM faults (with CONTROL[4] set as well), that bench on mutated RTL, and proofs for mutants that change nothing at a pin or register |
 | `make bench`, `cases`, `model`, `power-report`, `spare-list`, `picture` | both benches through `signoff`, the generated cases, the Murphi models (outside CI), the power split by unit, the spare-cell list, the picture above |
 | `make release-1.0-netlist`, `release-1.1-netlist` | older releases' synthesized netlists for the comparisons with releases 1.0 and 1.1 |
-| `make eco-src`, `eco-synth`, `eco-chip`, `eco-gds` | ECO 1: eco/'s RTL, model and bench patches applied to a copy in build/eco/src and its synthesis; the change on release 1.2's routed chip (build/pep_chip_eco) and its GDS with seal ring and fill |
-| `make eco-layer-compare`, `eco-equiv-1-2`, `eco-chip-check`, `eco-scan-shift`, `eco-proofs`, `eco-selftest-faults`, `eco-timing`, `eco-picture` | the GDS against release 1.2's layer by layer, the changed chip against release 1.2's netlist, the floorplan, spare and scan check and both chains with the used spares, the status mask proof, the planted-fault bench with CONTROL[4] set, the new paths and the new flop's clock, the patched area's picture; `eco-flat-timing`, `eco-clock-report`, `eco-current-density`, `eco-views` and the like run the project's checks on the changed chip |
+| `make hub-proof`, `hub-proof-fault`, `selftest-faults-hub-fault` | the CONTROL[4] status mask proof over the register hub, and its rejection of five wrong hubs; the planted-fault bench's rejection of a hub that takes the failed self-test off the pin |
 | `signoff run signoff/pep_chip_selftest.toml --only power,ir` | the chip's power and IR drop with all twelve SRAMs under test; `pep_beam_selftest.toml` for the block |
 
 Each project check has a `-fault` target that runs it on a bad input and
@@ -121,21 +120,6 @@ runs then read that commit:
     git commit doc/io_timing.rst runs/signoff.csv
     signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
     signoff run signoff/pep_chip.toml --release --out build/signoff/pep_chip
-
-Release 1.2 and release 1.3 build from the same commit: `make
-chip-final chip-gds` gives release 1.2's chip in build/pep_chip, and `make
-eco-chip eco-gds` then gives release 1.3's in build/pep_chip_eco. `make
-signoff` runs both, release 1.2's sign-off and checks first, then ECO 1's.
-Release 1.3's release runs were:
-
-    make eco-src eco-synth eco-chip eco-gds eco-pad-list
-    signoff run signoff/pep_chip_eco.toml --only parasitics --out build/signoff/pep_chip_eco.rc
-    make eco-io-timing
-    signoff run signoff/pep_chip_eco.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions --out build/signoff/pep_chip_eco.record
-    git commit runs/signoff.csv
-    signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
-    signoff run signoff/pep_chip_eco.toml --release --out build/signoff/pep_chip_eco
-    signoff run signoff/pep_chip_eco.toml --only drc --out build/signoff/pep_chip_eco.drc
 
 ## 4 Closed and open
 
