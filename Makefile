@@ -45,6 +45,7 @@ bench:
 	$(SIGNOFF) run signoff/pep_chip.toml --only lock,design,bench --out build/signoff/pep_chip.bench
 
 include flow/flow.mk
+include flow/route_fix.mk
 include flow/release.mk
 include flow/selftest.mk
 include flow/mutants.mk
