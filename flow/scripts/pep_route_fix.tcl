@@ -9,6 +9,7 @@
 # round's last DRC report loses its wires and is routed again, with Metal5
 # over the FIFOs closed to global routing, so that its new guide goes round
 # them. The session fails on any violation that is left.
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FIX_INPUT)
 set block [ord::get_db_block]
