@@ -277,14 +277,14 @@ synchronizers pass ``rst_n`` straight through. The tester must hold
 ``rst_n`` high, because a reset would clear the chains. The TDC clocks and
 ``spi_sck`` are not used as clocks in this mode.
 
-The two chains of release 1.3 are listed below (specification, section
+The two chains of release 1.4 are listed below (specification, section
 3).
 
 ===== =============== ================ ============== ============ =============== ======
 Chain Input           Output           Chip registers Block        Block registers Length
 ===== =============== ================ ============== ============ =============== ======
-0     ``scan_in[0]``  ``scan_out[0]``  3,742          ``u_beam_a`` 1,079           4,821
-1     ``scan_in[1]``  ``scan_out[1]``  3,744          ``u_beam_b`` 1,079           4,823
+0     ``scan_in[0]``  ``scan_out[0]``  3,743          ``u_beam_a`` 1,027           4,770
+1     ``scan_in[1]``  ``scan_out[1]``  3,743          ``u_beam_b`` 1,027           4,770
 ===== =============== ================ ============== ============ =============== ======
 
 Both chains start with falling-edge registers, so a bit driven on

@@ -107,19 +107,21 @@ Falling-edge registers come first in each chain, because a rising-edge
 register followed by a falling-edge one would pass a bit through both in one
 cycle. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
 clock source and where it enters a block. No chain ends on the first stage
-of a synchronizer. The chains of release 1.3 are listed below. Falling
+of a synchronizer. The chains of release 1.4 are listed below. Falling
 counts the chip's falling-edge registers and Lockups its lockup latches.
 
 ===== ================ ============== ================ ======= ======== ======
 Chain Chip registers   Block          Block registers  Falling Lockups  Length
 ===== ================ ============== ================ ======= ======== ======
-0     3,742            ``u_beam_a``   1,079            11      4        4,821
-1     3,744            ``u_beam_b``   1,079            18      6        4,823
+0     3,743            ``u_beam_a``   1,027            11      4        4,770
+1     3,743            ``u_beam_b``   1,027            18      6        4,770
 ===== ================ ============== ================ ======= ======== ======
 
-Release 1.3's spare flop (section 11.8) made chain 1 one register longer
-than in release 1.2 (3,743 chip registers, 4,822 in all). Release 1.1's
-chains were 4,492 registers long (release 1.0: 4,493). The scan shift simulation
+Release 1.4's ``pep_beam`` has 52 registers fewer than release 1.2's
+(section 6.5), and CONTROL[4] adds one chip register. In release 1.2 the
+chains were 4,822 and 4,821 registers long, and in release 1.3 4,821 and
+4,823, with its spare flop (section 11.8) in chain 1. Release 1.1's chains
+were 4,492 registers long (release 1.0: 4,493). The scan shift simulation
 (``make scan-shift``) shifts one pattern through both chains at once and
 checks it at the ``scan_out`` pads after exactly the chain length.
 
@@ -999,9 +1001,9 @@ and the pad ring depth at each end. The margin is 40 um at the north end.
 At the south end the core's edge is raised to the row grid, 96 rows of
 3.78 um from the die's edge, which makes the margin 42.88 um::
 
-    320 + 42.88 + 1,443.96 + 40 + 320 = 2,166.84 um
+    320 + 42.88 + 1,436.40 + 40 + 320 = 2,159.28 um
 
-The die is 3,240 x 2,166.84 um, 7,020,562 um2 (``die_area_um2``).
+The die is 3,240 x 2,159.28 um, 6,996,067 um2 (``die_area_um2``).
 
 11.3 Core
 ---------
@@ -1018,22 +1020,24 @@ scan flops replace the plain ones and before the spare cells of section
 11.8 are added. Each ``pep_beam`` counts by its own synthesized area, banks
 included, not by its outline. The script rounds the height up to whole
 rows of 3.78 um and starts the core on the row grid, so every row that it
-counts is a row of the chip. The figures of run 25 are listed below.
+counts is a row of the chip. The figures of run 31 are listed below.
 
 =============================== ================================== ==============
 Item                            Source                             Area (um2)
 =============================== ================================== ==============
-``pep_chip`` standard cells     synthesized netlist                667,997
+``pep_chip`` standard cells     synthesized netlist                669,227
 8 FIFOs (256x32)                8 x 702.83 x 136.97 um             770,133
-2 x ``pep_beam``                2 x 225,382, its cells and banks   450,764
-total                                                              1,888,894
-core at 52%                     1,888,894 / 0.52                   3,632,488
+2 x ``pep_beam``                2 x 221,350, its cells and banks   442,700
+total                                                              1,882,061
+core at 52%                     1,882,061 / 0.52                   3,619,348
 =============================== ================================== ==============
 
-The core height is 3,632,488 / 2,520 = 1,441.46 um, which the script
-rounds up to 382 rows (1,443.96 um), from y = 362.88 um to 1,806.84 um in
-the die. The core is 2,520 x 1,443.96 um, 3,638,779 um2
-(``core_area_um2``), and the starting utilization is 51.91%. One row holds
+The core height is 3,619,348 / 2,520 = 1,436.25 um, which the script
+rounds up to 380 rows (1,436.40 um), from y = 362.88 um to 1,799.28 um in
+the die. The core is 2,520 x 1,436.40 um, 3,619,728 um2
+(``core_area_um2``), and the starting utilization is 51.99%. Release 1.2
+(run 25) counted 382 rows; release 1.4's smaller ``pep_beam`` (section
+11.5) gives two rows back. One row holds
 2,520 x 3.78 x 0.52 = 4,953 um2 of synthesized area.
 
 The self-test adds 47,109 um2 to the synthesized cells of ``pep_chip`` and
@@ -1044,17 +1048,17 @@ self-test alone.
 
 Releases 1.0 and 1.1 started the core at 360 um, off the row grid, and the
 flow's alignment of the core to the rows lost one of the 364 rows counted.
-Release 1.1 started at 52.35% to stay within release 1.0's die. Release 1.2
-returns to 52% and compares with release 1.1 as follows.
+Release 1.1 started at 52.35% to stay within release 1.0's die. Releases
+1.2 and 1.4 return to 52% and compare with release 1.1 as follows.
 
-==================== ====================================== ======================================
-Figure               Release 1.1                            Release 1.2, run 25
-==================== ====================================== ======================================
-rows counted, placed 364, 363                               382, 382
-core                 2,520 x 1,372.14 um, 3,457,793 um2     2,520 x 1,443.96 um, 3,638,779 um2
-die                  3,240 x 2,095.92 um, 6,790,781 um2     3,240 x 2,166.84 um, 7,020,562 um2
-start utilization    52.4%                                  51.9%
-==================== ====================================== ======================================
+==================== ================================== ================================== ==================================
+Figure               Release 1.1                        Release 1.2, run 25                Release 1.4, run 31
+==================== ================================== ================================== ==================================
+rows counted, placed 364, 363                           382, 382                           380, 380
+core                 2,520 x 1,372.14 um, 3,457,793 um2 2,520 x 1,443.96 um, 3,638,779 um2 2,520 x 1,436.40 um, 3,619,728 um2
+die                  3,240 x 2,095.92 um, 6,790,781 um2 3,240 x 2,166.84 um, 7,020,562 um2 3,240 x 2,159.28 um, 6,996,067 um2
+start utilization    52.4%                              51.9%                              52.0%
+==================== ================================== ================================== ==================================
 
 11.4 FIFO field
 ---------------
@@ -1119,16 +1123,19 @@ pins where they were. The core's south edge is raised to the row grid at
 7.56 um, and the die ends 5.04 um above the core. The height is derived
 below::
 
-    cells   synthesized netlist (run 25)                   = 110,346 um2
+    cells   synthesized netlist (run 31)                   = 106,315 um2
     banks   2 x 419.95 x 136.97 um                         = 115,041 um2
-    core    225,387 / 0.56 = 402,477 um2, / 989.28         =  406.84 um
-    rows    rounded up to 108 rows                         =  408.24 um
-    die     7.56 + 408.24 + 5.04                           =  420.84 um
+    core    221,356 / 0.56 = 395,279 um2, / 989.28         =  399.56 um
+    rows    rounded up to 106 rows                         =  400.68 um
+    die     7.56 + 400.68 + 5.04                           =  413.28 um
 
-The block is 1,000 x 420.84 um, 420,840 um2, and starts at 55.8%. Release
-1.1 counted 102 rows and lost one to the row grid, which gave 101 rows in a
-die of 395.64 um. One row holds 2,094 um2 of synthesized area, so the
-self-test's 14,589 um2 takes 7 rows.
+The block is 1,000 x 413.28 um, 413,280 um2, and starts at 55.8%. Release
+1.2's block (run 25) had 110,346 um2 of cells in 108 rows and a die of
+420.84 um. Release 1.4's block, without the recentring step's 52 registers,
+has 4,031 um2 less and two rows fewer. Release 1.1 counted 102 rows and
+lost one to the row grid, which gave 101 rows in a die of 395.64 um. One
+row holds 2,094 um2 of synthesized area, so the self-test's 14,589 um2
+takes 7 rows.
 
 The two banks sit side by side along the block's north edge in orientation
 R0 with their pins facing south, and take 2 x 419.95 = 839.9 um of its

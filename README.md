@@ -156,6 +156,30 @@ Open, each a row of signoff/pending or of the records of runs 27, 28 and
 
 ## 5 Older releases
 
+Release 1.3 (ECO 1, CONTROL[4] by spare cells on release 1.2's routed
+chip) is commit 287d258; run 30's release runs gave SIGNOFF PASS for
+`pep_beam` and `pep_chip_eco` there (runs/r30_release_1_3_eco1.rst), and
+`make signoff` of that commit from a clean clone was never run. Release
+1.4 has CONTROL[4] in rtl/, so the ECO's stages and checks are no longer
+part of the build or CI. They stay in the tree (eco/, flow/eco*.mk,
+signoff/pep_chip_eco.toml and pep_chip_vs_1_2.toml, designs/pep_chip_eco.json)
+and run at commit ba9af3f, whose Makefile still includes them:
+
+    git checkout ba9af3f
+    make beam-final beam-abstract chip-final chip-gds NUM_CORES=8
+    make eco-src eco-synth eco-chip eco-gds eco-pad-list
+    signoff run signoff/pep_chip_eco.toml --only parasitics --out build/signoff/pep_chip_eco.rc
+    make eco-io-timing
+    signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
+    signoff run signoff/pep_chip_eco.toml --release --out build/signoff/pep_chip_eco
+
+Release 1.2 (the memory self-test, 58.96 mW) is commit 98fc25c. Run 27
+signed it off, and run 28 rebuilt it with `make signoff` from a clean clone
+(runs/r28_release_1_2_rebuild.rst). It builds at that commit as below.
+
+    git checkout 98fc25c
+    make signoff SIGNOFF_CORES=8
+
 Release 1.1 (clock gating, 57.26 mW) is commit df3e35e, whose build inputs
 are those of ada67df, and run 22 signed it off. Release 1.0 (99.72 mW) is
 commit c6a2a5c, and run 18 signed it off. In both runs `signoff run
