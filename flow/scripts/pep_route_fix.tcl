@@ -40,7 +40,11 @@ puts "pep_route_fix: [llength $nets] nets to route again: $nets"
 if { [llength $nets] > 0 } {
     source $::env(FASTROUTE_TCL)
 
-    # Metal5 over each FIFO closed to the new guides
+    # Metal5 over each FIFO closed to the new guides, with the row of global
+    # routing cells along its north edge, which holds the FIFO's edge strap.
+    # Closed over the FIFO alone, the second try climbed across that strap
+    # again 160 um further east.
+    set edge_row 7.2
     set fifos 0
     foreach inst [$block getInsts] {
         if { ![string match "RM_IHPSG13_2P_256x32*" [[$inst getMaster] getName]] } {
@@ -49,7 +53,7 @@ if { [llength $nets] > 0 } {
         set box [$inst getBBox]
         set_global_routing_region_adjustment \
             [list [expr { double([$box xMin]) / $units }] [expr { double([$box yMin]) / $units }] \
-                  [expr { double([$box xMax]) / $units }] [expr { double([$box yMax]) / $units }]] \
+                  [expr { double([$box xMax]) / $units }] [expr { double([$box yMax]) / $units + $edge_row }]] \
             -layer Metal5 -adjustment 1.0
         incr fifos
     }
