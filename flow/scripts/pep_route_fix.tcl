@@ -37,7 +37,55 @@ while { [gets $report line] >= 0 } {
 close $report
 puts "pep_route_fix: [llength $nets] nets to route again: $nets"
 
+# Cells moved before routing, each for a net of the report. Run 31's short
+# stayed on net8840 in two tries: the net runs from a wire buffer south of
+# FIFO A2 (wire8841) to one just above its north edge (wire8840), and each
+# new route came up the FIFO's east end and climbed across its edge strap
+# to reach that buffer. The buffer goes beside the east end, so that the net
+# rises beside the FIFO and the buffer's output net crosses above the edge
+# row.
+set moves {
+    net8840 wire8840 1180.0 1024.38
+}
 if { [llength $nets] > 0 } {
+    remove_fillers
+    set moved {}
+    foreach {for_net name x y} $moves {
+        if { $for_net ni $nets } {
+            continue
+        }
+        set inst [$block findInst $name]
+        if { $inst eq "NULL" } {
+            utl::error FLW 53 "pep_route_fix: cell $name is not in the database"
+        }
+        $inst setLocation [expr { round($x * $units) }] [expr { round($y * $units) }]
+        lappend moved $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets } {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved } {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $moved {
+        lassign [[$block findInst $name] getLocation] x y
+        puts [format "pep_route_fix: %s placed at %.2f %.2f um" $name [expr { double($x) / $units }] [expr { double($y) / $units }]]
+    }
+    check_placement -verbose
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    puts "pep_route_fix: nets to route again with the moved cells' nets: $nets"
+
     source $::env(FASTROUTE_TCL)
 
     # Metal5 over each FIFO closed to the new guides, with the row of global
