@@ -10,12 +10,12 @@ photon-counting altimeter, one chip per beam pair. It takes the event words
 of two TDC chips on two 50 MHz DDR ports, merges them in time order,
 histograms each beam over each laser shot and sends surface records and a
 rate-limited event stream on a 35 MHz DDR output port. SPI holds the
-configuration. The die is IHP SG13G2, 3,240 x 2,166.84 um with 58 pads
-(run 27), and the core runs at 140 MHz.
+configuration. The die is IHP SG13G2, 3,240 x 2,159.28 um with 58 pads
+(run 31), and the core runs at 140 MHz.
 
 The pins, formats and registers are those of the Kuantan-PEP specification,
 sections 2 to 10, and the behaviour at the pins is that of the Kuantan-PEP
-interface description. The figures in these notes are those of release 1.2,
+interface description. The figures in these notes are those of release 1.4,
 the signed-off release, unless a release is named. No figure has been
 measured on silicon. They come from sign-off analyses and simulation of the
 routed design, and run numbers are those of the Kuantan-PEP run table.
@@ -159,7 +159,7 @@ Step Event                                           Requirement or time
 While ``rst_n`` is low, ``out_clk``, ``out_valid``, ``out_data``,
 ``spi_miso`` and ``status`` are low, TDC words are ignored and not counted,
 and SPI frames are ignored. The four-state reset simulation finds no control
-output unknown after reset (runs 27 and 28).
+output unknown after reset (run 31).
 
 After a core pipeline or port receiver reset, the shot that is current at
 the release is lost as well as the shots during the reset. The core pipeline
@@ -212,7 +212,7 @@ of that shot on each port open the first frame of the port's beam, which
 sends no record. The markers of the next shot close that frame, and each
 beam sends its first record within 272 core cycles (1.943 us) of the
 frame's last marker leaving the merge root. The ``pep_beam`` testbench
-measured 163 cycles at most (run 27). With ``CANDIDATES`` = 2 a record
+measured 163 cycles at most (run 31). With ``CANDIDATES`` = 2 a record
 packet is a header and 11 beats, beam A's first, and its ``FRAME_COUNT``
 beat reads 1. RECORDS_SENT (0x0C) counts the packets. In-window events of
 an open frame leave as event packets within the rate limit of the
@@ -232,8 +232,8 @@ them there.
 6 Power
 =======
 
-Release 1.2's sign-off power for the sustained workload is 58.96 mW (run 27,
-the same in run 28), against a goal of 70 mW. It is the power of the routed
+Release 1.4's sign-off power for the sustained workload is 60.32 mW (run
+31), against a goal of 70 mW, where release 1.2 drew 58.96 mW (run 27). It is the power of the routed
 chip in ``func`` at the typical corner (1.20 V, 3.3 V, 25 C) with extracted
 parasitics, using the activity of the chip testbench's workload run
 (``test=workload``) on the chip's netlist, averaged over the whole 303.0 us
@@ -242,9 +242,9 @@ ports send at the full 50 M words/s without a break from 20.04 us to
 145.12 us, over five shots 25 us apart (``tdc_x_valid`` high 41.3% of the
 run). The self-test stays idle.
 
-The two ``pep_beam`` blocks count with 6.534 mW each, the figure of the
-block's own sign-off on its own testbench's workload (run 25's block, judged
-again in run 27), not with the chip run's activity. Glitch power is left
+The two ``pep_beam`` blocks count with 6.328 mW each, the figure of the
+block's own sign-off on its own testbench's workload (run 31), not with the
+chip run's activity. Glitch power is left
 out, because the activity comes from a simulation without cell delays. The
 workload, the corner and this counting are those of releases 1.0 and 1.1,
 which drew 99.72 mW (run 18) and 57.26 mW (run 22). Release 1.1 added the
@@ -252,13 +252,13 @@ clock gating of the specification, section 12.2. The record of run 22
 splits that run's figure by sign-off's groups, and there the clock network
 and the registers' clock pins take 36.5 mW.
 
-Static IR drop is 0.59% (run 27) against the 2.0% share of ``pep_chip``,
+Static IR drop is 0.61% (run 31) against the 2.0% share of ``pep_chip``,
 with ideal supplies at the pads. Sign-off does not analyse IOVDD and IOVSS
 (section 8).
 
 Not measured: power at the slow and fast corners, peak power within a shot,
 the current of each supply, the split of the pad power between VDD and
-IOVDD, and the split of release 1.2's figure by group.
+IOVDD, and the split of release 1.4's figure by group.
 
 7 Scan test
 ===========
@@ -289,15 +289,15 @@ Chain Input           Output           Chip registers Block        Block registe
 
 Both chains start with falling-edge registers, so a bit driven on
 ``scan_in`` after a rising ``clk`` edge reaches ``scan_out`` one cycle less
-than the chain length later. In release 1.2 chain 1 held 3,743 chip
-registers (4,822 in all). The scan shift simulation of run 30 shifted one
-pattern through both chains of release 1.3 at once, with no bit wrong.
+than the chain length later. In release 1.2 the chains held 4,822 and
+4,821 registers. The scan shift simulation of run 31 shifted one pattern
+through both chains of release 1.4 at once, with no bit wrong.
 
 The scan inputs may change up to 10 ns after a rising edge of ``clk`` at its
 pin, and ``scan_out`` is valid from 10 ns before the next rising edge until
 that edge. The board thus has 25% of the 40 ns period on each side
-(specification, section 14.5). Run 27's sign-off met ``shift`` with
-+0.210 ns of setup at the slow corner and +0.050 ns of hold at the fast
+(specification, section 14.5). Run 31's sign-off met ``shift`` with
++0.106 ns of setup at the slow corner and +0.053 ns of hold at the fast
 corner.
 
 Only ``shift`` is constrained. A capture cycle (``test_mode`` high,
@@ -309,49 +309,38 @@ self-test of section 9 instead.
 8 Known limits of this release
 ==============================
 
-Release 1.2 is commit 98fc25c, signed off by run 27. There ``signoff run
---release`` gave SIGNOFF PASS for ``pep_beam`` (30 checks) and for
-``pep_chip`` (33 checks), and the kit's extra DRC rules, run apart on the
-same chip, passed. Run 28 rebuilt both levels from a clean clone with
-``make signoff``, which gave SIGNOFF PASS at both levels and databases
-equal to run 27's byte for byte.
+Release 1.4 is commit c6655e2, built from the RTL in a fresh clone and
+signed off by run 31. There ``signoff run --release`` gave SIGNOFF PASS for
+``pep_beam`` (30 checks) and for ``pep_chip`` (33 checks). The kit's extra
+DRC rules are run apart on the same chip (``--only drc``). Release 1.4
+mends the recentring writes and duplicate markers of the specification,
+sections 6.2 and 6.5, and builds CONTROL[4] from the RTL.
 
-Sign-off's worst setup slack in ``func`` is +0.183 ns at the slow corner,
-and its worst hold slack +0.050 ns at the fast corner (run 27). Flat timing
+Sign-off's worst setup slack in ``func`` is +0.113 ns at the slow corner,
+and its worst hold slack +0.053 ns at the fast corner (run 31). Flat timing
 of the whole chip with pads and 10 pF passes at the slow, typical and fast
-corners in both modes, and every pin budget is met (runs 27 and 28, the
-interface description, section 9). The TDC inputs' rising-edge setup time
-is 4.63 ns (port A) against the 5.50 ns budget (run 27). The clock report
-passes against the specification's budgets (section 13.6). The current
-density of VDD (at most 42.8% of the limit, Metal1, run 28) and VSS (42.8%,
-run 27) passes.
+corners in both modes, and every pin budget is met (run 31, the interface
+description, section 9). The TDC inputs' rising-edge setup time is 4.56 ns
+(port A) against the 5.50 ns budget (run 31). The clock report passes
+against the specification's budgets (section 13.6). The current density of
+VDD (at most 46.2% of the limit, Metal1) and VSS (39.7%) passes (run 31).
 
 The items that stay open are listed below.
 
 ==================== ============================================== ========== ======
 Item                 Result                                         Target     Run
 ==================== ============================================== ========== ======
-current density,     Not computed by sign-off, which writes no      LEF limits 27, 28
+current density,     Not computed by sign-off, which writes no      LEF limits 31
 IOVDD and IOVSS      current file for these supplies. The project's
                      own estimate is 7.75 mA at 3.6 V, at most 9.7%
                      of the IO rails' limit.
-block mutants at a   26 of 30 killed by the block's own bench,      85%        27, 28
-release              exactly the bar. Mutant 28 of release 1.1's
-                     draw has neither a killing test nor a proof in
-                     this release. The later ``make record-xcheck``
-                     finds it.
-chip bench time      39.07 s in run 27's release run and 43.75 s in 40 s       27, 28
-                     its record run, 39.52 s in run 28's
-                     ``make signoff`` and 50.42 s in its release
-                     run on a busier machine.
-``clk`` setup margin +0.183 ns on the dispatch's root path into     >= 0       27
-                     node 6's queue A, whose enable logic global
-                     placement puts beside node 4.
-shift output margin  +0.210 ns on ``out_valid``, whose register     >= 0       27
-                     sits about 1,050 um above its pad, outside the
-                     port band.
-repeated code        The tree step's register buffer repeats the    \-         27
-                     shape of the clock library's pin feed.
+chip bench time      39.8 s in run 31's release run, 44 s in its    40 s       31
+                     record run beside other runs.
+``clk`` setup margin +0.113 ns at the slow corner.                  >= 0       31
+shift output margin  +0.106 ns at the slow corner.                  >= 0       31
+STOP_TIMEOUT         Values outside the range of the                \-         \-
+                     specification, section 5.4, are not allowed,
+                     and the chip does not refuse them.
 ==================== ============================================== ========== ======
 
 The SRAMs' BIST inputs are tied inactive and no scan capture patterns

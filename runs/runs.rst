@@ -48,6 +48,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 28   pep_beam  98fc25c  signed off  +0.698    0         +0.106     0         0    55.81% at floorplan
 29   pep_chip  0e27cf7  routed      +0.183    0         +0.050     \-        \-   equal to run 27
 30   pep_chip  287d258  signed off  +0.183    0         +0.050     0         0    ECO 1, 7 spare cells
+31   pep_beam  c6655e2  release     +0.803    0         +0.091     0         0    55.84% at floorplan
+31   pep_chip  c6655e2  release     +0.106    0         +0.053     0         0    51.99% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -232,3 +234,11 @@ Metal4 with every other wire held, ``signoff run --release`` SIGNOFF PASS
 for ``pep_chip_eco`` (34 checks) and pep_beam (30) at 287d258; its figures
 are release 1.2's but for the synthesized cells (40,151) and wire length.
 
+Run 31 is release 1.4 (r31_release_1_4.rst): both levels from the RTL in a
+fresh clone, after ``pep_beam``'s recentring step was made combinational
+and duplicate markers were flagged, with CONTROL[4] in rtl/. Its repair
+round left one Metal5 short, which the new route-fix stage cleared on its
+third try by moving one wire buffer beside FIFO A2; ``signoff run
+--release`` gave SIGNOFF PASS for both levels at c6655e2 (30 and 33
+checks). Its chip WNS is sign-off's worst over both modes (shift, +0.106
+ns; func +0.113 ns).
