@@ -12,75 +12,62 @@ and the integration notes are in doc/.
 
 ![pep_chip after routing](doc/pep_chip_routed.png)
 
-The picture shows the routed `pep_chip` of run 27 (release 1.2): the pad
+The picture shows the routed `pep_chip` of run 31 (release 1.4): the pad
 ring, the eight FIFOs in three rows (orange, turned MX so that their pins
 face north), the two `pep_beam` blocks (green) and the standard cells
 (blue). `make picture` draws it from the routed database.
 
 ## 1 Status
 
-Release 1.3 is ECO 1 on release 1.2's routed chip, a metal-only change that adds CONTROL[4], which takes the marker-missing
-bits STATUS[9:8] off the `status` pin (specification, sections 9 and
-11.8). It is commit 287d258, built as runs 29 and 30
-(runs/r30_release_1_3_eco1.rst). `signoff run --release` at that commit
-gave SIGNOFF PASS for `pep_beam` (30 checks) and for the changed chip
-`pep_chip_eco` (34 checks, `frozen` among them), with the chip's figures
-recorded from the same chip. The comparison with release 1.2's final
-netlist with CONTROL[4] at its reset value, the ECO's equivalence with the
-patched RTL and the GDS layer comparison pass. On the changed chip, the
-floorplan, spare and scan check, both scan chains, the four-state reset
-check, flat timing, the clock report, the IO supply current, the block
-geometry, the committed pad list and I/O timing table, the hub proof, the
-planted-fault bench at RTL, synthesis and final netlist, and the hand-off
-views passed; current density passes for VDD and VSS and fails only on the
-IO supplies' missing current files, the 'tool:' row as for release 1.2. The
-kit's extra DRC rules ran apart on the same GDS (`--only drc`): 863 rules
-and density, no violation, in 6,140 s. `make signoff` from a clean clone of 287d258 has not
-been run, so release 1.3's sign-off is not complete, and release 1.2
-(98fc25c) stays the signed-off release until that run agrees.
+Release 1.4 is commit c6655e2, built as run 31 (runs/r31_release_1_4.rst)
+with `make` in a fresh clone whose build/ was an empty folder. It mends two
+faults of `pep_beam`: the recentring update now takes WIN_START, WIN_SHIFT
+and STEP_LIMIT as they are at the update edge, where a WIN_START write one
+edge before it was lost (specification, section 6.5), and a second marker
+of a channel already in the set being collected sets BEAM_STATUS[0] while a
+frame is open (section 6.2). The step needs more logic than the spare cells
+hold, so both levels were laid out again, and CONTROL[4], which release 1.3
+added by a metal-only ECO, is now built from rtl/. `signoff run
+--release` at c6655e2 gave SIGNOFF PASS for `pep_beam` (30 checks) and
+`pep_chip` (33 checks), with the figures recorded from the same layouts.
+The kit's extra DRC rules ran apart on the same chip (`--only drc`): 863
+rules and density, no violation, in 3,288 s. The project's checks on the result passed (flat timing, clock
+report, I/O timing table, scan shift through both chains, four-state reset
+and record checks, floorplan and scan checks, block geometry, pad list, IO
+supply current, hand-off views, the planted-fault self-test bench at RTL, synthesis and final netlists of both levels); current density passes
+for VDD and VSS and fails only on the IO supplies' missing current files,
+the standing 'tool:' row. Release 1.4 is the signed-off release, with the
+open items of section 4.
 
-The change uses seven spare cells: the flop of cluster 48 and six gates of
-cluster 47 at the register hub (eco/spares.txt, doc/spare_cells.rst). It
-changes seven masks, Metal1 to Metal4 and Via1 to Via3, with their fill;
-every other layer, the seal ring and `pep_beam` are release 1.2's.
-Twenty-three nets were routed again, with every other wire held, and no
-cell was added, moved, resized or removed.
-
-Release 1.2 (commit 98fc25c, run 27) stays buildable from the same commit:
-run 29 rebuilt its chip with `make` at 0e27cf7 and every database equals
-run 27's byte for byte, and release 1.3's scripts leave its files as they
-are. Release 1.2 was signed off by run 27 and rebuilt from a clean clone
-by run 28 (runs/r28_release_1_2_rebuild.rst). runs/history.rst keeps the
-status text of earlier READMEs.
+Release 1.3 (287d258) and release 1.2 (98fc25c) are listed in section 5.
+Release 1.3's `make signoff` from a clean clone was never run.
 
 ## 2 Targets and results
 
-The table holds the targets of the limits files in signoff/, the ECO's own
-goals and the requirements, for release 1.3 (runs 29 and 30, sign-off at
-287d258) against release 1.2 (run 27). Both releases share the block of
-run 25, which each release run judged again. Slack is sign-off's worst over
-its three corners unless a corner is named.
+The table holds the targets of the limits files in signoff/ and the
+requirements, for release 1.4 (run 31, sign-off at c6655e2) against
+release 1.2 (run 27), whose figures release 1.3 kept. Slack is sign-off's
+worst over its three corners unless a corner is named.
 
-| Target | Limit | Release 1.3, run 30 | Release 1.2, run 27 |
+| Target | Limit | Release 1.4, run 31 | Release 1.2, run 27 |
 |---|---|---|---|
-| Chip sign-off | SIGNOFF PASS | `pep_chip_eco` PASS under `--release`, 34 checks; the kit's extra DRC rules apart with `--only drc`, 863 rules and density, passed | `pep_chip` PASS under `--release`, 33 checks; extra rules apart, 863 rules and density |
-| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks, at 287d258 | PASS under `--release`, 30 checks |
-| Metal-only change | base layers, pins and outline frozen; Via4 to TopMetal2 unchanged | `frozen` 11 of 11; GDS layer comparison: only Metal1 to Metal4 and Via1 to Via3 changed (10 layer and datatype pairs), nothing in the seal ring's band | - |
-| ECO goals | nets rerouted <= 23 (the plan's), cells added, removed, moved, resized 0 | 23; 0, 0, 0, 0 | - |
-| Equal to release 1.2 with CONTROL[4] at reset | no unproved point | passed, 6 of 6 items (signoff/pep_chip_vs_1_2.toml) | - |
-| Die | chip <= 7,020,562 um2, beam <= 420,840 um2 | release 1.2's | chip 3,240 x 2,166.84 um, beam 1,000 x 420.84 um |
-| pep_chip func setup, 7.1428 ns, slow corner | >= 0 | +0.183 ns | +0.183 ns |
-| pep_chip func and shift hold | >= 0 | +0.050 ns (fast) | +0.050 ns (fast) |
-| pep_chip shift setup | >= 0 | +0.210 ns | +0.210 ns |
+| Chip sign-off | SIGNOFF PASS | PASS under `--release`, 33 checks; the kit's extra DRC rules apart with `--only drc`, 863 rules and density, passed | PASS under `--release`, 33 checks; extra rules apart, 863 rules and density |
+| pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks | PASS under `--release`, 30 checks |
+| Die | chip <= 7,020,562 um2, beam <= 420,840 um2 | chip 3,240 x 2,159.28 um (6,996,067 um2), beam 1,000 x 413.28 um | chip 3,240 x 2,166.84 um, beam 1,000 x 420.84 um |
+| pep_beam setup and hold | >= 0 | +0.803 ns (slow), +0.091 ns (fast) | +0.698 ns, +0.106 ns |
+| pep_chip func setup, 7.1428 ns, slow corner | >= 0 | +0.113 ns | +0.183 ns |
+| pep_chip func and shift hold | >= 0 | +0.053 ns (fast) | +0.050 ns (fast) |
+| pep_chip shift setup | >= 0 | +0.106 ns | +0.210 ns |
 | Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19 items) | met |
-| Routing, DRC, LVS, antennas | clean | clean in the release run (router 0 violations, LVS 25 items, DRC without the extra rules) | clean |
-| Power, sustained workload, typical corner | <= 70 mW | 58.96 mW | 58.96 mW |
-| Static IR drop | chip <= 2.0% | 0.59% | 0.59% |
-| Flat timing with pads and 10 pF | no negative slack, every interface budget met | passed, both modes, three corners: func setup +0.183 ns slow, hold +0.041 ns fast (as release 1.2), every port budget met | passed |
-| Scan shift | every bit of both chains | 4,824 and 4,822 bits compared (chains of 4,821 and 4,823 flops), 0 wrong | 4,822 and 4,821, 0 wrong |
-| Four-state reset check | no control output unknown | passed on the patched RTL | passed |
-| Mutants, general and control | 85% and 70% | pep_chip_eco 96.7% and 80.0%; no drawn mutant on the patch's lines (section 4) | 96.7% and 80.0% |
-| Status mask | every STATUS bit but 9:8 drives the pin with CONTROL[4] set, all with it clear | hub proof passed, five wrong hubs rejected; planted-fault bench: a failed self-test raises the pin with CONTROL[4] set (16 chip cases at RTL and synthesis) | - |
+| Routing, DRC, LVS, antennas | clean | clean in the release run (router 0 violations, LVS 26 items, DRC without the extra rules); the route-fix stage cleared the repair round's one Metal5 short | clean |
+| Power, sustained workload, typical corner | <= 70 mW | 60.32 mW (beam 6.33 mW a copy) | 58.96 mW (beam 6.53 mW) |
+| Static IR drop | chip <= 2.0%, beam <= 1.0% | chip 0.61%, beam 0.09% | 0.59% |
+| Flat timing with pads and 10 pF | no negative slack, every interface budget met | passed, both modes, three corners: func setup +0.113 ns slow, hold +0.053 ns fast, shift setup +0.106 ns, every port budget met | passed |
+| Scan shift | every bit of both chains | chains of 4,770 flops, 4,769 bits compared after their delay each, 0 wrong | 4,822 and 4,821, 0 wrong |
+| Four-state reset and record checks | no control output unknown | passed | passed |
+| Mutants, general and control | 85% and 70% | pep_beam 90.0% and 85.0% (27 of 30 caught); pep_chip 96.7% and 80.0% | pep_beam 86.7% (26 of 30); pep_chip 96.7% and 80.0% |
+| Recentring writes, duplicate markers | specification 6.2, 6.5 | 15 of 15 write cases, 4 of 4 duplicate sets, 3 of 3 late chip markers; 6, 4 and 3 of them fail on the RTL before the mends | - |
+| Status mask (CONTROL[4]) | every STATUS bit but 9:8 drives the pin with CONTROL[4] set | hub proof passed, five wrong hubs rejected; planted-fault bench with CONTROL[4] set | release 1.3 only |
 
 ## 3 Build, check and release
 
@@ -120,39 +107,32 @@ runs then read that commit:
     git commit doc/io_timing.rst runs/signoff.csv
     signoff run signoff/pep_beam.toml --release --out build/signoff/pep_beam
     signoff run signoff/pep_chip.toml --release --out build/signoff/pep_chip
+    signoff run signoff/pep_chip.toml --only drc --out build/signoff/pep_chip.drc
 
 ## 4 Closed and open
 
 Closed: the specification and review table, both Murphi models, the RTL,
 reference model and benches with coverage and mutants in CI, scan, routing
 and GDS of both levels, the hand-off views and every project check with its
-fault target; release 1.2's self-test, spare cells, comparisons with
-release 1.1 and the review findings C1 to C9 at their causes (doc,
-design_review.rst). Run 27 closed the last misses of run 26: no macro input
-takes a slew buffer after routing, no register hangs on an upper tree net
-(`make clock-report` passes), and the repair round's extraction now weighs
-the wires as sign-off does, so its last view equals sign-off's.
+fault target; the self-test, spare cells and the review findings C1 to C9
+and E1 to E8 at their causes (doc, design_review.rst). Release 1.4 closes
+the recentring writes and duplicate markers of `pep_beam` with the tests
+that show them, and the documents' twelve gaps and false statements
+(STOP_TIMEOUT's range among them, specification section 5.4).
 
-Release 1.3 closed ECO 1 and the review findings E1 to E8 with the runs
-and tests that cover them (doc, design_review.rst), but for the points
-below.
-
-Open, each a row of signoff/pending or of the records of runs 27, 28 and
-30:
+Open, each a row of signoff/pending or of run 31's record:
 
 | Item | Figure and cause |
 |---|---|
-| `make signoff` of release 1.3 | not run from a clean clone of 287d258 (about five hours, beyond this session); the release's steps ran one by one in one build folder (run 30's record, sections 5 to 7) |
-| Tapped nets routed whole | the method keeps a tapped net's wiring and routes only its new branch; the router skips a net that keeps special wiring, and wiring held under another name gave cut shorts at the pins (run 30's record, section 3), so each net that gets a new pin was routed again whole with every other wire held. All ten had their wiring on Metal1 to Metal4 only, so the masks rule holds, and the 23 nets are the plan's `nets_rerouted` |
-| Comparison with release 1.2 | holding the new flop's clock and reset low left `status` and `local_rdata[4]` unproved, since equiv starts the flop from any state; the three spare inputs that read it are held at its reset value as well, where release 1.2 ties them low |
-| Mutants of the patch's lines | sign-off's draw put none there; 22 hand-made mutants ran once outside the repository (20 killed by the chip bench, the other two by the hub proof), not a committed check |
-| Spare flop | the register hub's own cluster (47) has its flop's output under another net's Metal2, so the flop is cluster 48's, 190 um east; the control wiring is longer, with positive slack |
-| Mutants | the block's own bench catches 26 of 30 at a release, exactly the bar, since its planted-fault bench does not count there; pep_chip 98 and release 1.1's pep_beam 28 are killed only by the project's own runs (`make mutant-faults`, and the four-state `make record-xcheck`, since Verilator folds 28's out-of-range select back into range) |
-| `bench-time` | the chip bench's runs took 39.07 s together in run 27's release run, 43.75 s in its record run, 39.52 s in run 28's `make signoff` and 50.42 s in its release run beside other runs, against the 40 s they aim at; release 1.3's patched bench took 52.7 s in its release run on a busy machine, and adds about 0.35 s at best (an estimated 39.2 s on a quiet machine); 95% of the simulated time is SPI frames at 10 MHz and TDC shots 25 us apart (run 28's record, section 3); the block's fault run, an extra bench, is left out of `gatesim` |
-| `clk` setup margin | +0.183 ns on the dispatch's root path into node 6's queue A, whose enable logic global placement puts 465 um west beside node 4; the placement is not changed |
-| Shift outputs | +0.210 ns on `out_valid`; the output registers sit about 1,050 um above their pads, outside the port band |
-| Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed (`duplicates`); merging them reruns both levels' tree steps. ECO 1's hub proof repeats the hub's port map, as the other proofs do, and eco/eco_wiring.py walks a path's segments twice (its rectangles and its special wiring); merging the latter changes the ECO stage's inputs and reruns it. The placement script's FIFO pin walk is one procedure now, and its placement and tree-step databases equal run 28's byte for byte (run 28's record, section 3) |
-| `current-density` | 'tool:' sign-off writes no current file for IOVDD and IOVSS; VDD and VSS pass, `make io-supply-current` stands in |
+| `make signoff` of release 1.4 | not run as one command; its stages ran with `make` in a fresh clone with an empty build folder, and the sign-off runs and project checks one by one (run 31's record, sections 3 and 4) |
+| Route-fix stage | the repair round left one Metal5 short; the stage moved one named wire buffer (`wire8840`) beside FIFO A2 and routed its two nets again. The move is written for run 31's netlist and fails if the cell is missing; the stage itself routes any net of the round's last DRC report again and fails on what is left |
+| `clk` setup margin | +0.113 ns func, +0.106 ns shift at the slow corner; not analysed by path in this run |
+| `bench-time` | the chip bench took 39.8 s in run 31's release run and 44 s in its record run beside other runs, against 40 s |
+| Mutants | pep_chip's draw leaves the survivors of release 1.2 (9, 92, 95, 98 and 99, within the bars), which the proofs of `make proofs` (passed on rtl/ in this session) and release 1.2's `make mutant-faults` answer; `make mutant-faults` was not run for release 1.4. The block's bench catches 27 of 30 at the release |
+| Comparisons with older releases | `pep_beam` now differs from releases 1.1 to 1.3 by design (specification, sections 6.2 and 6.5), so the comparison configurations with releases 1.0, 1.1 and 1.2 were not run for release 1.4; the chip's `equiv` and `rtl` compare its netlist with its own RTL |
+| STOP_TIMEOUT range | the specification now states 2.8 x (FLOOR_IDLE + 6) to 1,100 core cycles; the register takes any value and does not refuse one outside it |
+| Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed; the recentring formula stands in both benches' models; the hub fault targets of the Makefile and flow/selftest.mk repeat those of release 1.3's flow/eco_checks.mk, which stays in the tree for ba9af3f (`duplicates`) |
+| `current-density` | 'tool:' sign-off writes no current file for IOVDD and IOVSS (tried again on run 31); VDD and VSS pass, `make io-supply-current` stands in |
 
 ## 5 Older releases
 
