@@ -2246,8 +2246,8 @@ chip, eight FIFOs at once 1            5,120      5,140 cycles (36.7 us) with bo
 The figures count core clock edges from the one that takes the start write
 into the controller to the one that sets ``done``. This is the edge that
 writes the register for the chip (section 13.4), and for ``pep_beam`` the
-edge after the one that samples the write on its register bus. The benches
-measure them (section 16.7).
+edge that samples the write on its register bus. The benches measure them
+(section 16.7).
 
 16.2 Path into the memories
 ---------------------------
