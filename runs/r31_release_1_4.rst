@@ -174,6 +174,34 @@ The chip draws 1.36 mW more than release 1.2 although each block draws
 known; the figure is within the 70 mW goal. The chip bench's runs took
 39.8 s together in the release run and 44 s in the record run.
 
+The chip's worst setup paths were read from the release run's reports
+(``timing/func`` and ``timing/shift``, slow corner). The five worst func
+paths, +0.113 to +0.119 ns, are the tree's compare and refill loop at the
+root's input queue A (``u_merge/u_node_6/u_queue_a``), and node 3's queue A
+follows at +0.114 ns. The worst starts at the queue's ``next_valid``
+register, passes the root's select logic and returns to the queue's
+``next[10]`` register through six wire buffers (``wire8480`` to
+``wire8485``, 1.37 ns of the 6.28 ns data path). The queue's 744 cells
+spread from x = 937 to 1,422 um, between node 4 (mean x = 913 um) and the
+root's select logic (mean x = 1,463 um), so the loop crosses about 350 um
+twice. A placement that kept each queue's output stage beside its node's
+select logic would give this back; it needs a new layout.
+
+The shift-mode margin of +0.106 ns is ``out_valid`` at its pad. The
+register launches on the falling edge, and its path holds a
+hold delay cell (``hold17037``, 0.68 ns) and four wire buffers ahead of the
+pad, which takes 4.49 ns into 10 pF against the 10 ns output delay.
+
+=============================== ====================================== =========
+Path (slow corner)              From, to                               Slack (ns)
+=============================== ====================================== =========
+func, root queue A              ``next_valid`` to ``next[10]``         +0.113
+func, node 3 queue A            ``next_valid`` to ``ring_count[3]``    +0.114
+shift, output port              ``u_out/out_valid`` to ``out_valid``   +0.106
+func, recovery at FIFO A2       ``u_core_reset/stage2`` to             +1.500
+                                ``read_count[5]``
+=============================== ====================================== =========
+
 4 Project checks
 ================
 
@@ -223,8 +251,8 @@ failed; c6655e2 16 passed, 0 failed.
   design. ``make proofs`` (21 passes), ``make proofs-fault``, ``make
   hub-proof``, ``hub-proof-fault`` and ``selftest-faults-hub-fault`` ran on
   rtl/ in this session.
-- The chip's setup paths at +0.113 ns (func) and +0.106 ns (shift) were not
-  analysed by path in this run.
+- The root queue's placement (section 3) was not changed; the paths keep
+  +0.113 ns.
 - ``current-density`` stays a 'tool:' row for the IO supplies.
 - The threshold's THR_SCALE and THR_OFFSET are taken at the start of the
   bank scan and eight cycles later; the specification does not say when.

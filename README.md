@@ -126,7 +126,7 @@ Open, each a row of signoff/pending or of run 31's record:
 |---|---|
 | `make signoff` of release 1.4 | not run as one command; its stages ran with `make` in a fresh clone with an empty build folder, and the sign-off runs and project checks one by one (run 31's record, sections 3 and 4) |
 | Route-fix stage | the repair round left one Metal5 short; the stage moved one named wire buffer (`wire8840`) beside FIFO A2 and routed its two nets again. The move is written for run 31's netlist and fails if the cell is missing; the stage itself routes any net of the round's last DRC report again and fails on what is left |
-| `clk` setup margin | +0.113 ns func, +0.106 ns shift at the slow corner; not analysed by path in this run |
+| `clk` setup margin | +0.113 ns func at the slow corner, the tree's compare and refill loop at the root's input queue A, whose cells spread over 485 um between node 4 and the root's select logic (six wire buffers, 1.37 ns); +0.106 ns shift, `out_valid` at its pad behind a hold delay cell. Both read from run 31's release reports; the placement is unchanged (run 31's record, section 3) |
 | `bench-time` | the chip bench took 39.8 s in run 31's release run and 44 s in its record run beside other runs, against 40 s |
 | Mutants | pep_chip's draw leaves the survivors of release 1.2 (9, 92, 95, 98 and 99, within the bars), which the proofs of `make proofs` (passed on rtl/ in this session) and release 1.2's `make mutant-faults` answer; `make mutant-faults` was not run for release 1.4. The block's bench catches 27 of 30 at the release |
 | Comparisons with older releases | `pep_beam` now differs from releases 1.1 to 1.3 by design (specification, sections 6.2 and 6.5), so the comparison configurations with releases 1.0, 1.1 and 1.2 were not run for release 1.4; the chip's `equiv` and `rtl` compare its netlist with its own RTL |
