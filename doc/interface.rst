@@ -297,6 +297,10 @@ events of a new frame before the recentred  binned with the window loaded at the
 window takes effect
 SPI write to ``WIN_START`` in the cycle of  the SPI write wins and is the value in record beat 4
 the recentring update
+SPI write to ``THR_SCALE`` or               applied at that close or the next, the scale and the
+``THR_OFFSET`` at a frame close             offset each by itself, so the threshold can take the
+                                            earlier scale with the new offset (specification,
+                                            section 6.4)
 record and events waiting for the output    the record first at the next packet boundary, a
                                             packet in progress finished
 records of both beams waiting               beam A first
