@@ -572,9 +572,10 @@ bins on port B (128 cycles). It then clears the bank through both ports
 The threshold is ``min(65535, ((BACKGROUND * THR_SCALE) >> 8) + THR_OFFSET)``,
 taken from the closing frame's background count. Its multiply runs during
 the scan and reads the two registers at different cycles. With the
-completing marker on ``ev_`` in cycle 0, the threshold uses ``THR_SCALE``
-as written on the register bus up to cycle 3 and ``THR_OFFSET`` as written
-up to cycle 12. A later write acts from the next close on, so writes of
+completing marker on ``ev_`` in cycle 0, the threshold takes ``THR_SCALE``
+from writes on the register bus up to cycle 3 and ``THR_OFFSET`` from writes
+up to cycle 12, a write being in the cycle in which its request is on the
+bus. A later write acts from the next close on, so writes of
 both in cycles 4 to 12 give one threshold from the earlier scale and the
 new offset. A peak is a bin whose count
 is above that of its lower neighbour and at or above that of its upper

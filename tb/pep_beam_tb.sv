@@ -18,6 +18,8 @@ module pep_beam_tb;
     localparam integer UPDATE_CYCLES = 140;   // closing marker to WIN_START update, at least
     localparam integer REPEAT_CYCLES = 8191;  // repeat window after a completing marker
     localparam integer RECORD_CYCLES = 141 + CANDIDATES + 9;  // completing marker to first rec_valid, one candidate passed
+    localparam integer SCALE_CYCLES  = 3;     // completing marker to the last THR_SCALE write the threshold takes
+    localparam integer OFFSET_CYCLES = 12;    // completing marker to the last THR_OFFSET write the threshold takes
 
     localparam integer WIN_START    = 0;
     localparam integer WIN_SHIFT    = 1;
@@ -177,6 +179,8 @@ module pep_beam_tb;
     integer busy_marker;
     integer busy_release;
     integer hold_beat = -1;
+    integer sampled_scale  = -1;   // threshold operands of the next close, -1 for the registers
+    integer sampled_offset = -1;
     integer expected_beats [$];
     bit     checked_beats  [$];
     integer expected_hits  [$];
@@ -225,6 +229,8 @@ module pep_beam_tb;
         busy_marker      = -1;
         busy_release     = -1;
         hold_beat        = -1;
+        sampled_scale    = -1;
+        sampled_offset   = -1;
         expected_beats.delete();
         checked_beats.delete();
         expected_hits.delete();
@@ -288,9 +294,15 @@ module pep_beam_tb;
         integer list_count [0:CANDIDATES-1];
 
         // threshold and peaks
-        threshold = ((background_count * model_register[THR_SCALE]) >> 8) + model_register[THR_OFFSET];
+        if (sampled_scale < 0)
+            sampled_scale = model_register[THR_SCALE];
+        if (sampled_offset < 0)
+            sampled_offset = model_register[THR_OFFSET];
+        threshold = ((background_count * sampled_scale) >> 8) + sampled_offset;
         if (threshold > 65535)
             threshold = 65535;
+        sampled_scale  = -1;
+        sampled_offset = -1;
         found = 0;
         for (int index = 0; index < 256; index++) begin
             lower = (index > 0)   ? histogram[index - 1] : 0;
@@ -1460,6 +1472,129 @@ module pep_beam_tb;
         update_case(STEP_LIMIT,  0, 16'h0100, 4, 20,       140, 3);
     endtask
 
+    // Background of 77 and peaks of 12 and 24, which pass or fail by the
+    // threshold. Sent during the scan of the frame before.
+    task automatic send_threshold_frame();
+        send_background(77, 0);
+        send_shape(60, 3, {8'd3, 8'd12, 8'd3});
+        send_shape(150, 3, {8'd6, 8'd24, 8'd6});
+    endtask
+
+    // A write in the given cycle after the completing marker, which is cycle 0
+    task automatic write_in_cycle(input integer offset, input integer value, input integer write_cycle,
+                                  input string label);
+        while (cycle < marker_cycle + write_cycle - 1)
+            @(negedge clk);
+        write_register(offset, value);
+        if (cycle != marker_cycle + write_cycle + 1)
+            fail($sformatf("%s: testbench wrote in cycle %0d, %0d intended", label, cycle - 1 - marker_cycle,
+                           write_cycle));
+    endtask
+
+    // One close with THR_SCALE and THR_OFFSET written in the given cycles
+    // (0 for no write, otherwise 2 or later and in that order). A write after
+    // SCALE_CYCLES or OFFSET_CYCLES leaves the threshold on the register's
+    // earlier value and is taken from the next close on.
+    task automatic threshold_case(input integer scale_cycle, input integer scale, input integer offset_cycle,
+                                  input integer offset);
+        integer expected;
+        integer value_read;
+        integer differences;
+        integer predicted [0:BEATS-1];
+        string  label;
+
+        label = "";
+        if (scale_cycle > 0)
+            label = $sformatf("THR_SCALE 0x%02h -> 0x%02h in cycle %0d", model_register[THR_SCALE], scale,
+                              scale_cycle);
+        if (scale_cycle > 0 && offset_cycle > 0)
+            label = {label, ", "};
+        if (offset_cycle > 0)
+            label = $sformatf("%sTHR_OFFSET %0d -> %0d in cycle %0d", label, model_register[THR_OFFSET], offset,
+                              offset_cycle);
+        if (scale_cycle == 0 && offset_cycle == 0)
+            label = "no write";
+
+        // operands the threshold takes
+        settle();
+        sampled_scale  = model_register[THR_SCALE];
+        sampled_offset = model_register[THR_OFFSET];
+        if (scale_cycle > 0 && scale_cycle <= SCALE_CYCLES)
+            sampled_scale = scale;
+        if (offset_cycle > 0 && offset_cycle <= OFFSET_CYCLES)
+            sampled_offset = offset;
+        label = $sformatf("%s (scale 0x%02h, offset %0d)", label, sampled_scale, sampled_offset);
+
+        // close, then the writes. Beats that depend on the threshold are
+        // compared here, once for the threshold and once for the pass result.
+        send_markers(1'b0);
+        expected = model_register[THRESHOLD];
+        for (int beat = 0; beat < BEATS; beat++)
+            predicted[beat] = expected_beats[beat];
+        checked_beats[1] = 1'b0;
+        checked_beats[3] = 1'b0;
+        for (int beat = 5; beat < BEATS; beat++)
+            checked_beats[beat] = 1'b0;
+        if (scale_cycle > 0)
+            write_in_cycle(THR_SCALE, scale, scale_cycle, label);
+        if (offset_cycle > 0)
+            write_in_cycle(THR_OFFSET, offset, offset_cycle, label);
+        send_threshold_frame();
+        settle();
+
+        // register and record
+        read_register(THRESHOLD, value_read);
+        $display("%s: THRESHOLD %0d, expected %0d, candidates passed %0d, expected %0d", label, value_read,
+                 expected, taken_record[1] & 8'hFF, predicted[1] & 8'hFF);
+        if (value_read != expected) begin
+            fail($sformatf("%s: THRESHOLD reads %0d, expected %0d", label, value_read, expected));
+            model_register[THRESHOLD] = value_read;
+        end
+        if (taken_record[3] != expected)
+            fail($sformatf("%s: record beat 3 is %0d, expected threshold %0d", label, taken_record[3], expected));
+        differences = 0;
+        for (int beat = 1; beat < BEATS; beat++)
+            if ((beat == 1 || beat >= 5) && taken_record[beat] != predicted[beat])
+                differences = differences + 1;
+        if (differences != 0)
+            fail($sformatf("%s: %0d record beats of the pass result differ, beat 1 is %h, expected %h", label,
+                           differences, taken_record[1], predicted[1]));
+    endtask
+
+    // THR_SCALE and THR_OFFSET written on either side of the cycles in which
+    // the threshold takes them, alone and together, and the close after each
+    // late write. Background 77 gives thresholds 8, 35, 17 and 44 for scale
+    // 0x13 or 0x6B with offset 3 or 12.
+    task automatic run_threshold_writes();
+
+        // settings in force from the next frame, recentring off
+        write_register(BEAM_CONTROL, 0);
+        write_register(WIN_START, 16'h2000);
+        write_register(WIN_SHIFT, 3);
+        write_register(THR_SCALE, 8'h13);
+        write_register(THR_OFFSET, 3);
+        close_and_check(1'b0);
+        send_threshold_frame();
+
+        // scale
+        threshold_case(2, 8'h6B, 0, 0);
+        threshold_case(3, 8'h13, 0, 0);
+        threshold_case(4, 8'h6B, 0, 0);
+        threshold_case(5, 8'h13, 0, 0);
+
+        // offset
+        threshold_case(0, 0, 11, 12);
+        threshold_case(0, 0, 12, 3);
+        threshold_case(0, 0, 13, 12);
+        threshold_case(0, 0, 14, 3);
+
+        // both, earlier scale with the new offset, then the reverse
+        threshold_case(4, 8'h6B, 12, 12);
+        threshold_case(3, 8'h13, 13, 3);
+        threshold_case(0, 0, 0, 0);
+        check_model_registers();
+    endtask
+
     // Second marker of a channel already in the set being gathered. Each set
     // is sent once without and once with the duplicate, over the same events.
     task automatic run_duplicate_markers();
@@ -1564,6 +1699,7 @@ module pep_beam_tb;
             "spi_wins":  begin
                 run_spi_wins();
                 run_update_writes();
+                run_threshold_writes();
             end
             "markers":   begin
                 run_markers();
