@@ -241,18 +241,25 @@ failed; c6655e2 16 passed, 0 failed.
 5 Not run or open
 =================
 
-- ``make signoff`` was not run as one command. Its stages ran with
-  ``make`` in a fresh clone with an empty build folder, and its sign-off
-  runs and checks one by one in the same clone, as listed above.
+- ``make signoff`` was not run as one command in this run. Its stages ran
+  with ``make`` in a fresh clone with an empty build folder, and its
+  sign-off runs and checks one by one in the same clone, as listed above.
+  Run 32 then ran it on c6655e2 from a clean clone, with equal databases
+  and figures (run 32's record).
 - The route-fix stage's cell move is written for this netlist
   (``wire8840``); the stage fails if the cell is missing.
-- ``make mutant-faults`` and the comparisons with releases 1.0 to 1.2 were
-  not run for release 1.4; ``pep_beam`` differs from the older releases by
-  design. ``make proofs`` (21 passes), ``make proofs-fault``, ``make
-  hub-proof``, ``hub-proof-fault`` and ``selftest-faults-hub-fault`` ran on
-  rtl/ in this session.
+- The comparisons with releases 1.0 to 1.2 were not run for release 1.4,
+  because ``pep_beam`` differs from the older releases by design. ``make
+  proofs`` (21 passes), ``make proofs-fault``, ``make hub-proof``,
+  ``hub-proof-fault`` and ``selftest-faults-hub-fault`` ran on rtl/ with
+  this run. ``make mutant-faults`` ran later on the same rtl/ (4 of 4
+  mutants killed), and ``make mutant-faults-fault`` saw it fail on the 4
+  copies without their mutants.
 - The root queue's placement (section 3) was not changed; the paths keep
   +0.113 ns.
 - ``current-density`` stays a 'tool:' row for the IO supplies.
-- The threshold's THR_SCALE and THR_OFFSET are taken at the start of the
-  bank scan and eight cycles later; the specification does not say when.
+- The threshold's THR_SCALE and THR_OFFSET are taken in different cycles
+  of the bank scan, which the specification did not say at this release.
+  Section 6.4 now gives the cycles (4 and 13 after the completing marker,
+  read from the RTL in every close of four beam bench runs), and the beam
+  bench's ``spi_wins`` run checks them in 11 closes.

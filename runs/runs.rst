@@ -50,6 +50,8 @@ Run  Level     Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 30   pep_chip  287d258  signed off  +0.183    0         +0.050     0         0    ECO 1, 7 spare cells
 31   pep_beam  c6655e2  release     +0.803    0         +0.091     0         0    55.84% at floorplan
 31   pep_chip  c6655e2  release     +0.106    0         +0.053     0         0    51.99% at floorplan
+32   pep_beam  c6655e2  signed off  +0.803    0         +0.091     0         0    55.84% at floorplan
+32   pep_chip  c6655e2  signed off  +0.106    0         +0.053     0         0    51.99% at floorplan
 ===  ========  =======  ==========  ========  ========  =========  ========  ===  ===================
 
 Run 7 is the whole ``signoff run`` of the routed block, so its figures are
@@ -82,6 +84,9 @@ The records of the runs that changed the design are:
 * run 26: r26_release_1_2_closure.rst
 * run 27: r27_release_1_2.rst
 * run 28: r28_release_1_2_rebuild.rst
+* runs 29 and 30: r30_release_1_3_eco1.rst
+* run 31: r31_release_1_4.rst
+* run 32: r32_release_1_4_rebuild.rst
 
 Run 11's slack and hold are func mode's at sign-off; its shift-mode hold
 (-1.44 ns) and the other misses are in its record and in signoff/pending.
@@ -242,3 +247,9 @@ third try by moving one wire buffer beside FIFO A2; ``signoff run
 --release`` gave SIGNOFF PASS for both levels at c6655e2 (30 and 33
 checks). Its chip WNS is sign-off's worst over both modes (shift, +0.106
 ns; func +0.113 ns).
+
+Run 32 is ``make signoff`` of c6655e2 in a fresh clone with an empty build
+folder (r32_release_1_4_rebuild.rst). Both levels were rebuilt from the RTL,
+every chip database equals run 31's byte for byte, and both levels gave
+SIGNOFF PASS, the chip with the extra DRC rules; the script ended with exit
+status 2 on the IO supplies' current-density row alone ('tool:').

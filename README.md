@@ -36,8 +36,19 @@ report, I/O timing table, scan shift through both chains, four-state reset
 and record checks, floorplan and scan checks, block geometry, pad list, IO
 supply current, hand-off views, the planted-fault self-test bench at RTL, synthesis and final netlists of both levels); current density passes
 for VDD and VSS and fails only on the IO supplies' missing current files,
-the standing 'tool:' row. Release 1.4 is the signed-off release, with the
-open items of section 4.
+the standing 'tool:' row. Run 32 (runs/r32_release_1_4_rebuild.rst) then
+ran `make signoff` on c6655e2 in a fresh clone with an empty build folder
+(202 minutes). Every chip database equals run 31's byte for byte, both
+levels gave SIGNOFF PASS (the chip with the kit's extra DRC rules, 863
+rules and density), and every project check passed but current density on
+the IO supplies. Release 1.4 is the signed-off release, with the open items
+of section 4.
+
+Since release 1.4 the specification states in which cycles the threshold
+reads THR_SCALE and THR_OFFSET (section 6.4), which the beam bench now
+checks, and counts the beam self-test's run time from the edge that samples
+the start write (section 16.1), as the bench measures it. The RTL is
+unchanged.
 
 Release 1.3 (287d258) and release 1.2 (98fc25c) are listed in section 5.
 Release 1.3's `make signoff` from a clean clone was never run.
@@ -53,6 +64,7 @@ worst over its three corners unless a corner is named.
 |---|---|---|---|
 | Chip sign-off | SIGNOFF PASS | PASS under `--release`, 33 checks; the kit's extra DRC rules apart with `--only drc`, 863 rules and density, passed | PASS under `--release`, 33 checks; extra rules apart, 863 rules and density |
 | pep_beam sign-off | SIGNOFF PASS | PASS under `--release`, 30 checks | PASS under `--release`, 30 checks |
+| `make signoff` from a clean clone | SIGNOFF PASS at every level, project checks pass | run 32: both levels PASS, databases equal to run 31's; project checks pass but current density on the IO supplies ('tool:') | run 28: the same, equal to run 27 |
 | Die | chip <= 7,020,562 um2, beam <= 420,840 um2 | chip 3,240 x 2,159.28 um (6,996,067 um2), beam 1,000 x 413.28 um | chip 3,240 x 2,166.84 um, beam 1,000 x 420.84 um |
 | pep_beam setup and hold | >= 0 | +0.803 ns (slow), +0.091 ns (fast) | +0.698 ns, +0.106 ns |
 | pep_chip func setup, 7.1428 ns, slow corner | >= 0 | +0.113 ns | +0.183 ns |
@@ -124,11 +136,10 @@ Open, each a row of signoff/pending or of run 31's record:
 
 | Item | Figure and cause |
 |---|---|
-| `make signoff` of release 1.4 | not run as one command; its stages ran with `make` in a fresh clone with an empty build folder, and the sign-off runs and project checks one by one (run 31's record, sections 3 and 4) |
 | Route-fix stage | the repair round left one Metal5 short; the stage moved one named wire buffer (`wire8840`) beside FIFO A2 and routed its two nets again. The move is written for run 31's netlist and fails if the cell is missing; the stage itself routes any net of the round's last DRC report again and fails on what is left |
 | `clk` setup margin | +0.113 ns func at the slow corner, the tree's compare and refill loop at the root's input queue A, whose cells spread over 485 um between node 4 and the root's select logic (six wire buffers, 1.37 ns); +0.106 ns shift, `out_valid` at its pad behind a hold delay cell. Both read from run 31's release reports; the placement is unchanged (run 31's record, section 3) |
-| `bench-time` | the chip bench took 39.8 s in run 31's release run and 44 s in its record run beside other runs, against 40 s |
-| Mutants | pep_chip's draw leaves the survivors of release 1.2 (9, 92, 95, 98 and 99, within the bars), which the proofs of `make proofs` (passed on rtl/ in this session) and release 1.2's `make mutant-faults` answer; `make mutant-faults` was not run for release 1.4. The block's bench catches 27 of 30 at the release |
+| `bench-time` | the chip bench took 39.8 s in run 31's release run, 44 s in its record run beside other runs and 35.7 s in run 32, against 40 s |
+| Mutants | pep_chip's draw leaves the survivors of release 1.2 (9, 92, 95, 98 and 99, within the bars), which the proofs of `make proofs` and `make mutant-faults` answer (both passed on release 1.4's rtl/). The block's bench catches 27 of 30 at the release, 29 of 30 with its planted-fault bench in run 32 |
 | Comparisons with older releases | `pep_beam` now differs from releases 1.1 to 1.3 by design (specification, sections 6.2 and 6.5), so the comparison configurations with releases 1.0, 1.1 and 1.2 were not run for release 1.4; the chip's `equiv` and `rtl` compare its netlist with its own RTL |
 | STOP_TIMEOUT range | the specification now states 2.8 x (FLOOR_IDLE + 6) to 1,100 core cycles; the register takes any value and does not refuse one outside it |
 | Repeated code | the tree step's register buffer repeats the shape of the clock library's pin feed; the recentring formula stands in both benches' models; the hub fault targets of the Makefile and flow/selftest.mk repeat those of release 1.3's flow/eco_checks.mk, which stays in the tree for ba9af3f (`duplicates`) |
