@@ -575,12 +575,11 @@ the scan and reads the two registers at different cycles. With the
 completing marker on ``ev_`` in cycle 0, the threshold takes ``THR_SCALE``
 from writes on the register bus up to cycle 3 and ``THR_OFFSET`` from writes
 up to cycle 12, a write being in the cycle in which its request is on the
-bus. A later write acts from the next close on, so writes of
-both in cycles 4 to 12 give one threshold from the earlier scale and the
-new offset. A peak is a bin whose count
-is above that of its lower neighbour and at or above that of its upper
-neighbour. Bins outside 0 to 255 count as 0. A flat top therefore gives one
-peak, and two adjacent bins are never both peaks.
+bus. A later write acts from the next close on, so writes of both in cycles
+4 to 12 give one threshold from the earlier scale and the new offset. A peak
+is a bin whose count is above that of its lower neighbour and at or above
+that of its upper neighbour. Bins outside 0 to 255 count as 0. A flat top
+therefore gives one peak, and two adjacent bins are never both peaks.
 
 The best ``CANDIDATES`` peaks are kept in a list sorted by count, highest
 first (``CANDIDATES`` is 2, chosen from the first synthesis as section 11.6
